@@ -34,6 +34,9 @@ BIN_SPACING = 4
 CANDIDATE_SPACING = 32
 QUEUE_DEPTH = 6
 
+# A queue place is held from the deal through one edge past the bin's slice output capture
+QUEUE_HOLD_CYCLES = SLICE_LATENCY + 1
+
 # Registers
 BLOCK_ID = 0x49524301
 ADDRESS = {
@@ -279,7 +282,7 @@ class Core:
         # Deal at T2
         target = bin_index & 7
         event = None
-        occupancy = [sum(1 for dealt in queue if dealt > cycle - SLICE_LATENCY) for queue in self.queue]
+        occupancy = [sum(1 for dealt in queue if dealt > cycle - QUEUE_HOLD_CYCLES) for queue in self.queue]
         if occupancy[target] >= QUEUE_DEPTH:
             target = next(index for index in range(SLICES) if occupancy[index] < QUEUE_DEPTH)
             registers.count("REDIRECT_COUNT", STATUS_REDIRECT)
@@ -292,7 +295,7 @@ class Core:
             self.totals["order"] += 1
             event = "order"
             candidate = False
-        self.queue[target] = [dealt for dealt in self.queue[target] if dealt > cycle - SLICE_LATENCY] + [cycle]
+        self.queue[target] = [dealt for dealt in self.queue[target] if dealt > cycle - QUEUE_HOLD_CYCLES] + [cycle]
         if candidate:
             self.last_candidate[target] = cycle
             registers.candidate_count = (registers.candidate_count + 1) & 0xFFFFFFFF
