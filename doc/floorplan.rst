@@ -1,0 +1,428 @@
+=====================================
+Jizera-IRC floorplan and clocking
+=====================================
+
+The floorplan follows the data flow. Bins enter on the west edge, run east
+along a spine between two rows of four slices, and leave on the east edge. The
+configuration slave sits at the north end of the west strip, next to its pins.
+Each slice faces the spine with its port edge, and its pins are a few
+microns from the tap that feeds it. The sizes below are derived from the
+estimates of the Jizera-IRC architecture, section Size, and are snapped to the
+ASAP7 row and track grid. The layout scripts compute the same figures from the
+design and report the exact outline. Where their figure differs, theirs
+replaces the one given here, and the margins below show how much room there is.
+
+
+Slice outline
+=============
+
+Utilization is the standard-cell area at global placement (scan flops and tap
+cells included) over the core area less the macros and their halos. The slice
+starts at 54%. Its cells are estimated at 3,800 um² for 28,000 cells. The
+covariance memories stand against the west and east edges and the floor
+memory against the south edge. Only the halo sides that face the logic take
+core area. The halo is 3.0 um on the sides of a macro and 2.0 um above it.
+
+.. list-table:: Slice area
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - size with halo (um)
+     - area (um²)
+   * - cells at 54%, 3,800 / 0.54
+     -
+     - 7,037.0
+   * - covariance memories, twice (16.72 + 3.0) x (84 + 2.0)
+     - 19.72 x 86.00
+     - 3,391.8
+   * - floor memory, (8.36 + 2 x 3.0) x (42 + 2.0)
+     - 14.36 x 44.00
+     - 631.8
+   * - core area needed
+     -
+     - 11,060.7
+
+The width is a multiple of 0.432 um, the least common multiple of the 0.054 um
+site and the 0.048 um M5 pitch, so that rows and the vertical pin tracks both
+fit whole. The height is a multiple of 2.16 um, the least common multiple of
+the 0.27 um row and the 0.048 um M4 pitch. At the planned aspect ratio of
+110:104 the core area gives a nominal width of 102.26 um. Of the outlines on
+the grid near that ratio, 237 x 0.432 = 102.384 um by 50 x 2.16 = 108.00 um
+comes nearest 54%.
+
+.. list-table:: Slice outline
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - outline, core equal to die
+     - 102.384 x 108.00 um (1,896 sites by 400 rows)
+   * - core area
+     - 11,057.5 um²
+   * - area left for cells
+     - 11,057.5 - 4,023.7 = 7,033.8 um²
+   * - utilization at 3,800 um² of cells
+     - 54.0%
+   * - cells at which the slice reaches 60%
+     - 4,220 um²
+
+The layout's floorplan step sizes the outline in the same way from the cells of
+the synthesized netlist, counting each flop as its scan twin and adding the
+taps. The outline it reports replaces the one above and is fixed at RTL
+freeze.
+
+Macros and regions
+------------------
+
+The two covariance memories (``fakeram_256x128``, 16.72 x 84 um) stand along
+the west and east edges from the south edge up, with their pins facing the
+logic between them. The low half is on the west, mirrored about the y axis,
+and the high half on the east in R0, because the macro's pins lie on its west
+side. The floor memory (``fakeram7_256x32``, 8.36 x 42 um) sits at the middle
+of the south edge near the power tracker. With the halos this leaves a
+62.94 um wide region between the covariance memories up to 86 um and a 22 um
+band across the full width along the north edge. A band of 5 um in front of
+each memory's pins is held at half density for the hold buffers and pin
+access.
+
+The input registers, the fixed-delay queue and the output register sit in the
+north band next to the pins. The flops that drive the memory inputs are placed
+at the macros' pins, because the memories' timing view asks for 50 ps of hold
+at every corner. The engine stages F1, F2 and S fill the middle in that order.
+
+Pin budget
+----------
+
+All slice pins lie on the north edge on M5, in the order of the data flow from
+west to east: the scan enable and inputs, the reset, the bin inputs with the
+clear sideband, the configuration fields, the clock, the bin outputs and the
+scan outputs. The slice has 245 input and 159 output pins.
+
+.. list-table:: Slice pins
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group
+     - pins
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``
+     - 11
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``in_candidate``, ``in_slot``
+     - 158
+   * - ``in_clear_valid``, ``in_clear_all``, ``in_clear_window``
+     - 8
+   * - ``cfg_*`` (12 + 12 + 16 + 16 + 4 + 4 + 4)
+     - 68
+   * - ``out_valid``, ``out_data``, ``out_tag``, ``out_status``
+     - 151
+   * - ``scan_out[7:0]``
+     - 8
+   * - total
+     - 404
+
+The north edge holds 102.384 / 0.048 = 2,133 M5 tracks, and keeping 2 um free
+at each corner leaves 2,049. The M5 straps come as a VDD and VSS pair every
+4.32 um, and each pair with its spacing takes about 9 tracks. About 24 pairs
+take 216 tracks. Between two pairs 81 tracks are free, which holds 20 pins at
+one pin on every fourth track (0.192 um). The 404 pins then need 20.2 strap
+pitches, or 87.3 um of the 98.4 um available. Each bus keeps the same pin
+order in all slices.
+
+
+Top outline
+===========
+
+The top holds two rows of four slices. The south row (slices 0 to 3) is placed
+R0 and the north row (slices 4 to 7) mirrored about the x axis, so both rows
+turn their port edge to the spine. Slice ``s`` sits in column ``s mod 4``.
+
+.. list-table:: Die width, west to east
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - width (um)
+     - x from (um)
+   * - west strip (input register, window table and compare, AHB slave)
+     - 14.256
+     - 0
+   * - column 0
+     - 102.384
+     - 14.256
+   * - channel with tap A and A-out
+     - 11.664
+     - 116.640
+   * - column 1
+     - 102.384
+     - 128.304
+   * - middle channel (clock trunk)
+     - 11.664
+     - 230.688
+   * - column 2
+     - 102.384
+     - 242.352
+   * - channel with tap B and B-out
+     - 11.664
+     - 344.736
+   * - column 3
+     - 102.384
+     - 356.400
+   * - east strip (output register)
+     - 8.208
+     - 458.784
+   * - die width
+     - 466.992
+     -
+
+The die width is 14.256 + 4 x 102.384 + 3 x 11.664 + 8.208 = 466.992 um. Each
+channel is 11.664 um (27 x 0.432 um), inside the limit of 12 um, and the next
+step on the grid would break it. Slice origins lie on the 0.432 um grid so that
+the slices' sites and M5 tracks line up with the top's.
+
+.. list-table:: Die height, south to north
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - height (um)
+     - y from (um)
+   * - south margin (scan pins)
+     - 4.86
+     - 0
+   * - south row of slices, R0
+     - 108.00
+     - 4.86
+   * - spine
+     - 14.04
+     - 112.86
+   * - north row of slices, MX
+     - 108.00
+     - 126.90
+   * - north margin (AHB, clock and reset pins)
+     - 4.86
+     - 234.90
+   * - die height
+     - 239.76
+     -
+
+The die is 466.992 x 239.76 um, an aspect ratio of 1.95, with each height a
+whole number of 0.27 um rows. If the layout's slice outline differs, the die
+follows it by the same sums. The area of the top is the die less the eight
+slices, 111,966 - 88,460 = 23,506 um². Its 11,000 cells take about 1,490 um²,
+much of it in the west strip (3,418 um²).
+
+Spine
+-----
+
+The spine carries the dealt bins east (166 signals: valid, data, tag,
+candidate, slot and the clear sideband), the output bins east from A-out to
+B-out (151 signals) and the configuration fields (68 signals). Between the taps
+that is 385 horizontal signals. The 14.04 um spine holds 292 M4 and 219 M6
+tracks, of which the buses use about 75%. Because the slices leave
+M6 and M7 free, the top can move the configuration fields onto M6 over the
+slices where the spine is crowded. Tap A and A-out sit in the channel between
+columns 0 and 1 (centre x = 122.47 um), and tap B and B-out between columns 2
+and 3 (centre x = 350.57 um), 228.10 um further east.
+
+Top pins
+--------
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - edge
+     - ports
+     - pins
+   * - west, centred on the spine
+     - ``bin_in_*``
+     - 149
+   * - east, centred on the spine
+     - ``bin_out_*``
+     - 151
+   * - north, AHB in the west half
+     - ``ahb_*``, ``stat_irq``, clocks and resets
+     - 91
+   * - south
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 33
+
+West and east pins are on M4 and north and south pins on M5. At a 0.192 um
+pitch the 151 east pins take 29 um of the 239.76 um edge.
+
+
+Layers and power
+================
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - level
+     - signal layers
+     - power
+   * - slice
+     - M1 to M5
+     - M1 and M2 rails, M5 straps, supply pins on M5
+   * - top
+     - M1 to M7
+     - M6 and M7 straps onto the slices' M5, M8 and M9 mesh
+
+The slices use no layer above M5. The top routes over them on M6 and M7 and
+keeps M8 and M9 for power, in the way that thick upper layers carry power and
+clock at chip level (Design Considerations for Regular Fabrics, section 4.3
+Density vs. Masks Trade Off). The memories' supply pins on M4 connect to the
+slice's M5 straps where the straps cross the macros.
+
+The static IR-drop limit of 2.5% per rail is shared between the levels, since
+their drops add. The slice may lose 1.0% from its M5 supply pins to any cell or
+macro pin, and the top 1.5% from its feed points to the slices' pins and its
+cells. At the 0.7 V typical supply that is 7.0 mV in the slice and 10.5 mV at
+the top. Each ``fakeram_256x128`` is taken at 2.0 mW and each
+``fakeram7_256x32`` at 0.8 mW, always active, which is 4.8 mW of memory in a
+slice and 38.4 mW in the block. The top is fed at points on its M9 straps on a
+40 um pitch, which stand for the chip's upper grid. Cell power comes from the
+workload run of the testbench.
+
+
+Clocks
+======
+
+``core_clk`` enters at the middle of the north edge (x = 233.50 um), which
+falls in the middle channel. Its trunk runs south in that channel to the
+middle of the spine and splits there into a balanced tree. One branch goes to
+each tap channel, and from there branches reach the ``core_clk`` pins of the
+four slices around it. The clock pin sits between the configuration and the
+output pins, near the middle of the slice's edge, so the two slices of a column
+pair are reached over nearly equal wires and the tree evens out the rest.
+Further branches clock the west strip, the spine registers and the east strip.
+
+Each slice's insertion delay at SS is fixed after its first clock tree run and
+stays the target from then on. The top's tree delays the top registers to the
+slices' pin arrival plus that insertion delay, so a top register and a slice
+register see the same mean clock arrival. The port budgets below are counted
+from that arrival.
+
+``hclk`` enters on the north edge near the AHB slave and clocks only the slave
+and the synchronizers on its side. The two clocks are asynchronous. The only
+paths between them are the request and acknowledge handshake, the ready level
+and the interrupt, each through a listed ``irc_sync2`` synchronizer.
+
+
+Port budgets
+============
+
+The top's budgets are those of the specification's limits, listed in the
+Jizera-IRC integration notes, section Port timing. At the top they leave the
+following time inside the block, after the setup uncertainty of 35 ps on
+``core_clk`` and 75 ps on ``hclk``.
+
+.. list-table:: Time left inside the top
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - budget (ps)
+     - left inside (ps)
+   * - ``bin_in_*`` to T0
+     - 460 input
+     - 1,143 - 460 - 35 = 648
+   * - E3 to ``bin_out_*``
+     - 570 output
+     - 1,143 - 570 - 35 = 538
+   * - ``ahb_*`` to the first register
+     - 1,100 input
+     - 2,500 - 1,100 - 75 = 1,325
+   * - last register to ``ahb_*`` and ``stat_irq``
+     - 1,100 output
+     - 2,500 - 1,100 - 75 = 1,325
+
+T0 and E3 sit in the strips a few microns from their pins, and the AHB pins are
+at most about 235 um from the slave. Each of these paths needs well under half
+of what it has.
+
+Slice port budgets
+------------------
+
+The slice's budgets split each cycle between the top's wires across the spine
+and the slice's path to or from its port registers. The delays below are
+estimates at SS with LVT cells and 5% OCV, from a static timing run of the
+worst spine path with the per-layer wire resistance and capacitance of the
+kit's platform, before any layout.
+
+A tap register drives the same bit of four slices. Its net runs from the tap
+channel west to the pin in one column and east to the pin in the other, then
+7 um north and south to the two rows. Because all slices have the same pin
+order, the two horizontal branches add up to one column pitch (114.05 um), and
+the longer one is under 109 um. Output bins come back the same way to the
+merge at A-out or B-out.
+
+.. list-table:: Worst spine paths at SS
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - top part (ps)
+     - slice part (ps)
+     - total (ps)
+   * - tap register, buffer, 109 um of M6, buffer, slice pin, buffer, slice
+       input register (setup included)
+     - 161
+     - 46
+     - 207
+   * - slice output register, buffer, slice pin, buffer, 116 um of M6, OR4
+       merge, A-out (setup included)
+     - 132
+     - 98
+     - 231
+
+Of 1,143 - 35 = 1,108 ps, the input path leaves 901 ps of slack and the output
+path 877 ps. Each side gets half of the slack on top of its own estimate, so
+the slice's input delay is 161 + 450 = 611 ps and its output delay is
+132 + 439 = 571 ps, rounded to the figures below. At FF the earliest arrival at
+a slice pin is 64 ps through the tap's buffers and about 44 ps from a register
+at the pins, and the shortest path from a slice pin to A-out is 42 ps. The
+minimum budgets stay below these figures.
+
+.. list-table:: Slice port budgets, mode func, ``core_clk``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - maximum (ps)
+     - minimum (ps)
+   * - inputs except ``core_clk``
+     - 600 input delay
+     - 30 input delay
+   * - outputs
+     - 570 output delay
+     - -20 output delay
+   * - input driver
+     - ``BUFx4f_ASAP7_75t_R``
+     -
+   * - output load
+     - 10 fF
+     -
+
+The slice then has 1,143 - 35 - 600 = 508 ps from a pin to its input register
+and 538 ps from its output register to a pin, against the 46 and 98 ps it
+needs. In mode shift each slice port has 3,000 ps of input and output delay,
+as at the top. Flat timing of the placed top with the slices' parasitics
+checks the split after layout.
+
+
+Scan
+====
+
+All flops are scan flops. Each slice has eight chains (``scan_in[7:0]`` to
+``scan_out[7:0]``), and the top has sixteen. Each top chain threads four
+slice chains and a share of the top's flops. Top chain c threads slice
+chain c of slices 0 to 3 for c from 0 to 7, and slice chain c - 8 of slices 4
+to 7 for c from 8 to 15, west to east along its row. The ``hclk`` flops sit at
+the head of one chain and are followed by a lockup latch before the first
+``core_clk`` flop. No chain passes between the clock domains without a lockup
+latch, and no chain ends on the first stage of a synchronizer. The
+synchronizers' first stages lie inside chains. The scan inputs and outputs are
+on the south edge. In mode shift both clocks run at 10 ns. The layout's scan
+step sets the final order by location, within these rules.
