@@ -517,6 +517,11 @@ being written. A configuration write reaches all bins that enter a slice
 after the core side performs the write. A bin already inside a slice keeps the
 values it captured. The window table is used at T1 only.
 
+The configuration fields reach the slices through registers in taps A and B,
+one stage per tap, because they cross the whole die. A write performed by the
+core side at core edge W therefore reaches every bin that T0 captured at edge
+W - 2 or later, in every slice alike.
+
 The exact bin at which a new value starts depends on when the write crosses
 into the core domain, which the synchronizers leave uncertain by a few cycles.
 Tests keep bins whose result depends on a write out of that window, as the

@@ -2,7 +2,7 @@
 package irc_slice_pkg;
 
   // Size engine multipliers (5 to 7)
-  localparam int ENGINE_MULTIPLIERS = 6;
+  localparam int ENGINE_MULTIPLIERS = 5;
 
   // Split multipliers over stages F1, F2 and S
   localparam int F1_MULTIPLIERS = (ENGINE_MULTIPLIERS == 7) ? 3 : 2;

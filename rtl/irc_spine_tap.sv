@@ -3,7 +3,8 @@ module irc_spine_tap
   import irc_pkg::*;
   import irc_slice_pkg::*;
 #(
-  parameter int LANES = SLICES
+  parameter int LANES = SLICES,
+  parameter int CONFIG_BITS = 68
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -15,6 +16,7 @@ module irc_spine_tap
   input  logic                     in_clear_valid,
   input  logic                     in_clear_all,
   input  logic [5:0]               in_clear_window,
+  input  logic [CONFIG_BITS-1:0]   in_config,
   output logic [LANES-1:0]         out_valid,
   output logic                     out_candidate,
   output logic [SLOT_BITS-1:0]     out_slot,
@@ -22,7 +24,8 @@ module irc_spine_tap
   output logic [BIN_TAG_BITS-1:0]  out_tag,
   output logic                     out_clear_valid,
   output logic                     out_clear_all,
-  output logic [5:0]               out_clear_window
+  output logic [5:0]               out_clear_window,
+  output logic [CONFIG_BITS-1:0]   out_config
 );
 
   // Register the controls
@@ -47,6 +50,11 @@ module irc_spine_tap
     out_slot <= in_slot;
     out_data <= in_data;
     out_tag <= in_tag;
+  end
+
+  // Register the configuration fields, which cross the die to the far slice columns
+  always_ff @(posedge clk) begin
+    out_config <= in_config;
   end
 
 endmodule
