@@ -1,0 +1,18 @@
+// Clock gate cell model
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input logic ENA,
+  input logic SE,
+  input logic CLK
+);
+
+  logic enable_latched;
+
+  // Open the latch while the clock is low
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
