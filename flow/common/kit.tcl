@@ -41,3 +41,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 set thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
 set_thread_count $thread_count
+
+# Name the stage's end checks when the build gives a file of them
+if {[info exists ::env(STAGE_CHECKS)] && $::env(STAGE_CHECKS) ne ""} {
+  source $::env(STAGE_CHECKS)
+}

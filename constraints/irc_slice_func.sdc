@@ -1,0 +1,35 @@
+# Slice constraints, mode func
+
+# Core clock
+create_clock -name core_clk -period 1143 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The memories have one typical view, used at every corner, so their delays are derated twice as much.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# Hold scan off: in this mode every flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads at the slice pins
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets from the mean clock arrival at the slice registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# Inputs from the spine taps, the configuration registers and the reset synchronizer of the
+# top, each taken by the slice's input register
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$core_outside -max 650 $inputs
+set_input_delay {*}$core_outside -min 0 $inputs
+
+# Outputs, straight from the slice's output register, to the egress registers A-out and B-out
+set_output_delay {*}$core_outside -max 620 [all_outputs]
+set_output_delay {*}$core_outside -min 0 [all_outputs]

@@ -1,0 +1,98 @@
+# Block top level
+include = "signoff/irc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[vars]
+slice = "build/irc_slice"
+
+[files]
+synth = "build/irc_top/synth.v"
+def = "build/irc_top/final.def"
+gds = "build/irc_top/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/irc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/irc_top_shift.sdc"]
+
+# Hardened slice, with the views that its layout writes, one session a corner
+[[macro]]
+name = "irc_slice"
+lef = "$slice/irc_slice.lef"
+gds = "$slice/final.gds"
+lib = { slow = "$slice/irc_slice_SS.lib", typical = "$slice/irc_slice_TT.lib", fast = "$slice/irc_slice_FF.lib" }
+
+# Memories inside the slices, with the project's models in place of the kit's, which OR the
+# write data into the word
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# Ports that the specification gives no budget in mode func
+[[timing.port]]
+name = ["core_clk", "hclk", "core_rst_n"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 1.100]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.460]
+output_ns = [0.0, 0.570]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous to both clocks and reaches only its two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "the tester holds the core reset inactive while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fabric.request"]
+reason = "the configuration request, a four-phase level, crosses into the core domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.held_address", "u_bridge_fabric.held_write", "u_bridge_fabric.held_data"]
+reason = "the held access stays still while the request is high, and the core side takes it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.acknowledge", "u_bridge_core.ready", "u_cfg_regs.irq"]
+reason = "the acknowledge, the core ready level and the interrupt cross into the fabric domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.read_data"]
+reason = "the read data stays still from the access until the acknowledge falls, and the slave takes it once the synchronized acknowledge is seen"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
