@@ -1,0 +1,114 @@
+# Project checks, included by the Makefile
+
+# Tools of the checks
+# The scripts are tool-neutral: the simulator command comes as a template with {files} (a
+# file list), {top} and {plusargs}, and the timing scripts run in the router's shell.
+PYTHON ?= python3
+CHECK_THREADS ?= 4
+CHECK_SIMULATOR := poppy sim -nospecify --threads $(CHECK_THREADS) -f {files} --top {top} {plusargs}
+CHECK_TIMER := laypnr -no_init -threads $(CHECK_THREADS) -exit
+CHECK_DIR := build/checks
+
+# Inputs
+# The checks read what the layout has written and build nothing themselves. Each fails on a
+# missing input. Give the routed files once they exist, for example
+#   make checks CHECK_TOP_NETLIST=build/irc_top/final.v CHECK_TOP_SPEF=build/irc_top/{speed}.spef ...
+# where {corner} (SS, FF) or {speed} (slow, fast) in a parasitics path names each corner's own file.
+CHECK_TOP_NETLIST ?= build/irc_top/3_place.v
+CHECK_SLICE_NETLIST ?= build/irc_slice/3_place.v
+CHECK_TOP_DEF ?= build/irc_top/3_place.def
+CHECK_SLICE_DEF ?= build/irc_slice/3_place.def
+CHECK_TOP_SPEF ?=
+CHECK_SLICE_SPEF ?=
+CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
+CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+CHECK_MODES := func shift
+CHECK_CORNERS := SS FF
+
+.PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-faults
+
+checks: check-scan check-xcheck check-flat-timing check-clocks
+
+# Scan shift through every chain of the netlists
+check-scan:
+	$(PYTHON) scripts/scan_shift.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) \
+	  --liberty $(CHECK_CELL_LIBERTY) --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan_shift \
+	  --simulator '$(CHECK_SIMULATOR)'
+
+# Four-state simulation of the RTL through both resets
+check-xcheck:
+	$(PYTHON) scripts/xcheck.py --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck --simulator '$(CHECK_SIMULATOR)'
+
+# Flat timing of the top with its slices, one session for each mode and corner
+# Every session runs even when an earlier one misses, and the summary lists them all.
+FLAT_ENV = FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) FLAT_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+  FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) FLAT_SLICE_SPEF=$(CHECK_SLICE_SPEF)
+check-flat-timing:
+	@mkdir -p $(CHECK_DIR)/flat_timing
+	@rm -f $(CHECK_DIR)/flat_timing/summary.txt
+	@failed=0; sessions=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    sessions=$$((sessions + 1)); \
+	    log=$(CHECK_DIR)/flat_timing/$${mode}_$${corner}.log; \
+	    echo "flat_timing: $$mode at $$corner"; \
+	    env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	      FLAT_REPORT=$(CHECK_DIR)/flat_timing/$${mode}_$${corner}.rpt \
+	      $(CHECK_TIMER) scripts/flat_timing.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	    grep -E '^flat_timing: (ESTIMATE|FAIL)' $$log || true; \
+	    grep -E '^flat_timing: (func|shift) (SS|FF) ' $$log >> $(CHECK_DIR)/flat_timing/summary.txt || true; \
+	  done; \
+	done; \
+	cat $(CHECK_DIR)/flat_timing/summary.txt; \
+	echo "flat_timing: $$failed of $$sessions sessions failed"; \
+	test $$failed -eq 0
+
+# Clock figures of both levels and the outline of the top
+check-clocks:
+	@mkdir -p $(CHECK_DIR)/clocks
+	@failed=0; \
+	for level in irc_slice irc_top; do \
+	  if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); \
+	  else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); fi; \
+	  CLOCK_LEVEL=$$level CLOCK_DEF=$$def CLOCK_SPEF=$$spef \
+	    $(CHECK_TIMER) scripts/clock_report.tcl > $(CHECK_DIR)/clocks/$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  grep '^clock_report:' $(CHECK_DIR)/clocks/$$level.log || echo "clock_report: $$level printed no figures"; \
+	done; \
+	test $$failed -eq 0
+
+# Bad inputs, each of which must fail its check with the message named
+# $(call expect_failure,NAME,MESSAGE,COMMAND)
+FAULT_DIR := $(CHECK_DIR)/faults
+define expect_failure
+	@echo "faults: $(1)"
+	@if $(3) > $(FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "faults: $(1) passed its check, which must fail it"; exit 1; \
+	elif ! grep -q '$(2)' $(FAULT_DIR)/$(1).log; then \
+	  tail -5 $(FAULT_DIR)/$(1).log; echo "faults: $(1) failed without '$(2)'"; exit 1; \
+	else \
+	  echo "faults: $(1) failed as it must: $$(grep -m1 '$(2)' $(FAULT_DIR)/$(1).log)"; \
+	fi
+endef
+
+check-faults:
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl_copy
+	awk -f tests/faults/scan_chain_cut.awk $(CHECK_TOP_NETLIST) > $(FAULT_DIR)/top_chain_cut.v
+	$(call expect_failure,scan_chain_cut,feeds nothing,$(PYTHON) scripts/scan_shift.py \
+	  --top $(FAULT_DIR)/top_chain_cut.v --slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_CELL_LIBERTY) \
+	  --models $(CHECK_MODELS) --work $(FAULT_DIR)/scan_chain_cut --simulator '$(CHECK_SIMULATOR)')
+	awk -f tests/faults/scan_enable_tied.awk $(CHECK_SLICE_NETLIST) > $(FAULT_DIR)/slice_enable_tied.v
+	$(call expect_failure,scan_enable_tied,chains failed,$(PYTHON) scripts/scan_shift.py \
+	  --top $(CHECK_TOP_NETLIST) --slice $(FAULT_DIR)/slice_enable_tied.v --liberty $(CHECK_CELL_LIBERTY) \
+	  --models $(CHECK_MODELS) --work $(FAULT_DIR)/scan_enable_tied --simulator '$(CHECK_SIMULATOR)')
+	cp -r rtl $(FAULT_DIR)/rtl_copy/
+	patch -s -p1 -d $(FAULT_DIR)/rtl_copy < tests/faults/xcheck_slave_reset.patch
+	$(call expect_failure,xcheck_slave_reset,unknown control outputs,$(PYTHON) scripts/xcheck.py \
+	  --root $(FAULT_DIR)/rtl_copy --models $(CHECK_MODELS) --work $(FAULT_DIR)/xcheck_slave_reset \
+	  --simulator '$(CHECK_SIMULATOR)')
+	$(call expect_failure,flat_timing_missing_spef,is missing,env $(FLAT_ENV) \
+	  FLAT_TOP_SPEF=$(FAULT_DIR)/irc_top.spef FLAT_SLICE_SPEF=$(FAULT_DIR)/irc_slice.spef \
+	  $(CHECK_TIMER) scripts/flat_timing.tcl)
+	awk -f tests/faults/slice_moved.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_slice_moved.def
+	$(call expect_failure,slice_moved,plain channel between,env CLOCK_LEVEL=irc_top \
+	  CLOCK_DEF=$(FAULT_DIR)/top_slice_moved.def $(CHECK_TIMER) scripts/clock_report.tcl)
+	@echo "faults: every bad input failed its check"
