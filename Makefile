@@ -1,0 +1,142 @@
+# Jizera-IRC build and checks
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+PYTHON ?= python3
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+STAMPS := build/stamps
+
+# Designs and constraints of the two levels
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
+SLICE_DESIGN := designs/irc_slice.json
+TOP_DESIGN := design.json
+SLICE_RTL := $(call design_field,$(SLICE_DESIGN),files)
+SLICE_INC := $(call design_field,$(SLICE_DESIGN),inc)
+TOP_RTL := $(call design_field,$(TOP_DESIGN),files)
+TOP_INC := $(call design_field,$(TOP_DESIGN),inc)
+SLICE_SDC := constraints/irc_slice_func.sdc
+TOP_SDC := constraints/irc_top_func.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Layout stages and results
+LAYOUT_PLACE_STAGES := floorplan scan place
+LAYOUT_FINISH_STAGES ?= clock_tree route finish
+SLICE_PLACED := build/irc_slice/3_place.def
+SLICE_PLACED_NETLIST := build/irc_slice/3_place.v
+SLICE_FINAL := build/irc_slice/final.def
+SLICE_VIEWS := $(foreach corner,SS TT FF,build/irc_slice/irc_slice_$(corner).lib) build/irc_slice/irc_slice.lef
+TOP_PLACED := build/irc_top/3_place.def
+TOP_FINAL := build/irc_top/final.def
+FLOW_COMMON := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
+SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
+TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl)
+
+# Library set
+-include build/kit/kit.mk
+include tools/tools.mk
+include tools/checks.mk
+
+.PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top equiv-slice \
+        early early-slice early-top signoff-slice signoff-top signoff test clean FORCE
+.DEFAULT_GOAL := all
+all: synth-slice synth-top
+
+# Input hashes
+# A stage reruns when the hash of its inputs changes, not their dates: each stamp is
+# rewritten only when its contents differ.
+define refresh_stamp
+	@mkdir -p $(STAMPS)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+KIT_SOURCES := $(shell $(PYTHON) scripts/kit_setup.py --sources 2>/dev/null)
+$(STAMPS)/kit.sum: FORCE
+	$(call refresh_stamp,scripts/kit_setup.py $(KIT_SOURCES),$(FLOW_HOME))
+$(STAMPS)/synth-slice.sum: build/kit/kit.mk FORCE
+	$(call refresh_stamp,$(SLICE_DESIGN) $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum,$(TOOL_VERSIONS) $(THREADS))
+$(STAMPS)/synth-top.sum: build/kit/kit.mk FORCE
+	$(call refresh_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(wildcard $(SLICE_VIEW_SS)),$(TOOL_VERSIONS) $(THREADS))
+$(STAMPS)/place-slice.sum: build/irc_slice/synth.v FORCE
+	$(call refresh_stamp,build/irc_slice/synth.v $(SDC_FILES) $(SLICE_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
+$(STAMPS)/layout-slice.sum: $(SLICE_PLACED) FORCE
+	$(call refresh_stamp,$(SLICE_PLACED) $(SDC_FILES) $(SLICE_FLOW),$(TOOL_VERSIONS))
+$(STAMPS)/views-slice.sum: $(SLICE_FINAL) FORCE
+	$(call refresh_stamp,$(SLICE_FINAL) $(SDC_FILES) $(SLICE_FLOW),$(TOOL_VERSIONS))
+$(STAMPS)/place-top.sum: build/irc_top/synth.v $(SLICE_VIEWS) FORCE
+	$(call refresh_stamp,build/irc_top/synth.v $(SLICE_VIEWS) $(SDC_FILES) $(TOP_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
+$(STAMPS)/layout-top.sum: $(TOP_PLACED) FORCE
+	$(call refresh_stamp,$(TOP_PLACED) $(SDC_FILES) $(TOP_FLOW),$(TOOL_VERSIONS))
+$(STAMPS)/equiv-slice.sum: $(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v FORCE
+	$(call refresh_stamp,$(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v $(SLICE_DESIGN) $(SLICE_RTL) tools/drop_ports.py tools/equiv_job.py $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
+
+# Library set
+build/kit/kit.mk: $(STAMPS)/kit.sum
+	$(PYTHON) scripts/kit_setup.py
+kit: build/kit/kit.mk
+
+# Synthesis
+synth-slice: build/irc_slice/synth.v
+synth-top: build/irc_top/synth.v
+
+# Layout
+place-slice: $(SLICE_PLACED)
+place-top: $(TOP_PLACED)
+layout-slice: $(SLICE_FINAL)
+views-slice: $(SLICE_VIEWS)
+layout-top: $(TOP_FINAL)
+
+# Equivalence of the slice netlist with its RTL
+equiv-slice: build/irc_slice/equiv/report.json
+
+# Sign-off
+# Every run has a folder of its own. The early runs take the placed slice and the
+# synthesized top.
+early: early-slice early-top
+early-slice: $(SLICE_PLACED)
+	signoff run signoff/irc_slice.toml -j $(THREADS) --early $(SLICE_PLACED) --out build/signoff/irc_slice.early
+early-top: build/irc_top/synth.v
+	signoff run signoff/irc_top.toml -j $(THREADS) --early build/irc_top/synth.v --out build/signoff/irc_top.early
+signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS)
+	signoff run signoff/irc_slice.toml -j $(THREADS) --out build/signoff/irc_slice
+signoff-top: signoff-slice $(TOP_FINAL)
+	signoff run signoff/irc_top.toml -j $(THREADS) --out build/signoff/irc_top
+signoff: signoff-top
+	$(MAKE) --no-print-directory checks
+
+# Tests run on every landing
+# Each step runs even when an earlier one fails, but for the steps that need the placed slice,
+# and the last line counts them. The mutants take about 13 of the 20 minutes.
+TEST_STEPS := top-bench place-slice equiv-slice early-slice early-top floorplan-check
+BENCH_CHECKS := lock,design,bench,mutants
+test-top-bench:
+	signoff run signoff/irc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/irc_top.bench
+test-place-slice: place-slice
+test-equiv-slice: equiv-slice
+test-early-slice: early-slice
+test-early-top: early-top
+test-floorplan-check: $(SLICE_PLACED)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/slice/settings.tcl \
+	  --limits signoff/irc_slice.limits.toml --lef build/kit/lef $(SLICE_PLACED)
+PLACED_STEPS := equiv-slice early-slice floorplan-check
+test:
+	@passed=0; failed=0; placed=yes; \
+	for step in $(TEST_STEPS); do \
+	  echo "test: $$step"; \
+	  if [ $$placed = no ] && [[ " $(PLACED_STEPS) " == *" $$step "* ]]; then \
+	    failed=$$((failed + 1)); echo "test: $$step FAILED, as the slice was not placed"; continue; fi; \
+	  if $(MAKE) --no-print-directory test-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "test: $$step FAILED"; [ $$step != place-slice ] || placed=no; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/irc_slice build/irc_top build/signoff $(STAMPS)
+
+FORCE:
