@@ -121,8 +121,8 @@ test-equiv-slice: equiv-slice
 test-early-slice: early-slice
 test-early-top: early-top
 test-floorplan-check: $(SLICE_PLACED)
-	$(PYTHON) scripts/check_floorplan.py --settings flow/slice/settings.tcl \
-	  --limits signoff/irc_slice.limits.toml --lef build/kit/lef $(SLICE_PLACED)
+	$(PYTHON) scripts/check_floorplan.py $(SLICE_PLACED) --settings flow/slice/settings.tcl \
+	  --limits signoff/irc_slice.limits.toml --lef build/kit/lef
 PLACED_STEPS := equiv-slice early-slice floorplan-check
 test:
 	@passed=0; failed=0; placed=yes; \
