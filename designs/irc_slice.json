@@ -66,7 +66,9 @@
       "+test=config_writes",
       "+test=ahb_errors",
       "+test=reset_first_access",
-      "+test=short_fabric_reset"
+      "+test=short_fabric_reset",
+      "+test=window_sweep",
+      "+test=quiet_floor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -9,12 +9,13 @@ import os
 import random
 import sys
 
-from irc_model import (ACCESS_FINISH_MAX, ACCESS_KINDS, ACCESS_LANDING_MAX, ADDRESS, BLOCK_ID, CORE_READY_CYCLES,
-                       CORE_RESET_ASSERT_EDGES, CORE_RESET_RELEASE_EDGES, FABRIC_GUARD_CYCLES,
+from irc_model import (ACCESS_FINISH_MAX, ACCESS_KINDS, ACCESS_LANDING_MAX, ADDRESS, BLOCK_ID, CANDIDATE_SPACING,
+                       CORE_READY_CYCLES, CORE_RESET_ASSERT_EDGES, CORE_RESET_RELEASE_EDGES, FABRIC_GUARD_CYCLES,
                        FABRIC_RESET_RELEASE_EDGES, FABRIC_SYNC_EDGES, LATENCY, OP_ARG_BACK_TO_BACK, OP_ARG_BACKGROUND,
                        OP_CORE_RESET, OP_END, OP_FABRIC_RESET, OP_FIRST_READ, OP_FIRST_WRITE, OP_READ, OP_READ_ANY,
-                       OP_READ_ERROR, OP_WRITE, OP_WRITE_ERROR, TIMING_SLACK, WINDOW_BASE, Op, Schedule, Timing,
-                       check_independent, hclk_to_core, irq_intervals, make_tag, statuses, tag_fields, window_fields, window_word)
+                       OP_READ_ERROR, OP_WRITE, OP_WRITE_ERROR, QUEUE_DEPTH, QUEUE_HOLD_CYCLES, SLICES, TIMING_SLACK,
+                       WINDOW_BASE, WINDOWS, Op, Schedule, Timing, check_independent, hclk_to_core, irq_intervals,
+                       make_tag, statuses, tag_fields, window_fields, window_word)
 from irc_engine_model import pack_bin
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
@@ -86,6 +87,8 @@ class Case:
         self.free_at = 0
         self.windows = []
         self.round_start = {}
+        self.last_candidate = [None] * SLICES
+        self.dealt = [[] for _ in range(SLICES)]
 
     # Operations
 
@@ -144,6 +147,29 @@ class Case:
             self.add_bin(cycle, carrier, bin_index, round_index, sos)
             self.round_start.setdefault(round_index, cycle)
             cycle += spacing
+        return cycle
+
+    def pace(self, items, start, candidate):
+        """Send items as early as the dealing allows with no order error or redirect; return the next cycle.
+
+        candidate(carrier, bin) tells which items the window table makes candidates.
+        """
+        cycle = start
+        for carrier, bin_index, round_index, sos in items:
+            target = bin_index % SLICES
+            if self.bins:
+                cycle = max(cycle, self.bins[-1][0] + SPACING)
+            if candidate(carrier, bin_index) and self.last_candidate[target] is not None:
+                cycle = max(cycle, self.last_candidate[target] + CANDIDATE_SPACING)
+            held = [dealt for dealt in self.dealt[target] if dealt > cycle - QUEUE_HOLD_CYCLES]
+            if len(held) >= QUEUE_DEPTH:
+                cycle = max(cycle, held[-QUEUE_DEPTH] + QUEUE_HOLD_CYCLES)
+            self.add_bin(cycle, carrier, bin_index, round_index, sos)
+            self.round_start.setdefault(round_index, cycle)
+            self.dealt[target].append(cycle)
+            if candidate(carrier, bin_index):
+                self.last_candidate[target] = cycle
+            cycle += SPACING
         return cycle
 
     def repeat_bin(self, cycle, delay=2):
@@ -682,8 +708,100 @@ def short_fabric_reset():
     return case
 
 
+def sweep_layout():
+    """Return (carrier, first bin) of all 64 windows, 192 bins apart on each carrier, first bins of every residue."""
+    layout = []
+    for index in range(WINDOWS):
+        carrier = index % 12
+        layout.append((carrier, 192 * (index // 12) + 16 * (11 - carrier) + 1 + index % 8))
+    return layout
+
+
+def sweep_round(layout, round_index, offsets=range(32)):
+    """Yield the bins at offsets of every window, the bins just outside each one and one on another carrier."""
+    for carrier, first in layout:
+        yield carrier, first - 1, round_index, True
+        for offset in offsets:
+            yield carrier, first + offset, round_index, False
+            if offset == 0:
+                yield (carrier + 6) % 12, first + 4, round_index, False
+        yield carrier, first + 32, round_index, False
+
+
+def window_sweep():
+    case = Case("window_sweep", 1111, "all 64 windows enabled, each cleared alone, every slot of every slice "
+                "probed after each clear, then all disabled")
+    layout = sweep_layout()
+    enabled = set(range(WINDOWS))
+
+    def candidate(carrier, bin_index):
+        return any(layout[index][0] == carrier and 0 <= bin_index - layout[index][1] < 32 for index in enabled)
+
+    # Flag every candidate of a valid slot and erase it, so each output tells whether its slot was valid
+    writes = [("FLAG_RATIO", 0), ("ERASE_RATIO", 0)]
+    writes += [(("WINDOW", index), window_word(first, 32, carrier)) for index, (carrier, first) in enumerate(layout)]
+    ready = case.configure(FIRST_OP, writes)
+    case.read(ready, ("WINDOW", 42))
+    case.read(ready, ("WINDOW", 21))
+
+    # Seed every slot
+    end = case.pace(sweep_round(layout, 0), case.free_at + TIMING_SLACK + 8, candidate)
+
+    # Clear the windows of even weight alone, then the others, probing every slot after each group
+    even = [index for index in range(WINDOWS) if bin(index).count("1") % 2 == 0]
+    odd = [index for index in range(WINDOWS) if index not in even]
+    for round_index, group in ((1, even), (2, odd)):
+        at = case.quiet(end, ACCESS_SPAN, case.in_windows())
+        for index in group:
+            case.write(at, "CLEAR", 0x80 | index)
+        end = case.pace(sweep_round(layout, round_index), case.free_at + TIMING_SLACK + 8, candidate)
+
+    # Clear every slot and probe again
+    at = case.quiet(end, ACCESS_SPAN, case.in_windows())
+    case.write(at, "CLEAR", 0x100)
+    end = case.pace(sweep_round(layout, 3), case.free_at + TIMING_SLACK + 8, candidate)
+
+    # Disable every window, so no bin of the last round is a candidate
+    at = case.quiet(end, ACCESS_SPAN, case.in_windows())
+    for index, (carrier, first) in enumerate(layout):
+        case.window(at, index, carrier, first, 32, enable=False)
+    enabled.clear()
+    case.read(case.free_at, ("WINDOW", 37))
+    end = case.pace(sweep_round(layout, 4, (0, 9, 18, 31)), case.free_at + TIMING_SLACK + 8, candidate)
+
+    for register in ("CANDIDATE_COUNT", "ORDER_COUNT", "REDIRECT_COUNT", "STATUS"):
+        case.read(end + 16, register)
+    return case
+
+
+def quiet_floor():
+    case = Case("quiet_floor", 1212, "bins near the noise floor, so that steps of one or two in the floor decide flags")
+    radio = case.radio
+    radio.amplitude = 48.0
+    radio.noise = 12.0
+    radio.interferer(2, 40, 8, width=3, rounds=range(5, 64, 4))
+    radio.interferer(9, 716, 14, width=2, rounds=range(9, 13))
+    ready = case.configure(FIRST_OP, [
+        ("SHIFTS", 0x311), ("FLAG_RATIO", 0x014), ("ERASE_RATIO", 0x080), ("LOADING", 0x0400),
+        (("WINDOW", 12), window_word(24, 32, 2)), (("WINDOW", 13), window_word(56, 32, 2)),
+        (("WINDOW", 40), window_word(688, 32, 9)), (("WINDOW", 41), window_word(720, 32, 9)),
+    ])
+    plan = [(2, 16, 80), (9, 680, 80)]
+    end = case.lay(bands(range(24), plan), ready + 8)
+
+    # Step the floor by other shifts and ratios
+    for round_index, (register, value) in zip((8, 14, 18), (("SHIFTS", 0x301), ("SHIFTS", 0x2F2),
+                                                             ("FLAG_RATIO", 0x011))):
+        at = case.quiet(case.round_start[round_index], ACCESS_SPAN, case.in_windows())
+        case.write(at, register, value)
+
+    for register in ("CANDIDATE_COUNT", "STATUS"):
+        case.read(end + 16, register)
+    return case
+
+
 SCENARIOS = [workload, core_reset, fabric_reset, short_symbol, overrun_overlap, window_rewrite, config_writes,
-             ahb_errors, reset_first_access, short_fabric_reset]
+             ahb_errors, reset_first_access, short_fabric_reset, window_sweep, quiet_floor]
 
 
 # Output
