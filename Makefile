@@ -25,10 +25,12 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Layout stages and results
 LAYOUT_PLACE_STAGES := floorplan scan place
-LAYOUT_FINISH_STAGES ?= clock_tree route finish
+SLICE_FINISH_STAGES := cts global_route route finish eco
+TOP_FINISH_STAGES := cts global_route route finish
 SLICE_PLACED := build/irc_slice/3_place.def
 SLICE_PLACED_NETLIST := build/irc_slice/3_place.v
-SLICE_FINAL := build/irc_slice/final.def
+SLICE_FINAL := build/irc_slice/7_eco.def
+SLICE_GDS := build/irc_slice/7_eco.gds
 SLICE_VIEWS := $(foreach corner,SS TT FF,build/irc_slice/irc_slice_$(corner).lib) build/irc_slice/irc_slice.lef
 TOP_PLACED := build/irc_top/3_place.def
 TOP_FINAL := build/irc_top/final.def
@@ -87,7 +89,7 @@ synth-top: build/irc_top/synth.v
 # Layout
 place-slice: $(SLICE_PLACED)
 place-top: $(TOP_PLACED)
-layout-slice: $(SLICE_FINAL)
+layout-slice: $(SLICE_FINAL) $(SLICE_GDS)
 views-slice: $(SLICE_VIEWS)
 layout-top: $(TOP_FINAL)
 
@@ -102,7 +104,7 @@ early-slice: $(SLICE_PLACED)
 	signoff run signoff/irc_slice.toml -j $(THREADS) --early $(SLICE_PLACED) --out build/signoff/irc_slice.early
 early-top: build/irc_top/synth.v
 	signoff run signoff/irc_top.toml -j $(THREADS) --early build/irc_top/synth.v --out build/signoff/irc_top.early
-signoff-slice: $(SLICE_FINAL) $(SLICE_VIEWS)
+signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
 	signoff run signoff/irc_slice.toml -j $(THREADS) --out build/signoff/irc_slice
 signoff-top: signoff-slice $(TOP_FINAL)
 	signoff run signoff/irc_top.toml -j $(THREADS) --out build/signoff/irc_top

@@ -4,8 +4,8 @@ design = "designs/irc_slice.json"
 
 [files]
 synth = "build/irc_slice/synth.v"
-def = "build/irc_slice/final.def"
-gds = "build/irc_slice/final.gds"
+def = "build/irc_slice/7_eco.def"
+gds = "build/irc_slice/7_eco.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,40 @@
+# Repairs shared by the stages after placement
+
+# List the buffers in the tree of a net
+proc net_buffers {net} {
+  set buffers {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+# Repair slew and load with margins for extraction, the scan enable tree too
+# The scan enable buffers are kept from removal, since no timing holds them under case analysis,
+# so they are freed for this repair alone and kept again with any buffer that it adds. Under case
+# analysis the router also takes the tree's slews as settled, which the sign-off timer does not,
+# so the case analysis is lifted for the repair and each mode's constraints are read again after.
+proc repair_design_margins {block scan_enable_port slew_margin cap_margin modes} {
+  set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+  foreach buffer [net_buffers $scan_enable_net] {
+    $buffer setDoNotTouch 0
+  }
+  foreach {mode sdc} $modes {
+    set_scene [mode_scene $modes $mode]
+    unset_case_analysis [get_ports $scan_enable_port]
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_mode_constraints $modes
+  set buffers [net_buffers $scan_enable_net]
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "repair: $scan_enable_port drives [llength $buffers] buffers"
+}
