@@ -59,23 +59,33 @@ $(SLICE_PLACED) $(SLICE_PLACED_NETLIST) &: $(STAMPS)/place-slice.sum
 	$(call layout_stages,irc_slice,slice,$(LAYOUT_PLACE_STAGES),$(SLICE_LAYOUT_ENV))
 
 $(SLICE_FINAL): $(STAMPS)/layout-slice.sum
-	$(call layout_stages,irc_slice,slice,$(LAYOUT_FINISH_STAGES),$(SLICE_LAYOUT_ENV))
+	$(call layout_stages,irc_slice,slice,$(SLICE_FINISH_STAGES),$(SLICE_LAYOUT_ENV))
+
+# GDS of the slice from its routed DEF and the cells' layouts; the memories have none
+$(SLICE_GDS): $(SLICE_FINAL) flow/common/merge_gds.py
+	@echo "layout: irc_slice GDS"
+	@$(PYTHON) flow/common/merge_gds.py --def $(SLICE_FINAL) --top irc_slice \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)) $(addprefix --gds ,$(KIT_CELL_GDS)) \
+	  --allow-empty 'fakeram.*' --out $(@:.gds=.part.gds) > build/irc_slice/gds.log 2>&1 || { tail -20 build/irc_slice/gds.log; exit 1; }
+	@mv $(@:.gds=.part.gds) $@
 
 # Timing views of the slice, one session a corner, so that each corner's view has its own
 # clock-to-output times
 $(SLICE_VIEWS) &: $(STAMPS)/views-slice.sum
 	@for corner in SS TT FF; do \
 	  echo "layout: irc_slice views at $$corner"; \
-	  env $(SLICE_LAYOUT_ENV) CORNER=$$corner ABSTRACT_SOURCE=$(basename $(notdir $(SLICE_FINAL))) \
-	    $(ROUTER_RUN) build/irc_slice/abstract_$$corner.run.json -exit flow/slice/abstract.tcl \
-	    > build/irc_slice/abstract_$$corner.log 2>&1 || { tail -30 build/irc_slice/abstract_$$corner.log; exit 1; }; \
+	  env $(SLICE_LAYOUT_ENV) CORNER=$$corner VIEWS_SOURCE=$(basename $(notdir $(SLICE_FINAL))) \
+	    STAGE_CHECKS=tools/hooks/views.tcl \
+	    $(ROUTER_RUN) build/irc_slice/views_$$corner.run.json -exit flow/slice/views.tcl \
+	    > build/irc_slice/views_$$corner.log 2>&1 || { tail -30 build/irc_slice/views_$$corner.log; exit 1; }; \
 	done
 
 $(TOP_PLACED): $(STAMPS)/place-top.sum
 	$(call layout_stages,irc_top,top,$(LAYOUT_PLACE_STAGES),$(TOP_LAYOUT_ENV))
 
 $(TOP_FINAL): $(STAMPS)/layout-top.sum
-	$(call layout_stages,irc_top,top,$(LAYOUT_FINISH_STAGES),$(TOP_LAYOUT_ENV))
+	$(call layout_stages,irc_top,top,$(TOP_FINISH_STAGES),$(TOP_LAYOUT_ENV))
 
 # Equivalence of the slice
 # The checker refuses paths through links and inputs in its working folder, so it runs in the

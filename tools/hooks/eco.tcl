@@ -1,0 +1,5 @@
+# ECO stage on the routed layout: router options and end checks
+# The allowed messages are those of the detailed routing stage (tools/hooks/route.tcl).
+set HOLD_REPAIR_OPTIONS {-hold_missed_only}
+check_run -allow {STA-1140:fakeram STA-1122:XOR2 STA-1122:XNOR2 STA-1556 DRT-9890 ANT-9700} \
+  {placement power_grid clocked timed setup hold limits routed route_violations antennas}

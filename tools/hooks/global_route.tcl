@@ -1,0 +1,5 @@
+# Global routing stage: router options and end checks
+# The allowed messages are those of the clock tree stage (tools/hooks/cts.tcl).
+set HOLD_REPAIR_OPTIONS {-hold_missed_only}
+check_run -allow {STA-1140:fakeram STA-1122:XOR2 STA-1122:XNOR2 STA-1556} \
+  {placement power_grid clocked timed setup hold limits}
