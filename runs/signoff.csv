@@ -1,0 +1,15 @@
+name,figure,value
+irc_slice,bench_cycles_per_bin,4
+irc_slice,bench_latency_cycles,128
+irc_slice,cell_area_um2,4733.73
+irc_slice,core_area_um2,12207.1
+irc_slice,die_area_um2,12314.4
+irc_slice,excepted_endpoints,0
+irc_slice,exceptions,2
+irc_slice,hold_slack_ns,0.006912
+irc_slice,period_ns,1.143
+irc_slice,power_mw,16.2466
+irc_slice,setup_slack_ns,0.062632
+irc_slice,synth_cells,29063
+irc_slice,timed_endpoints,26876
+irc_slice,wire_length_um,223236
