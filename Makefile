@@ -21,7 +21,8 @@ TOP_RTL := $(call design_field,$(TOP_DESIGN),files)
 TOP_INC := $(call design_field,$(TOP_DESIGN),inc)
 SLICE_SDC := constraints/irc_slice_func.sdc
 TOP_SDC := constraints/irc_top_func.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+SLICE_SDC_FILES := $(wildcard constraints/irc_slice_*.sdc)
+TOP_SDC_FILES := $(wildcard constraints/irc_top_*.sdc)
 
 # Layout stages and results
 LAYOUT_PLACE_STAGES := floorplan scan place
@@ -33,7 +34,8 @@ SLICE_FINAL := build/irc_slice/7_eco.def
 SLICE_GDS := build/irc_slice/7_eco.gds
 SLICE_VIEWS := $(foreach corner,SS TT FF,build/irc_slice/irc_slice_$(corner).lib) build/irc_slice/irc_slice.lef
 TOP_PLACED := build/irc_top/3_place.def
-TOP_FINAL := build/irc_top/final.def
+TOP_FINAL := build/irc_top/6_final.def
+TOP_GDS := build/irc_top/6_final.gds
 FLOW_COMMON := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
 SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
 TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl)
@@ -65,15 +67,15 @@ $(STAMPS)/synth-slice.sum: build/kit/kit.mk FORCE
 $(STAMPS)/synth-top.sum: build/kit/kit.mk FORCE
 	$(call refresh_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(wildcard $(SLICE_VIEW_SS)),$(TOOL_VERSIONS) $(THREADS))
 $(STAMPS)/place-slice.sum: build/irc_slice/synth.v FORCE
-	$(call refresh_stamp,build/irc_slice/synth.v $(SDC_FILES) $(SLICE_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
+	$(call refresh_stamp,build/irc_slice/synth.v $(SLICE_SDC_FILES) $(SLICE_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-slice.sum: $(SLICE_PLACED) FORCE
-	$(call refresh_stamp,$(SLICE_PLACED) $(SDC_FILES) $(SLICE_FLOW),$(TOOL_VERSIONS))
+	$(call refresh_stamp,$(SLICE_PLACED) $(SLICE_SDC_FILES) $(SLICE_FLOW),$(TOOL_VERSIONS))
 $(STAMPS)/views-slice.sum: $(SLICE_FINAL) FORCE
-	$(call refresh_stamp,$(SLICE_FINAL) $(SDC_FILES) $(SLICE_FLOW),$(TOOL_VERSIONS))
+	$(call refresh_stamp,$(SLICE_FINAL) $(SLICE_SDC_FILES) $(SLICE_FLOW),$(TOOL_VERSIONS))
 $(STAMPS)/place-top.sum: build/irc_top/synth.v $(SLICE_VIEWS) FORCE
-	$(call refresh_stamp,build/irc_top/synth.v $(SLICE_VIEWS) $(SDC_FILES) $(TOP_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
+	$(call refresh_stamp,build/irc_top/synth.v $(SLICE_VIEWS) $(TOP_SDC_FILES) $(TOP_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-top.sum: $(TOP_PLACED) FORCE
-	$(call refresh_stamp,$(TOP_PLACED) $(SDC_FILES) $(TOP_FLOW),$(TOOL_VERSIONS))
+	$(call refresh_stamp,$(TOP_PLACED) $(TOP_SDC_FILES) $(TOP_FLOW),$(TOOL_VERSIONS))
 $(STAMPS)/equiv-slice.sum: $(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v FORCE
 	$(call refresh_stamp,$(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v $(SLICE_DESIGN) $(SLICE_RTL) tools/drop_ports.py tools/equiv_job.py $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 
@@ -91,7 +93,7 @@ place-slice: $(SLICE_PLACED)
 place-top: $(TOP_PLACED)
 layout-slice: $(SLICE_FINAL) $(SLICE_GDS)
 views-slice: $(SLICE_VIEWS)
-layout-top: $(TOP_FINAL)
+layout-top: $(TOP_FINAL) $(TOP_GDS)
 
 # Equivalence of the slice netlist with its RTL
 equiv-slice: build/irc_slice/equiv/report.json
@@ -106,7 +108,7 @@ early-top: build/irc_top/synth.v
 	signoff run signoff/irc_top.toml -j $(THREADS) --early build/irc_top/synth.v --out build/signoff/irc_top.early
 signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
 	signoff run signoff/irc_slice.toml -j $(THREADS) --out build/signoff/irc_slice
-signoff-top: signoff-slice $(TOP_FINAL)
+signoff-top: signoff-slice $(TOP_FINAL) $(TOP_GDS)
 	signoff run signoff/irc_top.toml -j $(THREADS) --out build/signoff/irc_top
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
@@ -115,7 +117,7 @@ signoff: signoff-top
 # Each step runs even when an earlier one fails, but for the steps that need the placed slice,
 # and the last line counts them. The mutants take about 13 of the 20 minutes.
 TEST_STEPS := top-bench place-slice equiv-slice early-slice early-top floorplan-check
-BENCH_CHECKS := lock,design,bench,mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-top-bench:
 	signoff run signoff/irc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/irc_top.bench
 test-place-slice: place-slice

@@ -46,6 +46,16 @@ set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_output_delay {*}$fabric_outside -max 1100 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
+# AHB inputs that the slave never reads
+# htrans[0] only tells SEQ from NONSEQ, and hwdata[30:20] lie above every register field, so
+# these ports reach no logic. Their delays name the clock alone: with a reference pin the timer
+# takes each unloaded input as an untimed path end.
+set ahb_unread [get_ports {ahb_htrans[0] ahb_hwdata[20] ahb_hwdata[21] ahb_hwdata[22] ahb_hwdata[23]
+  ahb_hwdata[24] ahb_hwdata[25] ahb_hwdata[26] ahb_hwdata[27] ahb_hwdata[28] ahb_hwdata[29]
+  ahb_hwdata[30]}]
+set_input_delay -clock hclk -max 1100 $ahb_unread
+set_input_delay -clock hclk -min 0 $ahb_unread
+
 # Fabric reset, deasserted by the fabric on hclk like any AHB input
 set_input_delay {*}$fabric_outside -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
@@ -55,14 +65,23 @@ set_output_delay {*}$fabric_outside -max 1100 [get_ports stat_irq]
 set_output_delay {*}$fabric_outside -min 0 [get_ports stat_irq]
 
 # Scan chains, which carry no data in this mode, keep the bin budgets
-set_input_delay {*}$core_outside -max 460 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in*}]
+# Chain 8 starts on the fabric-clock flops, so its input takes the AHB budget on hclk.
+set scan_core_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+  scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15]}]
+set_input_delay {*}$core_outside -max 460 $scan_core_inputs
+set_input_delay {*}$core_outside -min 0 $scan_core_inputs
+set_input_delay {*}$fabric_outside -max 1100 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$core_outside -max 570 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
 # Core reset
 # The pin is asynchronous to both clocks and reaches only the two-flop synchronizer in the
-# core domain, so its path is bounded to one core period and has no hold check.
+# core domain, so its path is bounded to one core period and has no hold check. The input delay of
+# zero only ties the pin to the core clock, so that the synchronizer's first stage counts as
+# a timed endpoint.
+set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay 1143 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

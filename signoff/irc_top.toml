@@ -8,8 +8,8 @@ slice = "build/irc_slice"
 
 [files]
 synth = "build/irc_top/synth.v"
-def = "build/irc_top/final.def"
-gds = "build/irc_top/final.gds"
+def = "build/irc_top/6_final.def"
+gds = "build/irc_top/6_final.gds"
 
 # Modes
 [[mode]]
@@ -24,7 +24,7 @@ sdc = ["constraints/irc_top_shift.sdc"]
 [[macro]]
 name = "irc_slice"
 lef = "$slice/irc_slice.lef"
-gds = "$slice/final.gds"
+gds = "$slice/7_eco.gds"
 lib = { slow = "$slice/irc_slice_SS.lib", typical = "$slice/irc_slice_TT.lib", fast = "$slice/irc_slice_FF.lib" }
 
 # Memories inside the slices, with the project's models in place of the kit's, which OR the

@@ -38,3 +38,25 @@ proc repair_design_margins {block scan_enable_port slew_margin cap_margin modes}
   }
   puts "repair: $scan_enable_port drives [llength $buffers] buffers"
 }
+
+# Run a repair with the scan output buffers free to be sized
+# Each buffer stands by the last flop of its chain and drives the wire to its port, which may
+# cross the die. It is kept from removal, so it is freed for the repair and kept again after.
+proc repair_scan_outputs {block scan_out_port repair} {
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match "${scan_out_port}\\\[*" [$bterm getName]]} {
+      continue
+    }
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend buffers [$driver getInst]
+      [$driver getInst] setDoNotTouch 0
+    }
+  }
+  uplevel 1 $repair
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
+  }
+  puts "repair: [llength $buffers] scan output buffers sized with the repair"
+}

@@ -16,7 +16,7 @@ set SLICE_PATTERN {u_slice_*}
 set SLICE_COLUMNS 4
 set WEST_STRIP 14.0
 set EAST_STRIP 8.0
-set SPINE 14.0
+set SPINE 18.0
 set CHANNEL 10.0
 set MAX_CHANNEL 12.0
 set EDGE_MARGIN 2.7
@@ -66,13 +66,16 @@ set M8_M9_CUT_PITCH 0.114
 # Each group lists its ports in order, the edge, the layer and its stretch of the edge in
 # microns. A stretch named spine is centred on the spine, centre is the middle of the edge, and
 # a negative end counts back from the far corner.
+# The AHB pins stand over the west strip, whose north end holds the slave, and the fabric reset
+# beside the three outputs that it forces while it is low, since those paths run from pin to pin
+# within the AHB budgets.
 set SPINE_PIN_SPAN 60.0
 set IO_PIN_SIZE {0.032 0.128}
 set IO_PIN_GROUPS {
   {{bin_in_valid bin_in_tag* bin_in_data*} left M4 spine}
   {{bin_out_valid bin_out_status* bin_out_tag* bin_out_data*} right M4 spine}
-  {{hresetn hclk ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
-    ahb_hreadyout ahb_hresp ahb_hrdata* stat_irq} top M7 {1.0 60.0}}
+  {{hclk ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
+    hresetn ahb_hreadyout ahb_hresp stat_irq ahb_hrdata*} top M7 {0.3 15.0}}
   {{core_rst_n core_clk} top M7 centre}
   {{scan_en scan_in*} bottom M7 {10.0 100.0}}
   {{scan_out*} bottom M7 {-100.0 -10.0}}
@@ -104,3 +107,5 @@ set SCAN_PLACE_DENSITY 0.55
 
 # Placement
 set PLACE_DENSITY 0.55
+set PLACE_SETUP_MARGIN 20
+set CLOCK_ROOT_OPENING 20.0

@@ -1,0 +1,50 @@
+# Top settings after placement
+
+# Router options
+# Options that only the router in use takes, such as a skew bound for its tree builder, come
+# from the stage's hook in the build, which sets these lists; the stages pass them on.
+foreach name {CLOCK_TREE_OPTIONS HOLD_REPAIR_OPTIONS} {
+  if {![info exists $name]} {
+    set $name {}
+  }
+}
+
+# Modes and corners
+set SHIFT_SDC_FILE [expr {[info exists ::env(SHIFT_SDC_FILE)] ? $::env(SHIFT_SDC_FILE) \
+                            : [string map {_func.sdc _shift.sdc} $SDC_FILE]}]
+set TIMING_MODES [list func $SDC_FILE shift $SHIFT_SDC_FILE]
+
+# Clock tree
+# LVT buffers only, so that the tree keeps to the RVT and LVT set. Trunks cross the slices on
+# M6 and M7, above the slices' own layers.
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER BUFx12_ASAP7_75t_L
+set CLOCK_WIRE_LAYER M6
+set CLOCK_LAYERS M4-M7
+set CLOCK_DELAY_BUFFER BUFx2_ASAP7_75t_L
+
+# Slice insertion delay
+# The slice's clock pin reaches its registers this late at each corner, in ps. The figure is
+# taken from the slice's timing view (max_clock_tree_path at a sharp edge) where the view has
+# one; these values, from the slice's own clock tree, stand in for a view without it. The top's
+# registers are balanced to the slice pins' arrival plus this delay.
+set SLICE_INSERTION_DELAY {SS 262.5 FF 152.7 TT 195.0}
+set SLICE_BALANCE_TOLERANCE 15
+
+# Timing repair
+set SLEW_MARGIN 30
+set CAP_MARGIN 20
+set SETUP_MARGIN 15
+set HOLD_MARGIN 5
+set HOLD_BUFFERS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+set GLOBAL_ROUTE_ADJUSTMENT 0.0
+set GLOBAL_ROUTE_ITERATIONS 100
+set ROUTED_SETUP_MARGIN 5
+set GLOBAL_ROUTE_REPAIR_ROUNDS 1
+set ROUTED_SLEW_MARGIN 10
+set ROUTED_CAP_MARGIN 10
+
+# Finish
+set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
