@@ -25,9 +25,9 @@ CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/mod
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 
-.PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-faults
+.PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults
 
-checks: check-scan check-xcheck check-flat-timing check-clocks
+checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization
 
 # Scan shift through every chain of the netlists
 check-scan:
@@ -75,6 +75,14 @@ check-clocks:
 	  grep '^clock_report:' $(CHECK_DIR)/clocks/$$level.log || echo "clock_report: $$level printed no figures"; \
 	done; \
 	test $$failed -eq 0
+
+# Threshold-voltage mix of both levels: no SLVT cell, and RVT at least 30% of the placed cells
+check-vt:
+	$(PYTHON) scripts/vt_mix.py --min-rvt 30 $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
+
+# Utilization of the slice partition against its 54% target, with room for the repairs
+check-utilization:
+	$(PYTHON) scripts/utilization.py --lef build/kit/lef --min 50 --max 60 $(CHECK_SLICE_DEF)
 
 # Bad inputs, each of which must fail its check with the message named
 # $(call expect_failure,NAME,MESSAGE,COMMAND)

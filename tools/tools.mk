@@ -87,6 +87,16 @@ $(TOP_PLACED): $(STAMPS)/place-top.sum
 $(TOP_FINAL): $(STAMPS)/layout-top.sum
 	$(call layout_stages,irc_top,top,$(TOP_FINISH_STAGES),$(TOP_LAYOUT_ENV))
 
+# GDS of the top, with the slices' layout from their own GDS
+$(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/common/merge_gds.py
+	@echo "layout: irc_top GDS"
+	@$(PYTHON) flow/common/merge_gds.py --def $(TOP_FINAL) --top irc_top \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) build/irc_slice/irc_slice.lef) \
+	  $(addprefix --gds ,$(KIT_CELL_GDS) $(SLICE_GDS)) \
+	  --allow-empty 'fakeram.*' --out $(@:.gds=.part.gds) > build/irc_top/gds.log 2>&1 || { tail -20 build/irc_top/gds.log; exit 1; }
+	@mv $(@:.gds=.part.gds) $@
+
 # Equivalence of the slice
 # The checker refuses paths through links and inputs in its working folder, so it runs in the
 # real folder with its inputs one level below. The scan outputs, which the RTL ties low, are
