@@ -27,18 +27,18 @@ TOP_SDC_FILES := $(wildcard constraints/irc_top_*.sdc)
 # Layout stages and results
 LAYOUT_PLACE_STAGES := floorplan scan place
 SLICE_FINISH_STAGES := cts global_route route finish eco
-TOP_FINISH_STAGES := cts global_route route finish
+TOP_FINISH_STAGES := cts global_route route finish eco
 SLICE_PLACED := build/irc_slice/3_place.def
 SLICE_PLACED_NETLIST := build/irc_slice/3_place.v
 SLICE_FINAL := build/irc_slice/7_eco.def
 SLICE_GDS := build/irc_slice/7_eco.gds
 SLICE_VIEWS := $(foreach corner,SS TT FF,build/irc_slice/irc_slice_$(corner).lib) build/irc_slice/irc_slice.lef
 TOP_PLACED := build/irc_top/3_place.def
-TOP_FINAL := build/irc_top/6_final.def
-TOP_GDS := build/irc_top/6_final.gds
+TOP_FINAL := build/irc_top/7_eco.def
+TOP_GDS := build/irc_top/7_eco.gds
 FLOW_COMMON := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
 SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
-TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl)
+TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
 
 # Library set
 -include build/kit/kit.mk

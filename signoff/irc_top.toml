@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 slice = "build/irc_slice"
+top = "build/irc_top"
 
 [files]
-synth = "build/irc_top/synth.v"
-def = "build/irc_top/6_final.def"
-gds = "build/irc_top/6_final.gds"
+synth = "$top/synth.v"
+def = "$top/7_eco.def"
+gds = "$top/7_eco.gds"
 
 # Modes
 [[mode]]
@@ -65,12 +66,6 @@ modes = ["func"]
 reason = "the core reset pin is asynchronous to both clocks and reaches only its two-flop synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "the tester holds the core reset inactive while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_bridge_fabric.request"]
 reason = "the configuration request, a four-phase level, crosses into the core domain"
@@ -90,9 +85,23 @@ scheme = "qualified"
 from = ["u_cfg_regs.read_data"]
 reason = "the read data stays still from the access until the acknowledge falls, and the slave takes it once the synchronized acknowledge is seen"
 
+# Inputs of the AHB port that no register needs
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]",
+         "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+         "ahb_hwdata[29]", "ahb_hwdata[30]"]
+reason = "htrans[0] only tells SEQ from NONSEQ, which the slave serves alike, and no register field lies in write data bits 30 to 20"
+
+# Lockup latch between the fabric-clock flops and the core-clock flops of scan chain 8
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_8"]
+reason = "the chain crosses from hclk to core_clk behind a lockup latch, which holds the data for half a cycle so that shift meets hold between the clocks"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "irc_slice/scan_in*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement, through the slices' scan inputs, which synthesis ties low"

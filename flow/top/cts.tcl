@@ -14,6 +14,7 @@ read_db $RESULTS_DIR/3_place.odb
 read_mode_constraints $TIMING_MODES
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
@@ -22,6 +23,48 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_L
 # The tree builder reads each slice's insertion delay from its view and clocks the slice pins
 # that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$CLOCK_TREE_OPTIONS
+detailed_placement
+global_connect
+
+# Buffer each input that reaches logic ahead of its register
+# A register or a buffer may take an input straight from its pin; any other gate gets a buffer
+# a micron inside the pin, so that the port's load is one known cell.
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set reaches_logic 0
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    set pin_name [[$iterm getMTerm] getName]
+    set at_register [expr {[[$iterm getInst] findITerm CLK] ne "NULL" && $pin_name in {D SI}}]
+    if {[$iterm isInputSignal] && !$at_register && ![regexp {^(BUF|HB)} $master_name]} {
+      set reaches_logic 1
+    }
+  }
+  if {!$reaches_logic} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {double([$box xCenter]) / $dbu}]
+  set y [expr {double([$box yCenter]) / $dbu}]
+  if {[$box yMax] >= [$die yMax]} {
+    set y [expr {$y - 1.0}]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set y [expr {$y + 1.0}]
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set x [expr {$x + 1.0}]
+  } else {
+    set x [expr {$x - 1.0}]
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name ${name}_port_buffer \
+                -net_name ${name}_buffered -location [list $x $y]]
+  set_dont_touch $buffer
+  puts "clock tree: buffered input [$bterm getName], which reaches logic"
+}
 detailed_placement
 global_connect
 

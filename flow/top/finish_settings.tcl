@@ -32,6 +32,7 @@ set SLICE_INSERTION_DELAY {SS 262.5 FF 152.7 TT 195.0}
 set SLICE_BALANCE_TOLERANCE 15
 
 # Timing repair
+set PORT_BUFFER BUFx4_ASAP7_75t_R
 set SLEW_MARGIN 30
 set CAP_MARGIN 20
 set SETUP_MARGIN 15
@@ -42,9 +43,19 @@ set HOLD_BUFFERS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB
 set GLOBAL_ROUTE_ADJUSTMENT 0.0
 set GLOBAL_ROUTE_ITERATIONS 100
 set ROUTED_SETUP_MARGIN 5
-set GLOBAL_ROUTE_REPAIR_ROUNDS 1
+# No repair round on the routes. Repairing every net there buffered or resized most nets of the
+# top (92,637 buffers from the limit repair alone), since most of its wires run over the slices
+# where no buffer can stand, and the incremental route overflowed and spread the clock arrivals
+# by 286 ps. Repairing only the 766 nets over their limits still added 3,035 buffers to the
+# crowded strips and channels, and detailed routing then ended with 41,927 violations. Setup and
+# hold are repaired by ECO on the routed layout, and the limits are left open.
+set GLOBAL_ROUTE_REPAIR_ROUNDS 0
 set ROUTED_SLEW_MARGIN 10
 set ROUTED_CAP_MARGIN 10
 
 # Finish
 set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ECO
+set ECO_SETUP_MARGIN 10
+set ECO_HOLD_MARGIN 8

@@ -161,7 +161,7 @@ foreach group $IO_PIN_GROUPS {
   }
   set stretch [lmap end $stretch {expr {$end < 0 ? $edge_length + $end : $end}}]
   set ports [ports_in_order $block $patterns]
-  place_ports_evenly $block $ports $edge $layer {*}$stretch $IO_PIN_SIZE
+  place_ports_evenly $block $ports $edge $layer {*}$stretch [dict get $IO_PIN_SIZE $layer]
   lappend placed_ports {*}$ports
 }
 foreach bterm [$block getBTerms] {

@@ -14,7 +14,7 @@ set SLICE_LEF $SLICE_DIR/irc_slice.lef
 set SLICE_MASTER irc_slice
 set SLICE_PATTERN {u_slice_*}
 set SLICE_COLUMNS 4
-set WEST_STRIP 14.0
+set WEST_STRIP 28.08
 set EAST_STRIP 8.0
 set SPINE 18.0
 set CHANNEL 10.0
@@ -70,7 +70,9 @@ set M8_M9_CUT_PITCH 0.114
 # beside the three outputs that it forces while it is low, since those paths run from pin to pin
 # within the AHB budgets.
 set SPINE_PIN_SPAN 60.0
-set IO_PIN_SIZE {0.032 0.128}
+# Pin width and length on each pin layer. M4 takes only the widths of its width table, of
+# which 0.024 um is the narrowest, and M7 pins are as wide as its wires.
+set IO_PIN_SIZE {M4 {0.024 0.128} M7 {0.032 0.128}}
 set IO_PIN_GROUPS {
   {{bin_in_valid bin_in_tag* bin_in_data*} left M4 spine}
   {{bin_out_valid bin_out_status* bin_out_tag* bin_out_data*} right M4 spine}
