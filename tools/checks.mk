@@ -21,7 +21,7 @@ CHECK_SLICE_DEF ?= build/irc_slice/3_place.def
 CHECK_TOP_SPEF ?=
 CHECK_SLICE_SPEF ?=
 CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
-CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 
@@ -119,4 +119,9 @@ check-faults:
 	awk -f tests/faults/slice_moved.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_slice_moved.def
 	$(call expect_failure,slice_moved,plain channel between,env CLOCK_LEVEL=irc_top \
 	  CLOCK_DEF=$(FAULT_DIR)/top_slice_moved.def $(CHECK_TIMER) scripts/clock_report.tcl)
+	awk -f tests/faults/slvt_cell.awk $(CHECK_SLICE_DEF) > $(FAULT_DIR)/slice_slvt.def
+	$(call expect_failure,slvt_cell,SLVT,$(PYTHON) scripts/vt_mix.py --min-rvt 30 $(FAULT_DIR)/slice_slvt.def)
+	awk -f tests/faults/rows_cut.awk $(CHECK_SLICE_DEF) > $(FAULT_DIR)/slice_rows_cut.def
+	$(call expect_failure,rows_cut,utilization: FAIL,$(PYTHON) scripts/utilization.py --lef build/kit/lef \
+	  --min 50 --max 60 $(FAULT_DIR)/slice_rows_cut.def)
 	@echo "faults: every bad input failed its check"

@@ -45,11 +45,12 @@ TOP_LAYOUT_ENV = RESULTS_DIR=build/irc_top SYNTH_NETLIST_FILES=build/irc_top/syn
   SDC_FILE=$(TOP_SDC) NUM_CORES=$(THREADS)
 
 # $(call layout_stages,LEVEL,FOLDER,STAGES,ENVIRONMENT): run the stages in order, each with its log
+# A stage takes the level's own hook from tools/hooks/FOLDER where there is one.
 define layout_stages
 	@mkdir -p build/$(1)
 	@for stage in $(3); do \
 	  echo "layout: $(1) $$stage"; \
-	  hook=tools/hooks/$$stage.tcl; [ -f $$hook ] || hook=; \
+	  hook=tools/hooks/$(2)/$$stage.tcl; [ -f $$hook ] || hook=tools/hooks/$$stage.tcl; [ -f $$hook ] || hook=; \
 	  env $(4) STAGE_CHECKS=$$hook $(ROUTER_RUN) build/$(1)/$$stage.run.json -exit flow/$(2)/$$stage.tcl \
 	    > build/$(1)/$$stage.log 2>&1 || { tail -30 build/$(1)/$$stage.log; exit 1; }; \
 	done

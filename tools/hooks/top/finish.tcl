@@ -1,0 +1,6 @@
+# Top fill and final stage: end checks
+# The top's timing is still open, so its stages end on the structural checks alone and the
+# sign-off run judges setup, hold and the limits. The allowed messages are those of the
+# slice's stages (tools/hooks/route.tcl).
+check_run -allow {STA-1140:fakeram STA-1122:XOR2 STA-1122:XNOR2 STA-1556 DRT-9890 ANT-9700} \
+  {placement power_grid clocked timed routed route_violations antennas}
