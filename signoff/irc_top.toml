@@ -102,6 +102,6 @@ reason = "the chain crosses from hclk to core_clk behind a lockup latch, which h
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "irc_slice/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement, through the slices' scan inputs, which synthesis ties low"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
