@@ -65,6 +65,38 @@ foreach bterm [$block getBTerms] {
   set_dont_touch $buffer
   puts "clock tree: buffered input [$bterm getName], which reaches logic"
 }
+
+# Buffer each output that logic drives
+# An output straight from a register or a buffer keeps it; any other gate gets a buffer.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+      || [[$driver getInst] findITerm CLK] ne "NULL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {double([$box xCenter]) / $dbu}]
+  set y [expr {double([$box yCenter]) / $dbu}]
+  if {[$box yMax] >= [$die yMax]} {
+    set y [expr {$y - 1.0}]
+  } elseif {[$box yMin] <= [$die yMin]} {
+    set y [expr {$y + 1.0}]
+  } elseif {[$box xMin] <= [$die xMin]} {
+    set x [expr {$x + 1.0}]
+  } else {
+    set x [expr {$x - 1.0}]
+  }
+  set name [regsub -all {[][]} [$bterm getName] _]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -buffer_name ${name}_port_buffer \
+                -net_name ${name}_unbuffered -location [list $x $y]]
+  set_dont_touch $buffer
+  puts "clock tree: buffered output [$bterm getName], which logic drives"
+}
+
 detailed_placement
 global_connect
 

@@ -32,7 +32,9 @@ set SLICE_INSERTION_DELAY {SS 262.5 FF 152.7 TT 195.0}
 set SLICE_BALANCE_TOLERANCE 15
 
 # Timing repair
-set PORT_BUFFER BUFx4_ASAP7_75t_R
+# Port buffers are LVT and strong, since the fabric reset reaches three outputs from pin to
+# pin through two of them, which leaves those paths little of their 225 ps.
+set PORT_BUFFER BUFx6f_ASAP7_75t_L
 set SLEW_MARGIN 30
 set CAP_MARGIN 20
 set SETUP_MARGIN 15
@@ -58,4 +60,6 @@ set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # ECO
 set ECO_SETUP_MARGIN 10
-set ECO_HOLD_MARGIN 8
+# The sign-off read hold on the routed top up to 10 ps worse than the router's extraction did,
+# on slice outputs into the tap registers, so the ECO keeps a wider margin than the slice's.
+set ECO_HOLD_MARGIN 15
