@@ -11,15 +11,16 @@ CHECK_DIR := build/checks
 
 # Inputs
 # The checks read what the layout has written and build nothing themselves. Each fails on a
-# missing input. Give the routed files once they exist, for example
-#   make checks CHECK_TOP_NETLIST=build/irc_top/final.v CHECK_TOP_SPEF=build/irc_top/{speed}.spef ...
-# where {corner} (SS, FF) or {speed} (slow, fast) in a parasitics path names each corner's own file.
-CHECK_TOP_NETLIST ?= build/irc_top/3_place.v
-CHECK_SLICE_NETLIST ?= build/irc_slice/3_place.v
-CHECK_TOP_DEF ?= build/irc_top/3_place.def
-CHECK_SLICE_DEF ?= build/irc_slice/3_place.def
-CHECK_TOP_SPEF ?=
-CHECK_SLICE_SPEF ?=
+# missing input. The defaults are the routed and ECO'd files of both levels, with the router's
+# extraction, which serves every corner since the kit has one set of extraction rules; the
+# utilization is that of the slice's global placement, against which its target is set.
+CHECK_TOP_NETLIST ?= build/irc_top/7_eco.v
+CHECK_SLICE_NETLIST ?= build/irc_slice/7_eco.v
+CHECK_TOP_DEF ?= build/irc_top/7_eco.def
+CHECK_SLICE_DEF ?= build/irc_slice/7_eco.def
+CHECK_SLICE_PLACED_DEF ?= build/irc_slice/3_place.def
+CHECK_TOP_SPEF ?= build/irc_top/7_eco.spef
+CHECK_SLICE_SPEF ?= build/irc_slice/7_eco.spef
 CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
 CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
 CHECK_MODES := func shift
@@ -82,7 +83,7 @@ check-vt:
 
 # Utilization of the slice partition against its 54% target, with room for the repairs
 check-utilization:
-	$(PYTHON) scripts/utilization.py --lef build/kit/lef --min 50 --max 60 $(CHECK_SLICE_DEF)
+	$(PYTHON) scripts/utilization.py --lef build/kit/lef --min 50 --max 60 $(CHECK_SLICE_PLACED_DEF)
 
 # Bad inputs, each of which must fail its check with the message named
 # $(call expect_failure,NAME,MESSAGE,COMMAND)
@@ -121,7 +122,7 @@ check-faults:
 	  CLOCK_DEF=$(FAULT_DIR)/top_slice_moved.def $(CHECK_TIMER) scripts/clock_report.tcl)
 	awk -f tests/faults/slvt_cell.awk $(CHECK_SLICE_DEF) > $(FAULT_DIR)/slice_slvt.def
 	$(call expect_failure,slvt_cell,SLVT,$(PYTHON) scripts/vt_mix.py --min-rvt 30 $(FAULT_DIR)/slice_slvt.def)
-	awk -f tests/faults/rows_cut.awk $(CHECK_SLICE_DEF) > $(FAULT_DIR)/slice_rows_cut.def
+	awk -f tests/faults/rows_cut.awk $(CHECK_SLICE_PLACED_DEF) > $(FAULT_DIR)/slice_rows_cut.def
 	$(call expect_failure,rows_cut,utilization: FAIL,$(PYTHON) scripts/utilization.py --lef build/kit/lef \
 	  --min 50 --max 60 $(FAULT_DIR)/slice_rows_cut.def)
 	@echo "faults: every bad input failed its check"
