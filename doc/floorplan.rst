@@ -71,7 +71,11 @@ comes nearest 54%.
 The layout's floorplan step sizes the outline in the same way from the cells of
 the synthesized netlist, counting each flop as its scan twin and adding the
 taps. The outline it reports replaces the one above and is fixed at RTL
-freeze.
+freeze. For the frozen RTL, at five multipliers, the slice's die is
+107.568 x 114.480 um (12,314.4 um²), whose core of 107.136 x 113.940 um holds
+4,643.5 um² of cells at global placement, 54% of the area left for cells by
+the floorplan's count and 56.4% by the utilization script's. The slice outline
+and the top's outline above are frozen with the RTL.
 
 Macros and regions
 ------------------
@@ -145,40 +149,47 @@ turn their port edge to the spine. Slice ``s`` sits in column ``s mod 4``.
      - width (um)
      - x from (um)
    * - west strip (input register, window table and compare, AHB slave)
-     - 14.256
+     - 28.080
      - 0
    * - column 0
-     - 102.384
-     - 14.256
+     - 107.568
+     - 28.080
    * - channel with tap A and A-out
-     - 11.664
-     - 116.640
+     - 9.936
+     - 135.648
    * - column 1
-     - 102.384
-     - 128.304
+     - 107.568
+     - 145.584
    * - middle channel (clock trunk)
-     - 11.664
-     - 230.688
+     - 9.936
+     - 253.152
    * - column 2
-     - 102.384
-     - 242.352
+     - 107.568
+     - 263.088
    * - channel with tap B and B-out
-     - 11.664
-     - 344.736
+     - 9.936
+     - 370.656
    * - column 3
-     - 102.384
-     - 356.400
+     - 107.568
+     - 380.592
    * - east strip (output register)
      - 8.208
-     - 458.784
+     - 488.160
    * - die width
-     - 466.992
+     - 496.368
      -
 
-The die width is 14.256 + 4 x 102.384 + 3 x 11.664 + 8.208 = 466.992 um. Each
-channel is 11.664 um (27 x 0.432 um), inside the limit of 12 um, and the next
-step on the grid would break it. Slice origins lie on the 0.432 um grid so that
-the slices' sites and M5 tracks line up with the top's.
+The die width is 28.080 + 4 x 107.568 + 3 x 9.936 + 8.208 = 496.368 um. Each
+channel is 9.936 um (23 x 0.432 um), inside the limit of 12 um. Slice origins
+lie on the 0.432 um grid so that the slices' sites and M5 tracks line up with
+the top's.
+
+The west strip was first planned at 14.256 um. At that width the 64 window
+entries and their compare logic spread over the whole height of the die, and
+the paths from the window table and the input register to the match register
+missed by up to 301 ps at global routing, with the worst congestion where the
+strip's wires turn east over the slices. At 28.080 um the same logic sits
+within about half the height, and the top met setup after routing.
 
 .. list-table:: Die height, south to north
    :header-rows: 1
@@ -188,29 +199,30 @@ the slices' sites and M5 tracks line up with the top's.
      - height (um)
      - y from (um)
    * - south margin (scan pins)
-     - 4.86
+     - 2.70
      - 0
    * - south row of slices, R0
-     - 108.00
-     - 4.86
+     - 114.48
+     - 2.70
    * - spine
-     - 14.04
-     - 112.86
+     - 18.09
+     - 117.18
    * - north row of slices, MX
-     - 108.00
-     - 126.90
+     - 114.48
+     - 135.27
    * - north margin (AHB, clock and reset pins)
-     - 4.86
-     - 234.90
+     - 2.70
+     - 249.75
    * - die height
-     - 239.76
+     - 252.45
      -
 
-The die is 466.992 x 239.76 um, an aspect ratio of 1.95, with each height a
-whole number of 0.27 um rows. If the layout's slice outline differs, the die
-follows it by the same sums. The area of the top is the die less the eight
-slices, 111,966 - 88,460 = 23,506 um². Its 11,000 cells take about 1,490 um²,
-much of it in the west strip (3,418 um²).
+The die is 496.368 x 252.45 um, an aspect ratio of 1.97, with each height a
+whole number of 0.27 um rows. The rows of the north and south margins are
+blocked outside the strips, except for an opening under the clock pin for the
+root of its tree, because cells placed there stretch their nets along the
+whole die. The area of the top is the die less the eight slices, 125,308 -
+98,515 = 26,793 um².
 
 Spine
 -----
@@ -218,12 +230,12 @@ Spine
 The spine carries the dealt bins east (166 signals: valid, data, tag,
 candidate, slot and the clear sideband), the output bins east from A-out to
 B-out (151 signals) and the configuration fields (68 signals). Between the taps
-that is 385 horizontal signals. The 14.04 um spine holds 292 M4 and 219 M6
-tracks, of which the buses use about 75%. Because the slices leave
+that is 385 horizontal signals. The 18.09 um spine holds 376 M4 and 282 M6
+tracks, of which the buses use about 60%. Because the slices leave
 M6 and M7 free, the top can move the configuration fields onto M6 over the
 slices where the spine is crowded. Tap A and A-out sit in the channel between
-columns 0 and 1 (centre x = 122.47 um), and tap B and B-out between columns 2
-and 3 (centre x = 350.57 um), 228.10 um further east.
+columns 0 and 1 (centre x = 140.62 um), and tap B and B-out between columns 2
+and 3 (centre x = 375.62 um), 235.01 um further east.
 
 Top pins
 --------
@@ -241,15 +253,19 @@ Top pins
    * - east, centred on the spine
      - ``bin_out_*``
      - 151
-   * - north, AHB in the west half
+   * - north, AHB over the west strip
      - ``ahb_*``, ``stat_irq``, clocks and resets
      - 91
    * - south
      - ``scan_en``, ``scan_in``, ``scan_out``
      - 33
 
-West and east pins are on M4 and north and south pins on M5. At a 0.192 um
-pitch the 151 east pins take 29 um of the 239.76 um edge.
+West and east pins are on M4 and north and south pins on M7. The west and east
+pins are spread over 60 um centred on the spine. The AHB pins stand over the
+west strip, next to the slave, with ``hresetn`` beside ``ahb_hreadyout``,
+``ahb_hresp`` and ``stat_irq``, which it forces while it is low. Those three
+paths run from pin to pin within the AHB budgets and missed by up to 222 ps
+while the pins were spread over the first 60 um of the edge.
 
 
 Layers and power
@@ -281,16 +297,19 @@ macro pin, and the top 1.5% from its feed points to the slices' pins and its
 cells. At the 0.7 V typical supply that is 7.0 mV in the slice and 10.5 mV at
 the top. Each ``fakeram_256x128`` is taken at 2.0 mW and each
 ``fakeram7_256x32`` at 0.8 mW, always active, which is 4.8 mW of memory in a
-slice and 38.4 mW in the block. The top is fed at points on its M9 straps on a
-40 um pitch, which stand for the chip's upper grid. Cell power comes from the
+slice and 38.4 mW in the block. The top is fed over its M9 straps, on a
+40 um pitch, which stand for the chip's upper grid. With 0.288 um straps on M6
+and M7 and that mesh, the slices' power dropped 3.98% on its way in (top
+sign-off run 4), which is over the top's 1.5%. The grid must be strengthened
+where the routes over the slices leave room for it. Cell power comes from the
 workload run of the testbench.
 
 
 Clocks
 ======
 
-``core_clk`` enters at the middle of the north edge (x = 233.50 um), which
-falls in the middle channel. Its trunk runs south in that channel to the
+``core_clk`` enters at the middle of the north edge (x = 248.18 um), 5 um west
+of the middle channel. Its trunk runs south over the channel to the
 middle of the spine and splits there into a balanced tree. One branch goes to
 each tap channel, and from there branches reach the ``core_clk`` pins of the
 four slices around it. The clock pin sits between the configuration and the
@@ -378,12 +397,12 @@ merge at A-out or B-out.
      - 231
 
 Of 1,143 - 35 = 1,108 ps, the input path leaves 901 ps of slack and the output
-path 877 ps. Each side gets half of the slack on top of its own estimate, so
-the slice's input delay is 161 + 450 = 611 ps and its output delay is
-132 + 439 = 571 ps, rounded to the figures below. At FF the earliest arrival at
-a slice pin is 64 ps through the tap's buffers and about 44 ps from a register
-at the pins, and the shortest path from a slice pin to A-out is 42 ps. The
-minimum budgets stay below these figures.
+path 877 ps. The top's side gets more than half of it, because its wires run
+over the slices, where no buffer can stand, and are the less certain estimate.
+The slice's input delay is 650 ps and its output delay 620 ps. At FF the
+earliest arrival at a slice pin is 64 ps through the tap's buffers and about
+44 ps from a register at the pins, and the shortest path from a slice pin to
+A-out is 42 ps, so minimum budgets of zero are safe.
 
 .. list-table:: Slice port budgets, mode func, ``core_clk``
    :header-rows: 1
@@ -393,23 +412,23 @@ minimum budgets stay below these figures.
      - maximum (ps)
      - minimum (ps)
    * - inputs except ``core_clk``
-     - 600 input delay
-     - 30 input delay
+     - 650 input delay
+     - 0 input delay
    * - outputs
-     - 570 output delay
-     - -20 output delay
+     - 620 output delay
+     - 0 output delay
    * - input driver
-     - ``BUFx4f_ASAP7_75t_R``
+     - ``BUFx2_ASAP7_75t_R``
      -
    * - output load
      - 10 fF
      -
 
-The slice then has 1,143 - 35 - 600 = 508 ps from a pin to its input register
-and 538 ps from its output register to a pin, against the 46 and 98 ps it
-needs. In mode shift each slice port has 3,000 ps of input and output delay,
-as at the top. Flat timing of the placed top with the slices' parasitics
-checks the split after layout.
+The slice then has 1,143 - 35 - 650 = 458 ps from a pin to its input register
+and 1,143 - 35 - 620 = 488 ps from its output register to a pin, against the
+46 and 98 ps it needs. In mode shift each slice port has 3,000 ps of input and
+output delay, as at the top. Flat timing of the routed top with the slices'
+parasitics checks the split after layout.
 
 
 Scan

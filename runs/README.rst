@@ -163,3 +163,20 @@ record of each run that decided something.
      - 32,049
      - 4,734
      - 06-slice-clean-rebuild.rst
+   * - 15
+     - whole sign-off of the same slice after its GDS was written again, for the top
+     - +62.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 32,049
+     - 4,734
+     - 08-top-signoff.rst
+
+Top runs
+========
+
+The top's layout runs (top runs 1 to 13) are tabled in 07-top-first-pass.rst,
+and its sign-off runs in 08-top-signoff.rst. The RTL freeze, with the frozen
+outlines of both levels, is recorded in 09-rtl-freeze.rst.

@@ -1,0 +1,41 @@
+==========
+RTL freeze
+==========
+
+The RTL is frozen at the state of rtl/ in which the slice signed off (slice
+run 14) and the top was first routed (top runs 1 to 6). No run of the first
+full pass called for a change to the RTL: every miss that it found lay in the
+floorplan, the constraints or the layout scripts. From here on a change to
+rtl/ needs a reason from a report, a review or a failing test, given in its
+commit.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - figure
+     - slice (``irc_slice``)
+     - top (``irc_top``)
+   * - die
+     - 107.568 x 114.480 um (12,314.4 um²)
+     - 496.368 x 252.450 um (125,308.1 um²), aspect ratio 1.97
+   * - core
+     - 107.136 x 113.940 um
+     - 495.936 x 251.910 um
+   * - utilization at global placement
+     - 54.07% by the floorplan's count of scan twins, 56.40% measured
+     - the top's own cells in the strips, spine and channels
+   * - strips, spine, channels
+     -
+     - west 28.080 um, east 8.208 um, spine 18.09 um, channels 9.936 um
+   * - memories
+     - two ``fakeram_256x128``, one ``fakeram7_256x32``
+     - 24 in the eight slices
+
+The slice's placed cell count at five multipliers is 30,861 at placement and
+32,049 after routing and the hold ECO, 14% over the plan's 28,000 at the
+least number of multipliers that the engine's schedule allows.
+
+Coverage joined the landing checks at the freeze (``make test`` runs the
+sign-off's lock, design, bench, coverage and mutants checks on the top). The
+figures at the freeze: lines 100%, branches 98.2%, mutants 90% caught in the
+slice's sign-off run.
