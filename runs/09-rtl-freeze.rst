@@ -3,11 +3,14 @@ RTL freeze
 ==========
 
 The RTL is frozen at the state of rtl/ in which the slice signed off (slice
-run 14) and the top was first routed (top runs 1 to 6). No run of the first
-full pass called for a change to the RTL: every miss that it found lay in the
-floorplan, the constraints or the layout scripts. From here on a change to
-rtl/ needs a reason from a report, a review or a failing test, given in its
-commit.
+runs 14 and 15) and the top was routed (top runs 1 to 13). No run of the first
+full pass called for a change to the logic: the misses that it found lay in
+the floorplan, the constraints, the layout scripts and the top's grid. One
+change is already called for by a failing test: the engine's latency
+assertion fires in the top's gate-level runs before the first reset (top
+sign-off run 4), and has to be armed by a reset. It touches no synthesized
+logic. From here on a change to rtl/ needs a reason from a report, a review
+or a failing test, given in its commit.
 
 .. list-table:: Frozen outlines
    :header-rows: 1
