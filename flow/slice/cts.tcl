@@ -124,7 +124,7 @@ foreach pin $memory_clock_pins {
   $pin connect $buffer_net
 
   # Try the tree nets whose arrival lies within reach of the target and keep the nearest result
-  # The buffer and its wire take most of the lead, so each candidate is timed as hung.
+  # The buffer and its wire take up most of the early arrival, so each candidate is timed as hung.
   set target [expr {$flop_mean - $MEMORY_CLOCK_LEAD}]
   set best_error inf
   foreach item $tree_buffers {
