@@ -120,12 +120,24 @@ module irc_delay_queue #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // Gate-level runs start from an arbitrary state, which the checks must not judge.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the depth that the dealing guarantees
   always_ff @(posedge clk) begin
-    if (rst_n && in_valid) begin
+    if (checks_armed && rst_n && in_valid) begin
       assert (!(|(write_select & occupied & ~pop)))
         else $error("bin queue overflow");
     end
   end
+`endif
 
 endmodule

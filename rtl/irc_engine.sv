@@ -61,14 +61,26 @@ module irc_engine
     .done       (done)
   );
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // Gate-level runs start from an arbitrary state, which the checks must not judge.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the fixed latency
   always_ff @(posedge clk) begin
-    if (rst_n && done) begin
+    if (checks_armed && rst_n && done) begin
       // verilator lint_off TICKCOUNT
       assert ($past(start, ENGINE_LATENCY))
         else $error("engine done without a start %0d cycles before", ENGINE_LATENCY);
       // verilator lint_on TICKCOUNT
     end
   end
+`endif
 
 endmodule

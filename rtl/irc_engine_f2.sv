@@ -505,14 +505,26 @@ module irc_engine_f2
     fail:   fail3
   };
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // Gate-level runs start from an arbitrary state, which the checks must not judge.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no multiplier takes two operations in one cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int m = 0; m < MULTIPLIERS; m++) begin
         assert ($countones(issue & on_multiplier(m)) <= 1)
           else $error("F2 multiplier %0d issued twice in cycle %0d", m, cycle);
       end
     end
   end
+`endif
 
 endmodule

@@ -191,13 +191,25 @@ module irc_ingress
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // Gate-level runs start from an arbitrary state, which the checks must not judge.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that some queue has room, as eight queues of six exceed the bins in flight
   always_ff @(posedge clk) begin
-    if (rst_n && match_valid && redirect) begin
+    if (checks_armed && rst_n && match_valid && redirect) begin
       assert (!(&full))
         else $error("every slice queue full");
     end
   end
+`endif
 
   // Register the deal (T2)
   always_ff @(posedge clk) begin

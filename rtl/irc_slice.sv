@@ -332,8 +332,19 @@ module irc_slice
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // Gate-level runs start from an arbitrary state, which the checks must not judge.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge core_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(bin_candidate && phase != '0))
         else $error("candidates closer than %0d cycles", CANDIDATE_SPACING);
       assert (!(engine_done && result_pending && !(head_due && head_started)))
@@ -342,5 +353,6 @@ module irc_slice
         else $error("bin left before its engine result");
     end
   end
+`endif
 
 endmodule
