@@ -85,7 +85,10 @@ def main():
             layout.delete_cell_rec(cell.cell_index())
 
     used = {layout.cell(index).name for index in top.each_child_cell()} & drawn
-    layout.write(args.out)
+    # Write without the date, so that the same layout gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: wrote {args.out} with {top.child_instances()} instances of {len(used)} cell layouts "
           f"and {black_boxes} black boxes")
 
