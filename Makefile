@@ -45,7 +45,7 @@ TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top equiv-slice \
+.PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
         early early-slice early-top signoff-slice signoff-top signoff test clean FORCE
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
@@ -94,6 +94,10 @@ place-top: $(TOP_PLACED)
 layout-slice: $(SLICE_FINAL) $(SLICE_GDS)
 views-slice: $(SLICE_VIEWS)
 layout-top: $(TOP_FINAL) $(TOP_GDS)
+
+# Supply feed points of the top for the drop analysis, written into the sign-off configuration
+power-sources: $(TOP_FINAL)
+	$(PYTHON) scripts/power_sources.py --def $(TOP_FINAL) --out signoff/irc_top.power.toml
 
 # Equivalence of the slice netlist with its RTL
 equiv-slice: build/irc_slice/equiv/report.json

@@ -21,3 +21,32 @@ define_pdn_grid -name memories -voltage_domains CORE -macro \
 add_pdn_connect -grid memories -layers [list M4 $STRAP_LAYER]
 
 pdngen
+
+# Cut the supply pins into pieces along the straps
+# A drop analysis at the top takes a block's current at the middle of each of its supply pin
+# shapes. With a whole strap as one shape, the slice's current would all enter at its middle row,
+# whereas the rows draw it along the whole strap, so each strap's pin is given in pieces.
+set block [ord::get_db_block]
+foreach net_name {VDD VSS} {
+  foreach bterm [[$block findNet $net_name] getBTerms] {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    foreach shape $shapes {
+      lassign $shape layer x_min y_min x_max y_max
+      set pieces [expr {max(1, round(($y_max - $y_min) / ($SUPPLY_PIN_PIECE * [$block getDefUnits])))}]
+      set bpin [odb::dbBPin_create $bterm]
+      for {set piece 0} {$piece < $pieces} {incr piece} {
+        set bottom [expr {$y_min + ($y_max - $y_min) * $piece / $pieces}]
+        set top [expr {$y_min + ($y_max - $y_min) * ($piece + 1) / $pieces}]
+        odb::dbBox_create $bpin $layer $x_min $bottom $x_max $top
+      }
+      $bpin setPlacementStatus FIRM
+    }
+    puts "power grid: $net_name pins in [llength $shapes] straps of pieces about $SUPPLY_PIN_PIECE um long"
+  }
+}

@@ -41,6 +41,7 @@ set STRAP_WIDTH 0.12
 set STRAP_SPACING 0.072
 set STRAP_PITCH 4.32
 set STRAP_OFFSET 0.756
+set SUPPLY_PIN_PIECE 11.0
 
 # Pins
 # Ports go on the north edge in the order of the data flow, west to east.

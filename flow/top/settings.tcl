@@ -52,12 +52,13 @@ set TAP_DISTANCE 25
 # Power grid
 # Rails and M5 straps serve the top's own rows. M6 and M7 straps cross the slices and join
 # their M5 straps, and the M8 and M9 mesh carries the supply from the feed points, which stand
-# 40 um apart. Each strap is given as width, spacing, pitch and offset in microns.
+# 40 um apart on the M9 straps. M8 is twice as dense, so that the thin M7 straps carry current
+# no more than 10 um. Each strap is given as width, spacing, pitch and offset in microns.
 set RAIL_WIDTH 0.018
 set M5_STRAP {0.12 0.072 4.32 0.756}
 set M6_STRAP {0.288 0.096 10.8 1.0}
 set M7_STRAP {0.288 0.096 10.8 1.0}
-set M8_STRAP {1.6 1.6 40.0 10.0}
+set M8_STRAP {1.6 1.6 20.0 10.0}
 set M9_STRAP {1.6 1.6 40.0 10.0}
 set M6_M7_CUT_PITCH {0.34 0.08}
 set M8_M9_CUT_PITCH 0.114
