@@ -125,4 +125,7 @@ check-faults:
 	awk -f tests/faults/rows_cut.awk $(CHECK_SLICE_PLACED_DEF) > $(FAULT_DIR)/slice_rows_cut.def
 	$(call expect_failure,rows_cut,utilization: FAIL,$(PYTHON) scripts/utilization.py --lef build/kit/lef \
 	  --min 50 --max 60 $(FAULT_DIR)/slice_rows_cut.def)
+	awk -f tests/faults/feed_strap_moved.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_strap_moved.def
+	$(call expect_failure,feed_strap_moved,not 40.0 um,$(PYTHON) scripts/power_sources.py \
+	  --def $(FAULT_DIR)/top_strap_moved.def --out $(FAULT_DIR)/top_strap_moved.toml)
 	@echo "faults: every bad input failed its check"
