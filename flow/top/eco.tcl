@@ -25,6 +25,51 @@ set cells_before [placed_cell_count $block]
 # nets that the repair touched are routed again.
 remove_fillers
 global_route -start_incremental
+
+# Move and size up the clock leaf buffers whose registers see too slow an edge
+# A few leaf buffers were legalized far from their registers in the crowded spine, and the
+# registers' clock pins then broke the sign-off's clock slew target at TT. Each leaf buffer
+# whose registers read over CLOCK_SLEW_TARGET at SS is moved to the middle of its registers and
+# takes the next larger clock buffer, and the placement legalizes it there.
+set_scene SS
+set mended_buffers 0
+set leaf_masters [concat $CLOCK_BUFFERS [list $CLOCK_MEND_BUFFER]]
+foreach inst [$block getInsts] {
+  set position [lsearch -exact $leaf_masters [[$inst getMaster] getName]]
+  if {$position < 0 || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set worst_slew 0.0
+  set sinks {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set sinks {}
+      break
+    }
+    lappend sinks [$iterm getInst]
+    set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  }
+  if {[llength $sinks] == 0 || $worst_slew <= $CLOCK_SLEW_TARGET} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [[$sink getBBox] xCenter]}]
+    set y [expr {$y + [[$sink getBBox] yCenter]}]
+  }
+  set master [[ord::get_db] findMaster [lindex $leaf_masters [expr {min($position + 1, [llength $leaf_masters] - 1)}]]]
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] [expr {$y / [llength $sinks]}]
+  puts "eco: [$inst getName] moved to its [llength $sinks] registers, now [$master getName], from [format %.1f $worst_slew] ps"
+  incr mended_buffers
+}
+puts "eco: $mended_buffers clock leaf buffers moved and sized up"
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
 unset_dont_use $HOLD_BUFFERS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS

@@ -22,6 +22,10 @@ set CLOCK_ROOT_BUFFER BUFx12_ASAP7_75t_L
 set CLOCK_WIRE_LAYER M6
 set CLOCK_LAYERS M4-M7
 set CLOCK_DELAY_BUFFER BUFx2_ASAP7_75t_L
+# The sign-off's clock slew target is 60 ps at TT, which the router's extraction read as about
+# 64 ps at SS on the same pins, so the ECO mends leaf buffers from 50 ps at SS.
+set CLOCK_SLEW_TARGET 50
+set CLOCK_MEND_BUFFER BUFx16f_ASAP7_75t_L
 
 # Slice insertion delay
 # The slice's clock pin reaches its registers this late at each corner, in ps. The figure is

@@ -146,6 +146,33 @@ foreach region_spec $REGIONS {
   puts "floorplan: region $name in the $area holds $members cells"
 }
 
+# Keep the gates between the fabric reset pin and the outputs that it forces in the fabric region
+# Those paths run from pin to pin within the AHB budgets, and the placer pulled a gate of one of
+# them 110 um south, towards other logic that it reads.
+set fabric_group [$block findGroup $FORCED_OUTPUTS_REGION]
+set forced_cells 0
+foreach port_name $FORCED_OUTPUTS {
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [[$inst getMaster] isSequential] || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      $fabric_group addInst $inst
+      incr forced_cells
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $forced_cells gates before $FORCED_OUTPUTS join the region $FORCED_OUTPUTS_REGION"
+
 # Build the power grid
 source $flow_dir/top/power_grid.tcl
 

@@ -34,9 +34,12 @@ set SLICE_HALO 1.0
 # in the middle of the spine, under its pin, because its output reaches every register from the
 # west strip to the east strip within one cycle. The input register, window table and compare
 # have no region: they gather where the west strip meets the spine, whereas a region of the
-# whole strip spreads them along its height and lengthens their paths.
+# whole strip spreads them along its height and lengthens their paths. The gates between the
+# fabric reset pin and the three outputs that it forces join the fabric region.
 set FABRIC_END_HEIGHT 40.0
 set SPINE_CENTRE_WIDTH 40.0
+set FORCED_OUTPUTS {ahb_hreadyout ahb_hresp stat_irq}
+set FORCED_OUTPUTS_REGION fabric
 set REGIONS {
   {fabric fabric_end {u_ahb_slave.* u_bridge_fabric.* u_fabric_reset_sync.* u_irq_sync.*}}
   {core_reset spine_centre {u_core_reset_sync.*}}
