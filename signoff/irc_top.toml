@@ -1,5 +1,5 @@
 # Block top level
-include = "signoff/irc_top.limits.toml"
+include = ["signoff/irc_top.limits.toml", "signoff/irc_top.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -101,7 +101,7 @@ reason = "the chain crosses from hclk to core_clk behind a lockup latch, which h
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "irc_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after global placement; the slices' scan inputs, tied low by synthesis, then carry the chains, and the slices read them only while scan_en is high"
