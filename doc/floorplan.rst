@@ -297,12 +297,23 @@ macro pin, and the top 1.5% from its feed points to the slices' pins and its
 cells. At the 0.7 V typical supply that is 7.0 mV in the slice and 10.5 mV at
 the top. Each ``fakeram_256x128`` is taken at 2.0 mW and each
 ``fakeram7_256x32`` at 0.8 mW, always active, which is 4.8 mW of memory in a
-slice and 38.4 mW in the block. The top is fed over its M9 straps, on a
-40 um pitch, which stand for the chip's upper grid. With 0.288 um straps on M6
-and M7 and that mesh, the slices' power dropped 3.98% on its way in (top
-sign-off run 4), which is over the top's 1.5%. The grid must be strengthened
-where the routes over the slices leave room for it. Cell power comes from the
-workload run of the testbench.
+slice and 38.4 mW in the block.
+
+The top is fed at points on its M9 straps, 40 um apart along each strap and
+40 um apart across them, which stand for the chip's upper grid. The points lie
+where the M8 straps of the same supply cross the M9 straps (make
+power-sources writes them into the sign-off configuration). The M8 straps are
+20 um apart, twice as dense as the M9 straps, so that no current runs more
+than 10 um along the thin M7 straps. M8 and M9 carry no signals, so the mesh
+costs the routing nothing, whereas denser or wider M6 and M7 straps over the
+slices cost up to 347 ps of setup at global routing (top runs 14 and 15).
+
+A drop analysis takes a hardened block's current at the middle of each of its
+supply pin shapes. The slice therefore gives each M5 strap's pin in pieces
+about 11 um long, so that its current enters the top's grid along the whole
+strap, as its rows draw it. With each strap as one pin, the whole current of
+a slice entered along one line across its middle, and the top read 3.98%.
+Cell power comes from the workload run of the testbench.
 
 
 Clocks

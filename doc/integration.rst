@@ -2,7 +2,7 @@
 Jizera-IRC integration notes
 =============================
 
-Jizera-IRC is a hardened block of about 467 x 240 um with bins in on the west
+Jizera-IRC is a hardened block of 496.368 x 252.450 um with bins in on the west
 edge, bins out on the east edge, and its AHB-Lite slave, interrupt, clocks and
 resets on the north edge. It is placed beside the FFT engine, which abuts it on
 the west, and it drives the channel estimator east across a channel. Inside are
@@ -183,6 +183,21 @@ registers.
 In mode shift each port has up to 3,000 ps of input and output delay, with
 the same driver and a load of 10 fF. ``ahb_hreadyout`` and ``ahb_hresp`` also
 follow ``hresetn`` through a gate while it is low.
+
+
+Power
+=====
+
+The block has one supply, VDD, and one ground, VSS, at 0.7 V typical. Its
+supply pins are its M9 straps, 1.6 um wide and 40 um apart for each net, which
+run the full height of the block. Connect the chip's upper grid to them at
+points 40 um apart along each strap, where the block's M8 straps of the same
+net cross them. The static drop was analysed with the feed at exactly those
+points. The block's budget for static drop is 2.5% per rail from those points
+to any cell, 1.5% at the top level and 1.0% inside each slice, and the measured
+drops are 1.12% (VDD) and 0.96% (VSS) at the top and 0.16% in the slice. The
+block draws about 138 mW at TT in the workload of the testbench, with each
+memory taken as always active.
 
 
 Hand-off views

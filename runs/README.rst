@@ -173,10 +173,32 @@ record of each run that decided something.
      - 32,049
      - 4,734
      - 08-top-signoff.rst
+   * - 16
+     - flow again, supply pins in pieces about 11 um long, timing views unchanged
+     - +51.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 32,049
+     - 4,734
+     - 10-top-power-and-timing.rst
+   * - 17
+     - whole sign-off of run 16
+     - +62.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 32,049
+     - 4,734
+     - 10-top-power-and-timing.rst
 
 Top runs
 ========
 
-The top's layout runs (top runs 1 to 13) are tabled in 07-top-first-pass.rst,
-and its sign-off runs in 08-top-signoff.rst. The RTL freeze, with the frozen
-outlines of both levels, is recorded in 09-rtl-freeze.rst.
+The top's layout runs 1 to 13 are tabled in 07-top-first-pass.rst, and its
+sign-off runs 1 to 4 in 08-top-signoff.rst. The RTL freeze, with the frozen
+outlines of both levels, is recorded in 09-rtl-freeze.rst. Top runs 15 to 17
+and top sign-off runs 5 and 6, which met the IR drop and the timing and left
+the slew limits open, are recorded in 10-top-power-and-timing.rst.

@@ -1,0 +1,169 @@
+=====================================================
+Top runs 15 to 17 and top sign-off runs 5 and 6
+=====================================================
+
+These runs took the top from top sign-off run 4, which failed on its static IR
+drop, its gate-level runs, both equivalence checks and the slew limits, to a
+layout on which only the slew limits stay open.
+
+IR drop
+=======
+
+The drop of 3.98% in top sign-off run 4 was read on the sign-off's own
+analysis script, run again by hand on that layout with single layers made
+ideal. With the feed moved from whole M9 straps to points on them, the drop
+stayed at 4.00%. An ideal M5 took it to 0.96%, and an ideal M7 to 1.91%, while
+ideal vias changed it by less than 0.2%. The currents showed why: the
+analysis takes a hardened block's current at the middle of each of its supply
+pin shapes, and the slice gave each of its 25 M5 straps a rail as one pin, so
+the whole 25 mA of a slice entered the top's grid along one line across its
+middle.
+
+Top run 15 tried to meet that line from the top alone, with its own M6 and M7
+straps over each slice (0.576 um at 5.4 um, a pair across the slice's middle)
+and an extra M8 pair there. The analysis on its floorplan read 0.94%, but
+setup at global routing fell from -78 ps to -346.8 ps on the egress registers
+whose wires cross the spine, because the straps took the tracks over the
+slices, and the run was stopped in detailed routing. Those widths were also
+outside M6's width table.
+
+The fix went to the slice's pin shapes instead. The slice now gives each
+strap's pin in ten pieces about 11 um long (slice run 16, the metal and the
+layout unchanged, the timing views identical), so that its current enters
+along the whole strap, as the rows draw it. On the run-4 layout that alone
+read 1.18%. The top's M8 straps, which carry no signals, were then set 20 um
+apart instead of 40 um, so that no current runs more than 10 um along M7: on
+the floorplan, 0.48% against 1.05%. The feed points are now points on the M9
+straps at a 40 um pitch in both directions, where the M8 straps of the mesh's
+40 um rows cross them, written into signoff/irc_top.power.toml by
+scripts/power_sources.py.
+
+.. code-block:: text
+
+   top sign-off run 5 (top run 16)
+   PASS  ir           2 of 2 items passed
+   ir pass drop/VDD 1.065 % (at most 1.5), 7.45 mV at clkbuf_leaf_49_core_clk (80.46, 127.98)
+   ir pass drop/VSS 0.85214 % (at most 1.5), 5.96 mV at load_slew5615 (313.659, 124.47)
+
+Gate-level runs and equivalence
+===============================
+
+The engine's latency assertion and the other RTL assertions now arm at the
+first reset. The gate-level runs start the slices' RTL from ones or a random
+state, in which the checks have nothing to judge. Both netlists stayed the
+same byte for byte. The equivalence checks now hold the slices' ``scan_in``
+pins at 0 in functional mode, as the synthesized netlist ties them, beside
+``scan_en``, since the slices read them only while ``scan_en`` is high. With
+that, the match-slot bits that timing repair rebuilt were proved as well, and
+both checks pass.
+
+Timing
+======
+
+Top sign-off run 5 (top run 16) missed setup by 3.4 ps on the pin-to-pin path
+from ``hresetn`` to ``stat_irq``, whose NOR gate the placer had put 110 um south
+of the pins, and 8 clock pins of egress registers reached 61.6 ps of slew at
+TT against the target of 60 ps, behind a leaf buffer that stood 73 um from its
+registers in the crowded spine. Top run 17 puts the gates between ``hresetn``
+and the three outputs that it forces into the fabric region, and its ECO moves
+every clock leaf buffer whose registers read over 50 ps at SS to the middle of
+its registers and sizes it up once (four buffers).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup WNS at SS (ps)
+     - hold WNS (ps)
+     - reached
+   * - 15
+     - own M6 and M7 straps over the slices, M8 pair over their middles
+     - -346.8 (global route)
+     - -11.1
+     - stopped in detailed routing
+   * - 16
+     - slice pins in pieces, M8 at 20 um, feed points
+     - -78.4 (global route), -56.8 after the ECO
+     - +15.1
+     - ECO, GDS (top sign-off run 5)
+   * - 17
+     - forced outputs' gates in the fabric region, clock leaf ECO
+     - +32.7 (clock tree), -371.3 (global route), +6.8 after the ECO
+     - +15.0
+     - ECO, GDS (top sign-off run 6)
+
+The router's timing after the ECO is that of its own extraction. At global
+routing run 17 missed by 371 ps on one egress input gate that drove a long
+wire, which the ECO's repair resized.
+
+Top sign-off run 6
+==================
+
+Top sign-off run 6 judged top run 17 with the slice of slice sign-off run 17
+(SIGNOFF PASS on the same GDS), and its figures were recorded in
+runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 215 s
+   PASS  clocks       16 of 16 items passed, 376 s
+   PASS  equiv        6 of 6 items passed, 231 s
+   PASS  rtl          6 of 6 items passed, 379 s
+   PASS  gatesim      24 of 24 items passed, 382 s
+   PASS  lvs          7 of 7 items passed, 652 s
+   PASS  ir           2 of 2 items passed, 664 s
+   PASS  drc          3 of 3 items passed, 2491 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  electrical   7 of 13 items passed, 214 s
+           fail slew/func/SS: 1823 pins over; worst scan_enable_buffer_1_7/A 0.7523 ns (at most 0.32)
+   ir pass drop/VDD 1.1176 % (at most 1.5), 7.82 mV at clkbuf_leaf_46_core_clk (80.514, 123.66)
+   ir pass drop/VSS 0.95643 % (at most 1.5), 6.7 mV at clkbuf_leaf_43_core_clk (80.568, 126.63)
+   slack pass setup/func/SS 0.012342 ns (at least 0), u_tap_a.out_slot[1]$_DFF_P_/QN to u_tap_b.out_slot[1]$_DFF_P_/D
+   slack pass hold/func/FF 0.010226 ns (at least 0), scan_in[5] to u_ingress.input_tag[10]$_DFF_P_/SI
+   SIGNOFF OPEN irc_top (not signed off): 28 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top sign-off run 4
+     - top sign-off run 6
+   * - setup slack at SS, hold slack at FF (ps)
+     - +8.4, +5.9
+     - +12.3, +10.2
+   * - static IR drop, VDD and VSS
+     - 3.98%, 3.76%
+     - 1.12%, 0.96%
+   * - pins over the slew limit at SS, worst
+     - 1,453, 0.718 ns
+     - 1,823, 0.752 ns
+   * - worst clock pin slew at TT (ps)
+     - 58.7
+     - 58.0
+   * - placed cells of the top, of both levels together
+     - 19,225, 244,698
+     - 21,040, 244,698
+
+On the routed levels of top run 17 the project's own checks pass: the flat
+timing meets setup (+6.8 ps at SS) and hold (+8.1 ps at FF) in both modes, the
+scan shift flushes all 16 chains (3,494 to 3,498 flops each), the four-state
+run finds no unknown control output, the Vt mix is 89.0% RVT at the top and
+78.6% in the slice with no SLVT cell, and the clock report gives 36.1 ps of
+skew over the top's core-clock registers at SS.
+
+Slew limits
+===========
+
+The 1,823 pins over the slew limit lie on 718 nets. Of those whose driver was
+traced, 311 are driven by scan flops (tap registers into the slices, and scan
+hops between them), 61 by inverters, 58 by NOR gates, 23 by buffers and 3 by
+slice outputs. Two repairs were tried on copies of routed layouts and not
+taken into the flow. The router's limit repair in the ECO, on top run 13,
+inserted 7,593 buffers in 7,259 nets, many of them against crosstalk over the
+slices, and incremental global routing then stopped on congestion. The
+router's own loop of repair, routing and extraction on top run 16 undid its
+first round as taking too many nets' wires, and ended with 1,439 pins still
+over. The long nets cross the slices, where no buffer can stand, so the
+remedy lies in the floorplan (repeater room at the slices' edges, or the tap
+registers nearer the slices' pins) and stays open.
