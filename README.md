@@ -18,25 +18,25 @@ the pins on the north edge.
 
 ## Targets and results
 
-Figures come from commit `92e464b` (flow and RTL as at `81043a1`) and the runs named in the last
-column (runs/README.rst). The memories have a typical-only timing view, so
+Figures come from commit `c34eb45` (flow as at `7243324`, RTL as at `93bf9fb`) and the runs
+named in the last column (runs/README.rst). The memories have a typical-only timing view, so
 every memory timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +62.6 ps, hold +6.9 ps; top: setup +8.4 ps, hold +5.9 ps | slice sign-off runs 14 and 15, top sign-off run 4 |
-| flat timing of the routed levels, both modes, SS and FF | no miss | hold met (+8.1 ps at FF); setup met but for the two pin-to-pin paths from `hresetn` (-48.3 ps at SS), which the sign-off meets | make check-flat-timing, top run 13 |
-| fabric clock | 2,500 ps | met in every mode and corner at the top | top sign-off run 4 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +62.6 ps, hold +6.9 ps; top: setup +12.3 ps, hold +10.2 ps | slice sign-off run 17, top sign-off run 6 |
+| flat timing of the routed levels, both modes, SS and FF | no miss | setup +6.8 ps at SS, hold +8.1 ps at FF | make check-flat-timing, top run 17 |
+| fabric clock | 2,500 ps | met in every mode and corner at the top | top sign-off run 6 |
 | sustained rate | at most 4 cycles a bin | 4.000 cycles a bin | bench, workload |
 | latency, input register to output register | 128 cycles, the same for every bin | 128 cycles for every bin | bench, all twelve runs |
-| slice size | about 28,000 placed cells | 30,861 at placement, 32,049 routed, at five multipliers | slice runs 1 and 14 |
+| slice size | about 28,000 placed cells | 30,861 at placement, 32,049 routed, at five multipliers | slice runs 1 and 16 |
 | slice utilization at global placement | 54% | 54.07% by the floorplan's count, 56.40% measured | slice run 1 |
-| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 78.6% (slice), 77.6% (top) | make check-vt |
+| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 78.6% (slice), 89.0% (top) | make check-vt, top run 17 |
 | outline about 2:1, plain channels at most 12 um | | 496.368 x 252.450 um (1.97), channels 9.936 um | make check-clocks |
-| clock skew and insertion at SS | | slice 12.2 ps, 268 ps mean; top 35.3 ps, 439 ps mean | make check-clocks |
-| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%; top 3.98%, a miss | slice run 14, top sign-off run 4 |
-| scan | 8 chains a slice, 16 at the top | 16 chains of 3,494 to 3,498 flops shift exactly, through the slices | make check-scan |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF FAIL, see Status | slice runs 14 and 15, top sign-off run 4 |
+| clock skew and insertion at SS | | slice 12.2 ps, 268 ps mean; top 36.1 ps, 433 ps mean | make check-clocks, top run 17 |
+| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%; top 1.12% (VDD), 0.96% (VSS), fed at points 40 um apart | slice sign-off run 17, top sign-off run 6 |
+| scan | 8 chains a slice, 16 at the top | 16 chains of 3,494 to 3,498 flops shift exactly, through the slices | make check-scan, top run 17 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF OPEN, 28 checks pass and the slew limits are open | slice sign-off run 17, top sign-off run 6 |
 
 <img src="runs/img/top-route.png" alt="routed top" width="640">
 
@@ -48,53 +48,51 @@ slave's region at its north end, and the east strip.
 ## Status
 
 Both levels have been taken from RTL to GDS and through the sign-off
-command. The slice signs off (SIGNOFF PASS, slice runs 14 and 15). The top is
-routed with no routing or DRC violation, passes LVS, meets setup and hold in
-both modes at every corner in the sign-off's timing, and its levels check
-passes with the slices' own run, but it is not signed off. The RTL is frozen
-(runs/09-rtl-freeze.rst).
+command. The slice signs off (SIGNOFF PASS, slice sign-off run 17). The top
+is routed with no routing or DRC violation, passes LVS, meets setup and hold
+in both modes at every corner, meets its IR drop with feed points on a 40 um
+grid, passes the gate-level runs and both equivalence checks, and its levels
+check passes with the slice's own run. Its verdict is SIGNOFF OPEN (top
+sign-off run 6): one item stays open, and the top is not signed off. The RTL
+is frozen (runs/09-rtl-freeze.rst). Its one change since the freeze arms the
+RTL assertions at the first reset, for the failing gate-level runs of top
+sign-off run 4, and leaves both netlists unchanged.
 
-Open items of the top, each with its figure in signoff/pending:
+The open item, with its figure in signoff/pending:
 
-- gatesim: the engine's latency assertion fires in the slices' RTL before the
-  first reset in all 12 gate-level runs of the top; it has to be armed by a
-  reset.
-- electrical: 1,453 pins over their slew limit at SS, worst 0.718 ns on the
-  scan enable tree. The top's flow repairs no limits after its clock tree,
-  because every repair there buffered the wires over the slices and the
-  routing then did not converge (top runs 4, 5, 9 and 10).
-- ir: 3.98% static drop against 1.5%. The grid's M6 and M7 straps and its
-  40 um mesh are too thin for the slices' power; a denser grid cost 300 ps
-  of setup and did not route (top run 14).
-- equiv and rtl: the scan chains enter the slices through their `scan_in`
-  pins, which the synthesized netlist ties low, and the next state of two
-  match-slot bits stays undecided after timing repair rebuilt the window
-  compare.
+- electrical: 1,823 pins on 718 nets over their slew limit at SS, worst
+  0.752 ns on the scan enable tree. The long nets cross the slices, where no
+  buffer can stand. The router's limit repair, in the flow after the clock
+  tree (top runs 4, 5, 9 and 10) and by ECO on the routed layout
+  (runs/10-top-power-and-timing.rst), buffered thousands of nets and the
+  routing did not converge. The remedy lies in the floorplan: room for
+  repeaters at the slices' edges, or the tap registers nearer the slices'
+  pins.
 
-Also open, and not a sign-off item: the router's own timing, and so the flat
-timing, reads the pin-to-pin paths from `hresetn` to `ahb_hresp` and
-`stat_irq` 48 ps short at SS, where the sign-off meets them. Those paths have
-225 ps between the AHB budgets, of which about 60 ps go to on-chip variation
-on the fabric clock's tree; an RTL change that drives the three outputs from
-registers would remove them. The slice is 14% over the plan's 28,000 placed
-cells at the least number of multipliers.
+The project's own checks on the routed levels of top run 17 (`make checks`)
+all pass: the scan shift through all 16 chains, the four-state reset check,
+the flat timing, the clock and outline report, the Vt mix and the slice's
+utilization. Each check fails on its bad input (`make check-faults`), as does
+the writer of the top's feed points.
 
-The project's own checks on the routed levels (`make checks`): the scan
-shift passes through all 16 chains, the four-state reset check finds no
-unknown control output, the Vt mix and the slice's utilization are within
-their targets, the clock and outline report passes, and the flat timing fails
-on the two paths above. Each check fails on its bad input (`make check-faults`).
+The slice is 14% over the plan's 28,000 placed cells at the least number of
+multipliers.
 
 The mutant checks pass with survivors that the benches do not catch. In the
-slice's run 3 of 30 survive: the reset of the delay queue's time counter
-(`irc_delay_queue.sv:102`), the reset of F1's clock gate held on
-(`irc_engine_f1.sv:309`), and F2's positive saturation bound
-(`irc_engine_pkg.sv:69`), which no input reaches. In the top's run one
-survives: a bit of the engine's partial sums stuck at 1
-(`irc_engine_sums.sv:41`). These are weaknesses of the benches, listed here
-and not yet mended. The equivalence of the slice netlist with its RTL leaves
-free the reads past array ends that synthesis warns of (SV-276, in
-irc_engine_f1, irc_engine_f2, irc_engine_s and irc_delay_queue).
+slice's sign-off run 17, 3 of 30 drawn over all modules survive: the reset of
+the delay queue's time counter (`irc_delay_queue.sv:102`), the reset of F1's
+clock gate held on (`irc_engine_f1.sv:309`), and F2's positive saturation
+bound (`irc_engine_pkg.sv:69`), which no input reaches. Of the 20 drawn in
+control logic 2 survive: the covariance write held on in the low memory's
+enable (`irc_slice.sv:179`) and one S-stage activity term held off
+(`irc_engine_s.sv:234`). In the top's run 6 one of 30 survives, a bit of the
+engine's partial sums stuck at 1 (`irc_engine_sums.sv:41`), and one of 20 in
+control logic, bit 2 of the fabric bridge's guard count stuck at 1
+(`irc_cfg_bridge_fabric.sv:73`), which changes the length of the guard after
+a fabric reset. These are weaknesses of the benches, listed here and not yet mended.
+The equivalence of the slice netlist with its RTL leaves free the reads past
+array ends that synthesis warns of (in irc_engine_f1, irc_engine_f2,
+irc_engine_s and irc_delay_queue).
 
 ## Using the repository
 
@@ -109,6 +107,7 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 | `make kit` | builds the RVT and LVT library set under build/kit |
 | `make synth-slice`, `make place-slice`, `make layout-slice`, `make views-slice` | the slice from RTL to GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make layout-top` | the top, from the slice's views to GDS |
+| `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
 | `make checks` | the project's own checks on the routed levels: scan shift, reset X check, flat timing, clock and outline report, Vt mix and utilization |
 | `make check-faults` | each own check on its bad inputs in tests/faults, which it must fail |
