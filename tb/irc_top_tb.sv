@@ -22,6 +22,7 @@ module irc_top_tb;
   localparam int READY_LOW_CYCLES = 16;
   localparam int DRAIN_CYCLES = 16;
   localparam int AHB_WAIT_LIMIT = 500;
+  localparam int FIRST_ACCESS_WAITS = 24;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real HCLK_START_NS = 0.3005;
   localparam real SETTLE_NS = 0.001;
@@ -602,6 +603,10 @@ module irc_top_tb;
                        core_edge));
       if (!response && error_first)
         fail($sformatf("%s: ERROR response of one cycle at cycle %0d", op_text(data_op), core_edge));
+      if ((op_kind(data_op) == OP_FIRST_WRITE || op_kind(data_op) == OP_FIRST_READ)
+          && wait_states != FIRST_ACCESS_WAITS)
+        fail($sformatf("%s: %0d wait states after the fabric reset, expected %0d", op_text(data_op),
+                       wait_states, FIRST_ACCESS_WAITS));
       finish_transfer(data_op, response, sampled_read_data);
       data_op = -1;
       error_first = 1'b0;
