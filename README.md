@@ -88,8 +88,12 @@ enable (`irc_slice.sv:179`) and one S-stage activity term held off
 (`irc_engine_s.sv:234`). In the top's run 6 one of 30 survives, a bit of the
 engine's partial sums stuck at 1 (`irc_engine_sums.sv:41`), and one of 20 in
 control logic, bit 2 of the fabric bridge's guard count stuck at 1
-(`irc_cfg_bridge_fabric.sv:73`), which changes the length of the guard after
-a fabric reset. These are weaknesses of the benches, listed here and not yet mended.
+(`irc_cfg_bridge_fabric.sv:73`), which shortens the guard after a fabric
+reset. The bench now checks the 24 wait states of the first access after a
+fabric reset, and that mutant, applied by hand, fails two runs; the sign-off's
+mutant check has not been run again since. The other survivors are weaknesses
+of the benches, listed here and not yet mended.
+
 The equivalence of the slice netlist with its RTL leaves free the reads past
 array ends that synthesis warns of (in irc_engine_f1, irc_engine_f2,
 irc_engine_s and irc_delay_queue).
