@@ -70,6 +70,59 @@ foreach inst [$block getInsts] {
   incr mended_buffers
 }
 puts "eco: $mended_buffers clock leaf buffers moved and sized up"
+# Size up the drivers of nets over their slew limit
+# Most of the top's long nets cross the slices, where no buffer can stand, and a buffering
+# repair there congested the routing. So each cell that drives a net over its slew limit at SS
+# takes the strongest cell of its kind and threshold instead. Clock nets and the slices'
+# own drivers are left alone.
+set db [ord::get_db]
+set master_names {}
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    lappend master_names [$master getName]
+  }
+}
+report_check_types -max_slew -violators -scene SS > $RESULTS_DIR/7_eco_slew_before.rpt
+set report [open $RESULTS_DIR/7_eco_slew_before.rpt]
+set slew_lines [split [read $report] "\n"]
+close $report
+set sized_drivers {}
+foreach line $slew_lines {
+  if {![string match *VIOLATED* $line]} {
+    continue
+  }
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    set name [[$inst getMaster] getName]
+    if {[$inst isBlock] || [lsearch -exact $sized_drivers [$inst getName]] >= 0
+        || [[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"
+        || ![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[RL])$} $name -> kind size strength_suffix flavour]} {
+      continue
+    }
+    set strongest $name
+    set strongest_size [string map {p .} $size]
+    foreach candidate $master_names {
+      if {[regexp "^${kind}x(\[0-9p\]+)f?_${flavour}\$" $candidate -> candidate_size]
+          && [string map {p .} $candidate_size] > $strongest_size} {
+        set strongest $candidate
+        set strongest_size [string map {p .} $candidate_size]
+      }
+    }
+    if {$strongest ne $name} {
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [$db findMaster $strongest]
+      $inst setDoNotTouch $kept
+      lappend sized_drivers [$inst getName]
+    }
+  }
+}
+puts "eco: [llength $sized_drivers] drivers of nets over their slew limit sized up"
+
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
 unset_dont_use $HOLD_BUFFERS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
