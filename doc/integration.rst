@@ -195,7 +195,7 @@ points 40 um apart along each strap, where the block's M8 straps of the same
 net cross them. The static drop was analysed with the feed at exactly those
 points. The block's budget for static drop is 2.5% per rail from those points
 to any cell, 1.5% at the top level and 1.0% inside each slice, and the measured
-drops are 1.12% (VDD) and 0.96% (VSS) at the top and 0.16% in the slice. The
+drops are 1.12% (VDD) and 0.98% (VSS) at the top and 0.16% in the slice. The
 block draws about 138 mW at TT in the workload of the testbench, with each
 memory taken as always active.
 

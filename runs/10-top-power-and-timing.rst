@@ -1,10 +1,11 @@
 =====================================================
-Top runs 15 to 17 and top sign-off runs 5 and 6
+Top runs 15 to 18 and top sign-off runs 5 to 7
 =====================================================
 
 These runs took the top from top sign-off run 4, which failed on its static IR
 drop, its gate-level runs, both equivalence checks and the slew limits, to a
-layout on which only the slew limits stay open.
+layout on which only the slew limits stay open, with 672 pins over them
+against 1,453.
 
 IR drop
 =======
@@ -92,6 +93,11 @@ its registers and sizes it up once (four buffers).
      - +32.7 (clock tree), -371.3 (global route), +6.8 after the ECO
      - +15.0
      - ECO, GDS (top sign-off run 6)
+   * - 18
+     - drivers of nets over their slew limit sized up in the ECO
+     - +6.6 after the ECO
+     - +12.7
+     - ECO, GDS (top sign-off run 7)
 
 The router's timing after the ECO is that of its own extraction. At global
 routing run 17 missed by 371 ps on one egress input gate that drove a long
@@ -155,15 +161,75 @@ skew over the top's core-clock registers at SS.
 Slew limits
 ===========
 
-The 1,823 pins over the slew limit lie on 718 nets. Of those whose driver was
-traced, 311 are driven by scan flops (tap registers into the slices, and scan
-hops between them), 61 by inverters, 58 by NOR gates, 23 by buffers and 3 by
-slice outputs. Two repairs were tried on copies of routed layouts and not
-taken into the flow. The router's limit repair in the ECO, on top run 13,
-inserted 7,593 buffers in 7,259 nets, many of them against crosstalk over the
-slices, and incremental global routing then stopped on congestion. The
-router's own loop of repair, routing and extraction on top run 16 undid its
-first round as taking too many nets' wires, and ended with 1,439 pins still
-over. The long nets cross the slices, where no buffer can stand, so the
-remedy lies in the floorplan (repeater room at the slices' edges, or the tap
-registers nearer the slices' pins) and stays open.
+In top sign-off run 6 the 1,823 pins over the slew limit lay on 718 nets. Of
+those whose driver was traced, 311 were driven by scan flops (tap registers
+into the slices, and scan hops between them), 61 by inverters, 58 by NOR
+gates, 23 by buffers and the rest by slice outputs. Two buffering repairs were
+tried on copies of routed layouts and not taken into the flow. The router's
+limit repair in the ECO, on top run 13, inserted 7,593 buffers in 7,259 nets,
+many of them against crosstalk over the slices, and incremental global
+routing then stopped on congestion. The router's own loop of repair, routing
+and extraction on top run 16 undid its first round as taking too many nets'
+wires, and ended with 1,439 pins still over.
+
+Since the long nets cross the slices, where no buffer can stand, top run 18
+sizes up the drivers instead: in its ECO, each cell that drives a net over its
+slew limit at SS takes the strongest cell of its kind and threshold (458
+cells). On the routed wires of top run 17 that took the router's count from
+1,735 pins to 627, and a second pass gained 3 more. Top sign-off run 7 reads
+672 pins on 288 nets. Most of those nets, 261, are driven by the slices'
+outputs, which the top cannot size; they need stronger output drivers inside
+the slice or buffers beside its pins. The worst pins are a register's input
+behind a long net (0.641 ns) and the scan enable tree's upper nets (0.637 ns).
+
+Top sign-off run 7
+==================
+
+Top sign-off run 7 judged top run 18 with the same slice, and its figures were
+recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 179 s
+           fail slew/func/SS: 672 pins over; worst remap9504/D 0.6406 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 181 s
+   PASS  equiv        6 of 6 items passed, 196 s
+   PASS  gatesim      24 of 24 items passed, 228 s
+   PASS  rtl          6 of 6 items passed, 261 s
+   PASS  clocks       16 of 16 items passed, 396 s
+   PASS  ir           2 of 2 items passed, 619 s
+   PASS  lvs          7 of 7 items passed, 710 s
+   PASS  drc          3 of 3 items passed, 1798 s
+   PASS  levels       1 of 1 items passed, 0 s
+   slack pass setup/func/SS 0.024028 ns (at least 0), u_ingress.queue_count[9]$_SDFF_PP0_/QN to u_ingress.queue_count[11]$_SDFF_PP0_/D
+   ir pass drop/VDD 1.1167 % (at most 1.5), 7.82 mV at clkbuf_leaf_69_core_clk (313.47, 124.74)
+   SIGNOFF OPEN irc_top (not signed off): 28 passed; open: electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top sign-off run 6
+     - top sign-off run 7
+   * - setup slack at SS, hold slack at FF (ps)
+     - +12.3, +10.2
+     - +24.0, +10.0
+   * - static IR drop, VDD and VSS
+     - 1.12%, 0.96%
+     - 1.12%, 0.98%
+   * - pins over the slew limit at SS, nets, worst
+     - 1,823, 718, 0.752 ns
+     - 672, 288, 0.641 ns
+   * - mutants surviving, of 30 over all modules and of 20 in control logic
+     - 1, 1
+     - 1, 0
+   * - placed cells of the top
+     - 21,040
+     - 21,065
+
+The fabric guard mutant that survived run 6 is now caught by the run
+short_fabric_reset, since the bench checks the 24 wait states of the first
+access after a fabric reset. On the routed levels of top run 18 the project's
+own checks pass as they did on run 17: flat timing +6.6 ps setup at SS and
++8.1 ps hold at FF, the scan shift through all 16 chains, the four-state run,
+a Vt mix of 89.0% RVT at the top, and 36.3 ps of clock skew at SS.

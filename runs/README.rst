@@ -199,6 +199,6 @@ Top runs
 
 The top's layout runs 1 to 13 are tabled in 07-top-first-pass.rst, and its
 sign-off runs 1 to 4 in 08-top-signoff.rst. The RTL freeze, with the frozen
-outlines of both levels, is recorded in 09-rtl-freeze.rst. Top runs 15 to 17
-and top sign-off runs 5 and 6, which met the IR drop and the timing and left
+outlines of both levels, is recorded in 09-rtl-freeze.rst. Top runs 15 to 18
+and top sign-off runs 5 to 7, which met the IR drop and the timing and left
 the slew limits open, are recorded in 10-top-power-and-timing.rst.

@@ -15,16 +15,16 @@ irc_slice,timed_endpoints,26876
 irc_slice,wire_length_um,223236
 irc_top,bench_cycles_per_bin,4
 irc_top,bench_latency_cycles,128
-irc_top,cell_area_um2,3136.32
+irc_top,cell_area_um2,3186.55
 irc_top,core_area_um2,124931
 irc_top,die_area_um2,125308
 irc_top,excepted_endpoints,142
 irc_top,exceptions,10
-irc_top,hold_slack_ns,0.010226
+irc_top,hold_slack_ns,0.009978
 irc_top,max_delays_ns,11.143
 irc_top,period_ns,1.143
-irc_top,power_mw,138.073
-irc_top,setup_slack_ns,0.012342
+irc_top,power_mw,138.301
+irc_top,setup_slack_ns,0.024028
 irc_top,synth_cells,12291
 irc_top,timed_endpoints,20978
-irc_top,wire_length_um,689005
+irc_top,wire_length_um,689491
