@@ -18,25 +18,25 @@ the pins on the north edge.
 
 ## Targets and results
 
-Figures come from commit `c34eb45` (flow as at `7243324`, RTL as at `93bf9fb`) and the runs
+Figures come from commit `40630ef` (flow as at `db7ff12`, RTL as at `93bf9fb`) and the runs
 named in the last column (runs/README.rst). The memories have a typical-only timing view, so
 every memory timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +62.6 ps, hold +6.9 ps; top: setup +12.3 ps, hold +10.2 ps | slice sign-off run 17, top sign-off run 6 |
-| flat timing of the routed levels, both modes, SS and FF | no miss | setup +6.8 ps at SS, hold +8.1 ps at FF | make check-flat-timing, top run 17 |
-| fabric clock | 2,500 ps | met in every mode and corner at the top | top sign-off run 6 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +62.6 ps, hold +6.9 ps; top: setup +24.0 ps, hold +10.0 ps | slice sign-off run 17, top sign-off run 7 |
+| flat timing of the routed levels, both modes, SS and FF | no miss | setup +6.6 ps at SS, hold +8.1 ps at FF | make check-flat-timing, top run 18 |
+| fabric clock | 2,500 ps | met in every mode and corner at the top | top sign-off run 7 |
 | sustained rate | at most 4 cycles a bin | 4.000 cycles a bin | bench, workload |
 | latency, input register to output register | 128 cycles, the same for every bin | 128 cycles for every bin | bench, all twelve runs |
 | slice size | about 28,000 placed cells | 30,861 at placement, 32,049 routed, at five multipliers | slice runs 1 and 16 |
 | slice utilization at global placement | 54% | 54.07% by the floorplan's count, 56.40% measured | slice run 1 |
-| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 78.6% (slice), 89.0% (top) | make check-vt, top run 17 |
+| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 78.6% (slice), 89.0% (top) | make check-vt, top run 18 |
 | outline about 2:1, plain channels at most 12 um | | 496.368 x 252.450 um (1.97), channels 9.936 um | make check-clocks |
-| clock skew and insertion at SS | | slice 12.2 ps, 268 ps mean; top 36.1 ps, 433 ps mean | make check-clocks, top run 17 |
-| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%; top 1.12% (VDD), 0.96% (VSS), fed at points 40 um apart | slice sign-off run 17, top sign-off run 6 |
-| scan | 8 chains a slice, 16 at the top | 16 chains of 3,494 to 3,498 flops shift exactly, through the slices | make check-scan, top run 17 |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF OPEN, 28 checks pass and the slew limits are open | slice sign-off run 17, top sign-off run 6 |
+| clock skew and insertion at SS | | slice 12.2 ps, 268 ps mean; top 36.3 ps, 433 ps mean | make check-clocks, top run 18 |
+| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%; top 1.12% (VDD), 0.98% (VSS), fed at points 40 um apart | slice sign-off run 17, top sign-off run 7 |
+| scan | 8 chains a slice, 16 at the top | 16 chains of 3,494 to 3,498 flops shift exactly, through the slices | make check-scan, top run 18 |
+| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS; top: SIGNOFF OPEN, 28 checks pass and the slew limits are open | slice sign-off run 17, top sign-off run 7 |
 
 <img src="runs/img/top-route.png" alt="routed top" width="640">
 
@@ -53,23 +53,23 @@ is routed with no routing or DRC violation, passes LVS, meets setup and hold
 in both modes at every corner, meets its IR drop with feed points on a 40 um
 grid, passes the gate-level runs and both equivalence checks, and its levels
 check passes with the slice's own run. Its verdict is SIGNOFF OPEN (top
-sign-off run 6): one item stays open, and the top is not signed off. The RTL
+sign-off run 7): one item stays open, and the top is not signed off. The RTL
 is frozen (runs/09-rtl-freeze.rst). Its one change since the freeze arms the
 RTL assertions at the first reset, for the failing gate-level runs of top
 sign-off run 4, and leaves both netlists unchanged.
 
 The open item, with its figure in signoff/pending:
 
-- electrical: 1,823 pins on 718 nets over their slew limit at SS, worst
-  0.752 ns on the scan enable tree. The long nets cross the slices, where no
-  buffer can stand. The router's limit repair, in the flow after the clock
-  tree (top runs 4, 5, 9 and 10) and by ECO on the routed layout
-  (runs/10-top-power-and-timing.rst), buffered thousands of nets and the
-  routing did not converge. The remedy lies in the floorplan: room for
-  repeaters at the slices' edges, or the tap registers nearer the slices'
-  pins.
+- electrical: 672 pins on 288 nets over their slew limit at SS, worst
+  0.641 ns. The long nets cross the slices, where no buffer can stand, and
+  every buffering repair of the router congested the routing (top runs 4, 5,
+  9 and 10, and the trials in runs/10-top-power-and-timing.rst). The ECO now
+  sizes up the drivers of the nets over their limit, which took the count from
+  1,823 pins to 672. Of the nets left, 261 are driven by the slices' outputs,
+  which the top cannot size: they need stronger output drivers inside the
+  slice, or buffers beside its pins.
 
-The project's own checks on the routed levels of top run 17 (`make checks`)
+The project's own checks on the routed levels of top run 18 (`make checks`)
 all pass: the scan shift through all 16 chains, the four-state reset check,
 the flat timing, the clock and outline report, the Vt mix and the slice's
 utilization. Each check fails on its bad input (`make check-faults`), as does
@@ -85,14 +85,12 @@ clock gate held on (`irc_engine_f1.sv:309`), and F2's positive saturation
 bound (`irc_engine_pkg.sv:69`), which no input reaches. Of the 20 drawn in
 control logic 2 survive: the covariance write held on in the low memory's
 enable (`irc_slice.sv:179`) and one S-stage activity term held off
-(`irc_engine_s.sv:234`). In the top's run 6 one of 30 survives, a bit of the
-engine's partial sums stuck at 1 (`irc_engine_sums.sv:41`), and one of 20 in
-control logic, bit 2 of the fabric bridge's guard count stuck at 1
-(`irc_cfg_bridge_fabric.sv:73`), which shortens the guard after a fabric
-reset. The bench now checks the 24 wait states of the first access after a
-fabric reset, and that mutant, applied by hand, fails two runs; the sign-off's
-mutant check has not been run again since. The other survivors are weaknesses
-of the benches, listed here and not yet mended.
+(`irc_engine_s.sv:234`). In the top's sign-off run 7 one of 30 survives, a
+bit of the engine's partial sums stuck at 1 (`irc_engine_sums.sv:41`), and
+none of 20 in control logic: the fabric guard mutant that survived run 6 is
+caught since the bench checks the 24 wait states of the first access after a
+fabric reset. The survivors are weaknesses of the benches, listed here and not
+yet mended.
 
 The equivalence of the slice netlist with its RTL leaves free the reads past
 array ends that synthesis warns of (in irc_engine_f1, irc_engine_f2,
