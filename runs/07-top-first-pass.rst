@@ -116,12 +116,12 @@ which the same path met setup once routed.
 
 The repair round at global routing buffered most nets of the top, because
 most of its wires run over the slices, where no buffer can stand, and the
-incremental route of the changed nets overflowed:
+incremental route of the changed nets overflowed. The repair inserted 92,637
+buffers in 57,479 nets, and the incremental routing of 41,233 nets left an
+overflow of 206,432:
 
 .. code-block:: text
 
-   [INFO RSZ-0038] Inserted 92637 buffers in 57479 nets.
-   [INFO GRT-0752] Incremental routing of 41233 nets left an overflow of 206432.
    global route: core_clk at SS mean arrival 475.0 ps, 434.3 to 720.0 ps, spread 285.7 ps
    global route: SS        setup WNS   -735.2 ps
 
