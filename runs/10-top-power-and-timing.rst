@@ -188,6 +188,13 @@ Top sign-off run 7
 Top sign-off run 7 judged top run 18 with the same slice, and its figures were
 recorded in runs/signoff.csv.
 
+.. image:: img/top-route.png
+   :width: 640
+
+The routed top of run 18, drawn by flow/common/image.tcl with M1, M2, M8 and
+M9 hidden: the slices' M5 straps and the top's M6 and M7 straps over them, the
+spine between the two rows and the strips at the west and east edges.
+
 .. code-block:: text
 
    OPEN  electrical   7 of 13 items passed, 179 s
