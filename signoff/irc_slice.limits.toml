@@ -24,3 +24,9 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.035]
+
+# Outline frozen with the RTL: 107.568 x 114.480 um, sized at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12314.0
+max = 12314.8

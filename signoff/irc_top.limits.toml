@@ -83,3 +83,9 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 128
+
+# Outline frozen with the RTL: 496.368 x 252.450 um, about 2:1
+[[goal]]
+figure = "die_area_um2"
+min = 125307.5
+max = 125308.7
