@@ -16,12 +16,12 @@ replaces the one given here, and the margins below show how much room there is.
 Slice outline
 =============
 
-Utilization is the standard-cell area at global placement (scan flops and tap
-cells included) over the core area less the macros and their halos. The slice
-starts at 54%. Its cells are estimated at 3,800 um² for 28,000 cells. The
-covariance memories stand against the west and east edges and the floor
-memory against the south edge. Only the halo sides that face the logic take
-core area. The halo is 3.0 um on the sides of a macro and 2.0 um above it.
+Placed cells and utilization are defined in the Jizera-IRC specification,
+section Size. The slice starts at 54%, and the outline below was first derived
+from an estimate of 3,800 um² for 28,000 placed cells. The covariance
+memories stand against the west and east edges and the floor memory against
+the south edge. Only the halo sides that face the logic take core area. The
+halo is 3.0 um on the sides of a macro and 2.0 um above it.
 
 .. list-table:: Slice area
    :header-rows: 1
@@ -72,10 +72,10 @@ The layout's floorplan step sizes the outline in the same way from the cells of
 the synthesized netlist, counting each flop as its scan twin and adding the
 taps. The outline it reports replaces the one above and is fixed at RTL
 freeze. For the frozen RTL, at five multipliers, the slice's die is
-107.568 x 114.480 um (12,314.4 um²), whose core of 107.136 x 113.940 um holds
-4,643.5 um² of cells at global placement, 54% of the area left for cells by
-the floorplan's count and 56.4% by the utilization script's. The slice outline
-and the top's outline above are frozen with the RTL.
+107.568 x 114.480 um (12,314.4 um²) with a core of 107.136 x 113.940 um. The
+floorplan's count fills 54.07% of the area left for cells, and the 30,861
+placed cells at the end of placement fill 56.40% (slice run 1). The slice
+outline and the top's outline above are frozen with the RTL.
 
 Macros and regions
 ------------------

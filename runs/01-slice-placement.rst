@@ -17,8 +17,8 @@ and clocking document, section Slice outline, derives it.
    placement: 30861 placed cells, utilization 56.40%
    worst slack max 79.70
 
-The placed count takes every standard cell at global placement except fill,
-decap and tap cells, with the scan flops and the repair buffers.
+The placed count is that of the Jizera-IRC specification, section Size, at
+the end of the placement stage.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ decap and tap cells, with the scan flops and the repair buffers.
    * - figure
      - six multipliers
      - five multipliers
-   * - placed cells
+   * - placed cells at the end of placement
      - 33,038
      - 30,861
    * - outline (um)

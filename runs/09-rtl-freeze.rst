@@ -24,8 +24,8 @@ or a failing test, given in its commit.
    * - core
      - 107.136 x 113.940 um
      - 495.936 x 251.910 um
-   * - utilization at global placement
-     - 54.07% by the floorplan's count of scan twins, 56.40% measured
+   * - utilization
+     - 54.07% by the floorplan's count, 56.40% at the end of placement (slice run 1)
      - the top's own cells in the strips, spine and channels
    * - strips, spine, channels
      -
@@ -34,9 +34,10 @@ or a failing test, given in its commit.
      - two ``fakeram_256x128``, one ``fakeram7_256x32``
      - 24 in the eight slices
 
-The slice's placed cell count at five multipliers is 30,861 at placement and
-32,049 after routing and the hold ECO, 14% over the plan's 28,000 at the
-least number of multipliers that the engine's schedule allows.
+At five multipliers, the least number that the engine's schedule allows, the
+slice has 30,861 placed cells at the end of placement (slice run 1), 10% over
+the first estimate of 28,000, and 32,049 after routing and the hold ECO
+(slice run 12).
 
 Coverage joined the landing checks at the freeze (``make test`` runs the
 sign-off's lock, design, bench, coverage and mutants checks on the top). The
