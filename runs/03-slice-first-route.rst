@@ -56,7 +56,7 @@ no item of the layout:
    * - inputs without a buffer ahead of logic
      - 2
      - 0
-   * - placed cells
+   * - placed cells, routed
      - 31,902
      - 31,670
    * - router violations

@@ -50,7 +50,7 @@ after three iterations.
    * - hold slack, FF (ps)
      - +3.2 (sign-off)
      - +8.1
-   * - placed cells
+   * - placed cells, routed
      - 31,670
      - 31,856
    * - router violations

@@ -42,7 +42,7 @@ to 8 ps, and the ECO stage to 8 ps again on the extracted wires (run 12).
    * - hold cells added by the ECO
      - 175
      - 36
-   * - placed cells
+   * - placed cells after the ECO
      - 31,910
      - 32,049
    * - standard-cell area (um2)

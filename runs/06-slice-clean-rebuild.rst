@@ -28,7 +28,7 @@ gave the same checksums again. The sign-off passed every check.
      - +6.9
    * - clock insertion at SS, skew (ps)
      - 261, 10
-   * - placed cells
+   * - placed cells after the ECO
      - 32,049
    * - standard-cell area (um2)
      - 4,734

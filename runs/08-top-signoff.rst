@@ -56,8 +56,8 @@ items, which named misses that this layout no longer has: setup is met by
      - +8.4, +5.9
    * - clock insertion at SS, skew (ps)
      - 442, 50
-   * - placed cells of the top, of both levels together
-     - 19,225, 244,698
+   * - placed cells after the ECO, of the top and of both levels
+     - 19,225, 275,617
    * - power at TT (mW), slices included
      - 137.8
    * - static IR drop
@@ -66,6 +66,12 @@ items, which named misses that this layout no longer has: setup is met by
      - 0, 0
    * - mutants caught, lines and branches covered
      - 96.7%, 100% and 98.6%
+
+Both levels are the top and eight slices of 32,049 placed cells each, as
+counted on the layouts that this run judged. The sign-off's levels check
+reports 244,698 cells for both levels, but it counts the synthesized netlists
+with buffers and tie cells left aside (12,274 cells at the top and 29,053 in
+each slice), not the placed cells.
 
 The IR drop is the first real figure for the top's grid, since the slices'
 16.25 mW each now count: 0.288 um straps on M6 and M7 and a 40 um mesh on M8

@@ -147,9 +147,9 @@ runs/signoff.csv.
    * - worst clock pin slew at TT (ps)
      - 58.7
      - 58.0
-   * - placed cells of the top, of both levels together
-     - 19,225, 244,698
-     - 21,040, 244,698
+   * - placed cells after the ECO, of the top and of both levels
+     - 19,225, 275,617
+     - 21,040, 277,432
 
 On the routed levels of top run 17 the project's own checks pass: the flat
 timing meets setup (+6.8 ps at SS) and hold (+8.1 ps at FF) in both modes, the
@@ -230,7 +230,7 @@ spine between the two rows and the strips at the west and east edges.
    * - mutants surviving, of 30 over all modules and of 20 in control logic
      - 1, 1
      - 1, 0
-   * - placed cells of the top
+   * - placed cells of the top after the ECO
      - 21,040
      - 21,065
 
@@ -240,3 +240,100 @@ access after a fabric reset. On the routed levels of top run 18 the project's
 own checks pass as they did on run 17: flat timing +6.6 ps setup at SS and
 +8.1 ps hold at FF, the scan shift through all 16 chains, the four-state run,
 a Vt mix of 89.0% RVT at the top, and 36.3 ps of clock skew at SS.
+
+Top run 18 has 19,339 placed cells at the end of placement and 21,065 after
+the ECO, against 12,291 cells in its synthesized netlist. Counted by instance
+name and master with scripts/cell_count.py, against the floorplan of the same
+run, its layout added 9,365 cells and took out 591 synthesized gates that
+timing repair rebuilt, 8,774 cells in all. The routing stages added none. No
+tie cell was added (the top's one tie cell comes from synthesis), and the
+4,629 tap cells are not placed cells.
+
+.. list-table:: Cells that the layout of top run 18 added
+   :header-rows: 1
+   :widths: 44 10 12 12 10 12
+
+   * - kind
+     - scan
+     - placement
+     - clock tree
+     - ECO
+     - in all
+   * - timing repair buffers
+     - 0
+     - 3,917
+     - 0
+     - 0
+     - 3,917
+   * - slew and load repair buffers
+     - 0
+     - 2,205
+     - 488
+     - 0
+     - 2,693
+   * - gates rebuilt by timing repair, less the 591 that they replace
+     - 0
+     - 384
+     - 0
+     - 0
+     - 384
+   * - hold buffers
+     - 0
+     - 0
+     - 261
+     - 282
+     - 543
+   * - clock tree buffers
+     - 0
+     - 0
+     - 513
+     - 0
+     - 513
+   * - scan enable buffers
+     - 255
+     - 0
+     - 0
+     - 0
+     - 255
+   * - wire length repair buffers
+     - 0
+     - 206
+     - 0
+     - 0
+     - 206
+   * - port buffers
+     - 0
+     - 0
+     - 163
+     - 0
+     - 163
+   * - scan buffers at the slices' ``scan_in`` pins
+     - 64
+     - 0
+     - 0
+     - 0
+     - 64
+   * - fabric clock delay buffers
+     - 0
+     - 0
+     - 19
+     - 0
+     - 19
+   * - scan output buffers
+     - 16
+     - 0
+     - 0
+     - 0
+     - 16
+   * - scan lockup latch
+     - 1
+     - 0
+     - 0
+     - 0
+     - 1
+   * - in all
+     - 336
+     - 6,712
+     - 1,444
+     - 282
+     - 8,774
