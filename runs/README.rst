@@ -2,18 +2,35 @@
 Runs
 ====
 
-Each row is one run of the layout flow or of the sign-off command on the slice
-(``irc_slice``). Slack is in ps: setup at SS and hold at the worse of SS and
-FF, in both modes, on the stage's own parasitics (placement or global-route
-estimates, or extraction after detailed routing). Area is the standard-cell
-area without fill, decap and tap cells, in um2. The last column names the
-record of each run that decided something.
+Each row is one run of the layout flow or of the sign-off command, on the
+slice (``irc_slice``) or on the top (``irc_top``). The slice's sign-off runs
+are counted with its layout runs. The top's sign-off runs have a count of
+their own, and each follows the top run whose layout it judged.
+
+Slack is in ps, setup at SS and hold at FF, in both modes, on the stage's own
+parasitics (placement or global-route estimates, or extraction after detailed
+routing) or on the sign-off's. It is the last figure that the record gives
+for the run, so a run stopped in detailed routing gives its setup slack at
+global routing. TNS is 0 wherever setup is met. Overflow is that of global
+routing. DRC is the router's violations after detailed routing, or for a
+sign-off run its DRC markers beyond the stock ones. Cells are placed cells as
+the Jizera-IRC specification, section Size, defines them, and area is their
+standard-cell area in um², both of the layout at the stage reached or, for a
+sign-off run, of the layout that it judged. Where the record gives no figure,
+the table says n/a.
+
+The cells of slice runs 15 to 17, and of top runs 7, 11, 13 and 16 to 18 with
+the sign-off runs that judged them, were counted on their layouts with
+scripts/cell_count.py, and agree with the records where these give a count.
+Every other figure comes from the record named in the last column, or from
+runs/signoff.csv as it was committed with that record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 22 8 6 8 8 5 7 7 25
+   :widths: 5 7 24 7 6 7 8 6 7 6 17
 
-   * - run
+   * - level
+     - run
      - stage reached
      - setup WNS
      - TNS
@@ -23,182 +40,454 @@ record of each run that decided something.
      - cells
      - area
      - record
-   * - 1
-     - placement, five multipliers, ideal clocks
+   * - slice
+     - 1
+     - placement, ideal clocks
      - +79.7
      - 0
      - -9.0
-     - 0
+     - n/a
      - n/a
      - 30,861
-     - 4,594
-     - 01-slice-placement.rst
-   * - 2
-     - clock tree, memories wired to upper tree nets
+     - n/a
+     - Run 1: slice placement at five multipliers
+   * - slice
+     - 2
+     - clock tree, memories on upper tree nets
      - -45.4
      - -45.4
-     - -102.3
+     - -54.3
      - n/a
      - n/a
      - n/a
      - n/a
-     - 02-slice-memory-clocks.rst
-   * - 3
-     - clock tree, memories behind own buffers, hold padded
-     - +57.6
-     - 0
-     - +10.0
+     - Runs 2 and 3: memory clocks and hold
+   * - slice
+     - 3
+     - clock tree, memories behind their own buffers, hold repaired on misses only
      - n/a
      - n/a
-     - 32,489
-     - 4,757
-     - 02-slice-memory-clocks.rst
-   * - 4
-     - routed and filled, hold repaired on misses only
+     - +5.2
+     - n/a
+     - n/a
+     - 31,854
+     - n/a
+     - Runs 2 and 3: memory clocks and hold
+   * - slice
+     - 4
+     - routed and filled
      - +56.9
      - 0
      - +4.9
      - 0
      - 0
      - 31,902
-     - 4,712
-     - 03-slice-first-route.rst
-   * - 5
-     - sign-off timing and layout of run 4
+     - n/a
+     - Runs 4 to 6: first routed slice and sign-off
+   * - slice
+     - 5
+     - sign-off timing and layout groups on run 4
      - +67.1
      - 0
      - +4.2
-     - 0
-     - 0
+     - n/a
+     - n/a
      - 31,902
-     - 4,712
-     - 03-slice-first-route.rst
-   * - 6
+     - n/a
+     - Runs 4 to 6: first routed slice and sign-off
+   * - slice
+     - 6
      - routed and filled, port buffers and slew margins
      - +42.0
      - 0
      - +2.7
-     - 0
+     - n/a
      - 0
      - 31,670
      - 4,698
-     - 03-slice-first-route.rst
-   * - 7
+     - Runs 4 to 6: first routed slice and sign-off
+   * - slice
+     - 7
      - whole sign-off of run 6
      - +54.3
      - 0
      - +3.2
-     - 0
+     - n/a
      - 0
      - 31,670
      - 4,698
-     - 04-slice-signoff-eco.rst
-   * - 8
+     - Runs 7 to 9: whole sign-off, hold ECO, sign-off
+   * - slice
+     - 8
      - hold ECO on run 6, 8 ps margin
      - +42.0
      - 0
      - +8.1
-     - 0
+     - n/a
      - 0
      - 31,856
-     - 4,709
-     - 04-slice-signoff-eco.rst
-   * - 9
+     - n/a
+     - Runs 7 to 9: whole sign-off, hold ECO, sign-off
+   * - slice
+     - 9
      - whole sign-off of run 8
-     - +54.3
-     - 0
-     - +6.9
-     - 0
-     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - 31,856
-     - 4,709
-     - 04-slice-signoff-eco.rst
-   * - 10
-     - flow again from the tree, router options in the stage hooks, ECO
+     - n/a
+     - Runs 7 to 9: whole sign-off, hold ECO, sign-off
+   * - slice
+     - 10
+     - flow again from the clock tree, router options in the stage hooks, ECO
      - +47.6
      - 0
      - +8.1
-     - 0
-     - 0
+     - n/a
+     - n/a
      - 31,910
      - 4,728
-     - 05-slice-scan-enable-slew.rst
-   * - 11
+     - Runs 10 to 13: scan enable slew and the final flow
+   * - slice
+     - 11
      - whole sign-off of run 10
      - +59.7
      - 0
      - +6.7
-     - 0
-     - 0
+     - n/a
+     - n/a
      - 31,910
      - 4,728
-     - 05-slice-scan-enable-slew.rst
-   * - 12
-     - flow again, scan enable slew seen, 8 ps hold at global route, ECO
+     - Runs 10 to 13: scan enable slew and the final flow
+   * - slice
+     - 12
+     - flow again, scan enable slew repaired, 8 ps hold at global routing, ECO
      - +51.5
      - 0
      - +8.1
-     - 0
-     - 0
+     - n/a
+     - n/a
      - 32,049
      - 4,734
-     - 05-slice-scan-enable-slew.rst
-   * - 13
+     - Runs 10 to 13: scan enable slew and the final flow
+   * - slice
+     - 13
      - whole sign-off of run 12
      - +62.6
      - 0
      - +6.9
-     - 0
+     - n/a
      - 0
      - 32,049
      - 4,734
-     - 05-slice-scan-enable-slew.rst
-   * - 14
-     - whole sign-off of the slice rebuilt from an empty build folder
+     - Runs 10 to 13: scan enable slew and the final flow
+   * - slice
+     - 14
+     - rebuilt from an empty build folder, whole sign-off, SIGNOFF PASS
      - +62.6
      - 0
      - +6.9
-     - 0
-     - 0
-     - 32,049
-     - 4,734
-     - 06-slice-clean-rebuild.rst
-   * - 15
-     - whole sign-off of the same slice after its GDS was written again, for the top
-     - +62.6
-     - 0
-     - +6.9
-     - 0
+     - n/a
      - 0
      - 32,049
      - 4,734
-     - 08-top-signoff.rst
-   * - 16
-     - flow again, supply pins in pieces about 11 um long, timing views unchanged
-     - +51.5
+     - Run 14: the slice rebuilt and signed off
+   * - slice
+     - 15
+     - sign-off of the slice GDS that top sign-off run 4 took, passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,049
+     - n/a
+     - Top sign-off runs 1, 2 and 4
+   * - slice
+     - 16
+     - flow again to the timing views, supply pins in pieces about 11 um long
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,049
+     - n/a
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - slice
+     - 17
+     - whole sign-off of run 16, SIGNOFF PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32,049
+     - n/a
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - 1
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 2
+     - clock tree
+     - -41.1
+     - n/a
+     - +5.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 3
+     - clock tree, AHB pins reordered
+     - -222.0
+     - n/a
+     - +5.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 4
+     - global route, after its repair round
+     - -1,934
+     - n/a
+     - -18.9
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 5
+     - global route, after its repair round
+     - -735.2
+     - n/a
+     - -16.6
+     - 206,432
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 6
+     - detailed route, no repair round at global routing
+     - +20.4
+     - 0
+     - -19.2
+     - n/a
+     - 300
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 7
+     - finish, GDS
+     - +17.0
+     - 0
+     - -20.4
+     - n/a
+     - n/a
+     - 19,105
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - sign-off 1
+     - sign-off of top run 7, failed
+     - n/a
+     - n/a
+     - -25.1
+     - n/a
+     - n/a
+     - 19,105
+     - n/a
+     - Top sign-off runs 1, 2 and 4
+   * - top
+     - 8
+     - ECO for setup and hold, GDS
+     - +17.0
      - 0
      - +8.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 9
+     - stopped in the ECO's routing
+     - +2.2
      - 0
+     - -20.3
+     - n/a
+     - 20,907
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 10
+     - stopped in detailed routing, limit repair at global routing
+     - -87.9
+     - n/a
+     - -2.1
+     - n/a
+     - 41,927
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 11
+     - ECO for setup and hold, GDS
+     - +2.6
      - 0
-     - 32,049
-     - 4,734
-     - 10-top-power-and-timing.rst
-   * - 17
-     - whole sign-off of run 16
-     - +62.6
+     - +8.3
+     - n/a
+     - n/a
+     - 18,783
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - sign-off 2
+     - sign-off of top run 11, stopped after six minutes
+     - n/a
+     - n/a
+     - -1.8
+     - n/a
+     - n/a
+     - 18,783
+     - n/a
+     - Top sign-off runs 1, 2 and 4
+   * - top
+     - 12
+     - ECO with 15 ps hold margin, output buffers, GDS
+     - -48.4
+     - n/a
+     - +6.7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - 13
+     - ECO, LVT port buffers, GDS
+     - -48.4
+     - n/a
+     - +15.0
+     - n/a
+     - n/a
+     - 19,225
+     - 2,819
+     - Top runs 1 to 13: from placement to routed
+   * - top
+     - sign-off 4
+     - sign-off of top run 13, SIGNOFF FAIL
+     - +8.4
      - 0
-     - +6.9
+     - +5.9
+     - n/a
      - 0
+     - 19,225
+     - 2,819
+     - Top sign-off runs 1, 2 and 4
+   * - top
+     - 14
+     - stopped in detailed routing, wider straps
+     - -304.9
+     - n/a
+     - n/a
+     - n/a
+     - 26
+     - n/a
+     - n/a
+     - Top sign-off runs 1, 2 and 4
+   * - top
+     - 15
+     - stopped in detailed routing, own straps over the slices
+     - -346.8
+     - n/a
+     - -11.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - 16
+     - ECO, GDS, slice pins in pieces and feed points
+     - -56.8
+     - n/a
+     - +15.1
+     - n/a
+     - n/a
+     - 19,213
+     - n/a
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - sign-off 5
+     - sign-off of top run 16
+     - -3.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19,213
+     - n/a
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - 17
+     - ECO with clock leaves moved, GDS
+     - +6.8
      - 0
-     - 32,049
-     - 4,734
-     - 10-top-power-and-timing.rst
-
-Top runs
-========
-
-The top's layout runs 1 to 13 are tabled in 07-top-first-pass.rst, and its
-sign-off runs 1 to 4 in 08-top-signoff.rst. The RTL freeze, with the frozen
-outlines of both levels, is recorded in 09-rtl-freeze.rst. Top runs 15 to 18
-and top sign-off runs 5 to 7, which met the IR drop and the timing and left
-the slew limits open, are recorded in 10-top-power-and-timing.rst.
+     - +15.0
+     - n/a
+     - n/a
+     - 21,040
+     - 3,136
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - sign-off 6
+     - sign-off of top run 17, SIGNOFF OPEN
+     - +12.3
+     - 0
+     - +10.2
+     - n/a
+     - n/a
+     - 21,040
+     - 3,136
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - 18
+     - ECO with drivers sized up, GDS
+     - +6.6
+     - 0
+     - +12.7
+     - n/a
+     - n/a
+     - 21,065
+     - 3,187
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - top
+     - sign-off 7
+     - sign-off of top run 18, SIGNOFF OPEN
+     - +24.0
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - 21,065
+     - 3,187
+     - Top runs 15 to 18 and top sign-off runs 5 to 7
