@@ -43,6 +43,15 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
+# Output loads of the top's routed nets, with margin, in every mode
+[[timing.port]]
+name = ["out_*"]
+load_ff = 50
+
+[[timing.port]]
+name = ["scan_out*"]
+load_ff = 36
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

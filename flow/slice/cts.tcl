@@ -194,7 +194,9 @@ foreach pin $memory_clock_pins {
 report_scene_timing "clock tree" $RESULTS_DIR/4_cts_tree_timing.rpt
 
 # Repair slew and load, the scan enable tree too
-repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
+repair_scan_outputs $block $SCAN_OUT_PORT {
+  repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
+}
 
 # Repair setup, then hold, in both modes at SS and FF
 repair_timing -setup -setup_margin $SETUP_MARGIN

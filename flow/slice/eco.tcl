@@ -30,7 +30,9 @@ set cells_before [placed_cell_count $block]
 # again.
 remove_fillers
 global_route -start_incremental
-repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
+repair_scan_outputs $block $SCAN_OUT_PORT {
+  repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
+}
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
 unset_dont_use $HOLD_BUFFERS
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS

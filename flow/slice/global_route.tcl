@@ -22,7 +22,9 @@ report_scene_timing "global route" $RESULTS_DIR/5_1_global_route_before_repair.r
 
 # Repair on the routes, and route the changed nets again
 global_route -start_incremental
-repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
+repair_scan_outputs $block $SCAN_OUT_PORT {
+  repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
+}
 repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
 unset_dont_use $HOLD_BUFFERS
 repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS

@@ -16,7 +16,7 @@ set CORE_ASPECT_RATIO [expr {110.0 / 104.0}]
 # edges, so that no rail touches the die edge, where it would become a pin.
 set CORE_MARGIN_X 0.216
 set CORE_MARGIN_Y 0.27
-set DIE_AREA {}
+set DIE_AREA {0 0 107.568 114.480}
 set PLACE_SITE asap7sc7p5t
 set WIDTH_STEP 0.432
 set HEIGHT_STEP 2.16
