@@ -428,18 +428,154 @@ A-out is 42 ps, so minimum budgets of zero are safe.
    * - outputs
      - 620 output delay
      - 0 output delay
-   * - input driver
-     - ``BUFx2_ASAP7_75t_R``
-     -
-   * - output load
-     - 10 fF
-     -
-
 The slice then has 1,143 - 35 - 650 = 458 ps from a pin to its input register
 and 1,143 - 35 - 620 = 488 ps from its output register to a pin, against the
 46 and 98 ps it needs. In mode shift each slice port has 3,000 ps of input and
 output delay, as at the top. Flat timing of the routed top with the slices'
 parasitics checks the split after layout.
+
+Port loads and edges
+--------------------
+
+The first layout gave every slice output 10 fF of load and every input a
+``BUFx2_ASAP7_75t_R`` driver with no wire behind it. The routed top (top run
+18) showed both as too kind: 263 of the 288 nets over the slew limit of
+0.32 ns at SS were slice outputs, whose drivers had been sized for 10 fF. The
+table gives, for each pin group, the worst and mean load that a slice pin
+sees on the top's routed nets, and the worst and mean edge at the pins, at SS
+(written by scripts/slew_nets.tcl from top run 18).
+
+.. list-table:: Slice pins on the routed top, top run 18
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - pins
+     - direction
+     - pins in all slices
+     - worst load (fF)
+     - mean load (fF)
+     - worst edge (ns)
+     - mean edge (ns)
+   * - ``out_data``, ``out_tag``, ``out_status``, ``out_valid``
+     - output
+     - 1,208
+     - 41.5
+     - 10.4 to 20.8
+     - 0.618
+     - 0.17 to 0.23
+   * - ``scan_out``
+     - output
+     - 64
+     - 29.8
+     - 14.5
+     - 0.249
+     - 0.092
+   * - ``in_*``
+     - input
+     - 1,328
+     - 40.4
+     - 8.2 to 18.4
+     - 0.216
+     - 0.09 to 0.12
+   * - ``cfg_*``
+     - input
+     - 544
+     - 53.4
+     - 15.8 to 26.6
+     - 0.294
+     - 0.12 to 0.14
+   * - ``core_rst_n``, ``scan_en``, ``scan_in``
+     - input
+     - 80
+     - 81.4
+     - 13.3 to 46.6
+     - 0.380
+     - 0.09 to 0.18
+
+Most output nets are far longer than the 10 to 30 um from a pin to its merge
+gate, because detailed routing detours them over the slices around the
+crowded spine: the worst ones run 150 to 220 um, mostly on M6 and M7. The
+slice's constraints therefore give its outputs 50 fF, the worst load with a
+margin of 20%, and 36 fF on ``scan_out``. On the top's routes the wire alone
+slows an edge by about 0.2 ns over 200 um, so the slice's own edge at an
+output is held to 0.2 ns with ``set_max_transition``. The slice's repair then
+sizes the output drivers, and its timing view carries their strength to the
+top.
+
+An input's edge is set by the top's driver and wire, and the top's own limit
+check holds it under 0.32 ns at every slice pin. The slice times its inputs
+with the ``BUFx2_ASAP7_75t_R`` driving 24 fF, which gives its pins edges of
+0.13 to 0.18 ns, about the top's mean. A load that reproduced the worst edge
+of 0.29 ns left no room under the slice's repair margin of 10% on the limit,
+and the repair then buffered 244 input nets without any gain. The input paths
+have over 400 ps of slack, far more than the slower edge costs.
+
+.. list-table:: Slice port loads and drivers, both modes
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - load (fF)
+     - driver or edge
+   * - inputs except ``core_clk``
+     - 24
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``out_*``
+     - 50
+     - at most 0.2 ns
+   * - ``scan_out``
+     - 36
+     - at most 0.2 ns
+
+Repeaters at the top
+--------------------
+
+Buffers can stand only in the strips, the spine and the rows of the north and
+south margins that the strips reach, since the channels have no rows and the
+slices leave no site to the top. The longest wire that a buffer drives within
+the slew limit was read from the routed top (top run 18) for every net that a
+buffer drives, as the worst edge at its sinks against the net's routed length.
+
+.. list-table:: Worst edge at a sink against routed length, SS, top run 18
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - driver
+     - 50 to 100 um
+     - 100 to 150 um
+     - 150 to 200 um
+     - 200 to 250 um
+   * - BUFx2 to BUFx3
+     - 0.200
+     - 0.294
+     - 0.292
+     - 0.323
+   * - BUFx4 to BUFx5
+     - 0.240
+     - 0.305
+     - 0.415
+     - 0.418
+   * - BUFx6f to BUFx10
+     - 0.219
+     - 0.281
+     - 0.238
+     - 0.311
+   * - BUFx12f to BUFx24
+     - 0.092
+     - 0.270
+     - 0.267
+     - 0.464
+
+A strong buffer (BUFx6f and up) therefore drives about 200 um within the
+limit, and a small one about 150 um. The long nets that need repeaters are the
+scan enable's trunk and the scan nets at the die edge. The scan pins stand on
+the south edge under the west strip (``scan_en``, ``scan_in``) and the east
+strip (``scan_out``), where rows give buffers next to the pins, and the scan
+enable runs from a buffer at its pin north through the west strip and east
+along the spine to the root of its tree, in equal hops of at most 150 um. A
+tap register drives four slice pins up to 109 um away, and no tap net broke
+the limit in top run 18, so the taps need neither repeaters nor copies. No
+net needs a site in a channel, so the channels stay without rows.
 
 
 Scan
