@@ -1,0 +1,2 @@
+# Written constraints stage: end checks
+check_run {clocked timed}
