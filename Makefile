@@ -44,6 +44,7 @@ TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
 -include build/kit/kit.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
         early early-slice early-top signoff-slice signoff-top signoff test clean FORCE
