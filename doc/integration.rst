@@ -3,12 +3,126 @@ Jizera-IRC integration notes
 =============================
 
 Jizera-IRC is a hardened block of 496.368 x 252.450 um with bins in on the west
-edge, bins out on the east edge, and its AHB-Lite slave, interrupt, clocks and
-resets on the north edge. It is placed beside the FFT engine, which abuts it on
-the west, and it drives the channel estimator east across a channel. Inside are
-eight hardened ``irc_slice`` partitions under ``irc_top``. The SoC holds two
-of these blocks. Its ports and registers are specified in the Jizera-IRC
-interface, and its outline in the Jizera-IRC floorplan and clocking.
+edge, bins out on the east edge, its AHB-Lite slave, interrupt, clocks and
+resets on the north edge, and its scan pins on the south edge. It abuts the
+FFT engine on its west edge and drives the channel estimator east across a
+channel. Inside are eight hardened ``irc_slice`` partitions under ``irc_top``.
+The SoC holds two of these blocks. Its ports and registers are specified in
+the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
+clocking.
+
+Each layout figure below names the run that measured it, as the table of runs
+counts them. The figures of the top come from top run 18 and top sign-off
+run 7, and those of the slice from slice run 16 and its sign-off, slice run 17.
+The memories have a typical-only timing view, so every figure of the slice's
+timing is an estimate (section Memories).
+
+
+Pins
+====
+
+All signal pins stand at the die edge. A pin on M4 is 0.128 um deep and
+0.024 um wide, and a pin on M7 is 0.032 um wide and 0.128 um deep. The
+positions are the pin centres, with the origin at the south-west corner of the
+die, as the block's LEF abstract of top run 18 gives them. Each bus runs from
+bit 0 at the first position to its top bit at the last.
+
+.. list-table:: Pins of ``irc_top``, top run 18
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - ports
+     - edge
+     - layer
+     - position (um)
+   * - ``bin_in_valid``
+     - west
+     - M4
+     - y = 96.252
+   * - ``bin_in_tag[19:0]``
+     - west
+     - M4
+     - y = 96.636 to 104.364
+   * - ``bin_in_data[127:0]``
+     - west
+     - M4
+     - y = 104.748 to 156.204
+   * - ``bin_out_valid``
+     - east
+     - M4
+     - y = 96.252
+   * - ``bin_out_status[1:0]``
+     - east
+     - M4
+     - y = 96.636 to 97.068
+   * - ``bin_out_tag[19:0]``
+     - east
+     - M4
+     - y = 97.452 to 105.036
+   * - ``bin_out_data[127:0]``
+     - east
+     - M4
+     - y = 105.468 to 156.204
+   * - ``hclk``, ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``
+     - north
+     - M7
+     - x = 0.336, 0.464, 0.656 to 0.784, 0.912
+   * - ``ahb_hsize[2:0]``, ``ahb_hready``, ``ahb_haddr[11:0]``
+     - north
+     - M7
+     - x = 1.872 to 2.128, 2.320, 2.448 to 4.112
+   * - ``ahb_hwdata[31:0]``
+     - north
+     - M7
+     - x = 4.240 to 8.848
+   * - ``hresetn``, ``ahb_hreadyout``, ``ahb_hresp``, ``stat_irq``
+     - north
+     - M7
+     - x = 8.976, 9.168, 9.296, 9.424
+   * - ``ahb_hrdata[31:0]``
+     - north
+     - M7
+     - x = 9.616 to 14.992
+   * - ``core_rst_n``, ``core_clk``
+     - north
+     - M7
+     - x = 246.224, 249.360
+   * - ``scan_en``
+     - south
+     - M7
+     - x = 10.000
+   * - ``scan_in[15:0]``
+     - south
+     - M7
+     - x = 15.952 to 99.984, about 5.6 um apart
+   * - ``scan_out[15:0]``
+     - south
+     - M7
+     - x = 396.368 to 486.352, about 6.0 um apart
+
+The bin pins lie 0.384 or 0.432 um apart on the M4 tracks, and the north pins
+0.128 or 0.192 um apart on the M7 tracks. The scan pins are to move along the
+south edge. Their positions above are those of top run 18 and will be
+replaced by those of the final run.
+
+The supply pins are the block's M9 straps (section Power).
+
+
+Placement in the chip
+=====================
+
+The FFT engine abuts the west edge. Its bin outputs meet the ``bin_in_*``
+pins on M4 with no channel between, and the block's input register sits in
+its west strip a few microns from them. The ``bin_out_*`` pins drive the
+channel estimator east across a channel. Both edges follow the port budgets
+of section Port timing, which count the wires on the chip's side as part of
+the outside time.
+
+Nothing of the chip may be routed over the block. The block routes its
+signals on M1 to M7 and carries its supply mesh on M8 and M9, and its LEF
+abstract blocks every layer from M1 to M9 over the whole outline, but for the
+pins. The chip's keep-out at the block's corners is not known to the block
+and is listed among the open items.
 
 
 Clocks
@@ -40,6 +154,63 @@ them. The block's constraints take a setup uncertainty of 35 ps on
 Timing is closed at SS, 0.63 V, 100 C with OCV, and hold is also checked at FF.
 In mode shift both clocks come from the tester and ``scan_en`` is high.
 
+Each clock has its own tree inside the block. The insertion delay is the mean
+clock arrival at the registers from the clock pin, and the skew is the spread
+of the arrivals. The slice's figures are from its ``core_clk`` pin to its own
+registers, which the top's tree balances against.
+
+.. list-table:: Clock insertion delay and skew
+   :header-rows: 1
+   :widths: 18 16 8 18 14 26
+
+   * - clock
+     - level
+     - corner
+     - insertion delay (ps)
+     - skew (ps)
+     - run
+   * - ``core_clk``
+     - top, 4,042 registers
+     - SS
+     - 430.9
+     - 33.7
+     - top sign-off run 7
+   * - ``core_clk``
+     - top
+     - FF
+     - 262.6
+     - 34.4
+     - top sign-off run 7
+   * - ``hclk``
+     - top, 94 flops
+     - SS
+     - 443.2
+     - 3.2
+     - top sign-off run 7
+   * - ``hclk``
+     - top
+     - FF
+     - 245.2
+     - 1.8
+     - top sign-off run 7
+   * - ``core_clk``
+     - slice, 6,472 registers
+     - SS
+     - 261.2
+     - 10.2
+     - slice run 17
+   * - ``core_clk``
+     - slice
+     - FF
+     - 152.7
+     - 9.1
+     - slice run 17
+
+The lockup latch of scan chain 8 is clocked by ``hclk`` 487.5 ps after the
+pin at SS and 250.5 ps at FF (top sign-off run 7), later than the flops, and
+serves only mode shift. The top meets setup with +24.0 ps at SS and hold with
++10.0 ps at FF in both modes (top sign-off run 7).
+
 
 Resets
 ======
@@ -66,6 +237,12 @@ reset value, and you must program the block again afterwards. A fabric reset
 leaves the configuration and the bin stream untouched. While the core domain
 is in reset, and for a short time after, register accesses end with ERROR.
 The Jizera-IRC specification, section Resets, gives the delays in cycles.
+
+The path from ``core_rst_n`` to its synchronizer is bounded to one
+``core_clk`` period and has no hold check. While ``hresetn`` is low,
+``ahb_hreadyout``, ``ahb_hresp`` and ``stat_irq`` follow it through gates from
+the pin, and these pin-to-pin paths meet the AHB budgets of section Port
+timing.
 
 
 Programming
@@ -143,7 +320,8 @@ Port timing
 ===========
 
 The budgets are counted from the mean clock arrival at the block's port
-registers.
+registers (section Clocks). The block's constraints name the register nearest
+that mean as the reference of each budget.
 
 .. list-table:: Port budgets, mode func
    :header-rows: 1
@@ -164,7 +342,7 @@ registers.
      -
      - 0 to 570
      - 15 fF
-   * - ``ahb_*`` inputs
+   * - ``ahb_*`` inputs, ``hresetn``
      - ``hclk``
      - 0 to 1,100
      -
@@ -179,61 +357,213 @@ registers.
      -
      - 0 to 1,100
      - 10 fF
+   * - ``scan_en``, ``scan_in[15:9]``, ``scan_in[7:0]``
+     - ``core_clk``
+     - 0 to 460
+     -
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``scan_in[8]``
+     - ``hclk``
+     - 0 to 1,100
+     -
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``scan_out*``
+     - ``core_clk``
+     -
+     - 0 to 570
+     - 10 fF
 
 In mode shift each port has up to 3,000 ps of input and output delay, with
-the same driver and a load of 10 fF. ``ahb_hreadyout`` and ``ahb_hresp`` also
-follow ``hresetn`` through a gate while it is low.
+the same driver and a load of 10 fF.
+
+
+Scan
+====
+
+All flops are scan flops, stitched into sixteen chains from ``scan_in[c]`` to
+``scan_out[c]``. Each chain threads one chain of each slice in its row, west
+to east, and a share of the top's flops. ``scan_en`` is active high: while it
+is high every flop takes its scan input and every clock gate is open, and in
+mode func you must hold it low. Shift with both clocks from the tester at one
+phase, with a period of 10 ns. Chain 8 starts on the ``hclk`` flops, so its
+input is taken on ``hclk``, and a lockup latch holds its data for half a cycle
+before the first ``core_clk`` flop. No other chain crosses between the clocks.
+
+.. list-table:: Scan chains, top run 18
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - chains
+     - flops
+     - data at ``scan_out``
+   * - 0, 2 to 6, 9 to 11, 13, 14
+     - 3,494
+     - as shifted in
+   * - 1, 7, 12, 15
+     - 3,495
+     - inverted
+   * - 8 (``hclk`` flops, lockup latch)
+     - 3,498
+     - as shifted in
+
+A full load or unload therefore takes 3,498 shifts. The chain lengths and
+polarities are those that the scan shift check of the project found on the
+netlists of top run 18, and the final run may change them.
 
 
 Power
 =====
 
 The block has one supply, VDD, and one ground, VSS, at 0.7 V typical. Its
-supply pins are its M9 straps, 1.6 um wide and 40 um apart for each net, which
-run the full height of the block. Connect the chip's upper grid to them at
-points 40 um apart along each strap, where the block's M8 straps of the same
-net cross them. The static drop was analysed with the feed at exactly those
-points. The block's budget for static drop is 2.5% per rail from those points
-to any cell, 1.5% at the top level and 1.0% inside each slice, and the measured
-drops are 1.12% (VDD) and 0.98% (VSS) at the top and 0.16% in the slice. The
-block draws about 138 mW at TT in the workload of the testbench, with each
-memory taken as always active.
+supply pins are its M9 straps, 1.6 um wide, which run the full height of the
+block: 13 VDD straps at x = 13.416 + 40k um and 13 VSS straps at
+x = 10.216 + 40k um, for k from 0 to 12. Connect the chip's upper grid to them
+at points 40 um apart along each strap, where the block's M8 straps of the
+same net cross them. The static drop was analysed with the feed at exactly
+those points.
+
+.. list-table:: Feed points
+   :header-rows: 1
+   :widths: 12 20 22 46
+
+   * - net
+     - points
+     - x (um)
+     - y (um)
+   * - VDD
+     - 78
+     - 13.416 + 40k
+     - 13.470 + 40j, for j from 0 to 5
+   * - VSS
+     - 91
+     - 10.216 + 40k
+     - 10.270 + 40j, for j from 0 to 6
+
+The static drop budget is 2.5% per rail from those points to any cell, of
+which the top takes 1.5% and each slice 1.0%. The currents are those of the
+testbench's workload at TT, with each memory taken as always active.
+
+.. list-table:: Current and static drop
+   :header-rows: 1
+   :widths: 26 16 14 22 22
+
+   * - level
+     - power (mW)
+     - current (mA)
+     - drop, VDD and VSS
+     - run
+   * - each slice
+     - 16.2
+     - 23.2
+     - 0.16%, 0.14% of 1.0%
+     - slice run 17
+   * - top's own cells
+     - 8.3
+     - 11.9
+     -
+     - top sign-off run 7
+   * - block, slices included
+     - 138.3
+     - 197.6
+     - 1.12%, 0.98% of 1.5%
+     - top sign-off run 7
+
+
+Memories
+========
+
+Each slice holds two ``fakeram_256x128`` and one ``fakeram7_256x32``. The kit
+gives them a typical timing view only, which the block uses at every corner
+with an OCV derate of 10% instead of 5%. Every timing figure of paths that
+start or end at a memory, and so the slices' internal timing at SS and FF, is
+therefore an estimate. The kit has no layout of the memories either: they are
+empty cells in the GDS of both levels, and their abstracts stand in for them.
 
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views of both levels from the routed databases and
-writes them to ``build/handoff/irc_top/`` and ``build/handoff/irc_slice/``.
-The files are named after the level. Their timing rests on the memories'
-typical-only view, so it is an estimate.
+``make handoff`` writes the views of both levels into ``build/handoff/``
+(``HANDOFF_DIR`` names another folder). It builds or updates the layouts
+first, where their inputs have changed, and then reads the routed databases.
+Give its sessions threads with ``HANDOFF_THREADS``: a different ``THREADS``
+counts as a change of the synthesis inputs and lays out both levels again.
 
-.. list-table:: Views
+.. list-table:: Views, for LEVEL ``irc_top`` and ``irc_slice``
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 16 32 52
 
    * - view
      - file
      - contents
    * - GDS
      - ``LEVEL.gds``
-     - layout merged with the cells and macros
+     - layout with the cells merged in, and for the top the slices, with
+       empty memory cells
    * - LEF
      - ``LEVEL.lef``
-     - abstract with pins and obstructions
+     - abstract with the pins and every layer in use blocked over the outline
    * - Liberty
      - ``LEVEL_CORNER.lib`` for SS, TT and FF
-     - timing model of the block's ports
+     - timing model of the ports, each corner written in a session of its own
+       from the constraints without their driving cells, with the top on
+       the slices' views of the same corner
    * - netlist
      - ``LEVEL.v``
-     - routed netlist, with scan chains stitched
+     - routed netlist without fill, decap, tap and end cap cells and without
+       supply connections, for simulation and timing
+   * - netlist
+     - ``LEVEL_physical.v``
+     - routed netlist with every cell and the supply connections, for LVS
    * - SPEF
-     - ``LEVEL_CORNER.spef``
-     - extracted parasitics
+     - ``LEVEL_CORNER.spef`` for SS, TT and FF
+     - the routed layout's extraction, the same file at every corner, since
+       the kit has one set of extraction rules. The top's file holds its own
+       nets, and the slices come with their own files
    * - SDC
-     - ``LEVEL_MODE.sdc`` for func and shift
-     - the constraints the block was closed with
+     - ``LEVEL_MODE_CORNER.sdc`` for func and shift at SS, TT and FF
+     - the committed constraints of the mode as read on the routed layout at
+       that corner
+   * - database
+     - ``LEVEL.odb``
+     - the routed database, in the router's own format
+   * - manifest
+     - ``manifest.tsv``
+     - each file with its sha256, the make target and script that wrote it,
+       the commit and any change in the work tree
 
-The top's views include the slices. For the chip you need only the
-``irc_top`` files, and the ``irc_slice`` files serve flat timing and checks
-across the hierarchy.
+The committed constraints count the port budgets from the mean clock arrival,
+which only a routed layout with its clock trees resolves, and they take the
+helper that does it from the sign-off installation. The SDC views are
+therefore written out after the constraints are read on the routed layout
+with its extraction, one for each corner, because the register nearest the
+mean differs by corner. They need neither the helper nor the layout, and they
+match the shipped netlist and SPEF. Read with the sign-off's own extraction,
+the same constraints may name another register near the mean, a few ps away.
+The manifest lists the committed constraints and the kit set-up script with
+their hashes.
+
+For the chip you need only the ``irc_top`` files. The ``irc_slice`` files
+serve flat timing and checks across the hierarchy.
+
+
+Open items
+==========
+
+- The top is not signed off (SIGNOFF OPEN, top sign-off run 7): 672 pins on
+  288 nets exceed their slew limit at SS, worst 0.641 ns against 0.32 ns.
+  Setup and hold are met with those edges.
+- The scan pins are to move along the south edge, and the final run may
+  change the chain lengths and polarities. The figures marked top run 18 and
+  top sign-off run 7 are replaced by those of the final run.
+- The chip's keep-out at the block's corners is not known to the block. Tell
+  the block team its size, so that the pins can keep clear of it.
+- The memories are abstract models with a typical-only timing view and no
+  layout (section Memories).
+- The top's timing model of top run 18 gives the setup and hold times of the
+  input ports within 19 ps of top sign-off run 7, and the pin-to-pin arcs
+  from ``hresetn`` within 9 ps. Its late clock-to-output times are up to
+  43 ps shorter than the sign-off's at SS, and its early ones up to about
+  30 ps longer, which is optimistic for setup and for hold at the receiver.
+  Until the model is mended, keep that margin on the block's outputs when
+  you time them by the model.
