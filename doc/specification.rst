@@ -384,6 +384,26 @@ The engine runs for every candidate whose slot was valid. Its result is used
 only when the candidate is flagged, and its stage clocks may be gated off when
 no candidate is in a stage.
 
+Reachable range of the reciprocal
+---------------------------------
+
+Neither clamp of recip(D) ever acts. Every pivot, clamped or not, gives a
+mantissa m from 2^16 to 2^17 - 1, and m alone sets x0, t, u and x1. Taken
+over all 65,536 values of m::
+
+    x0                 32,897 (idx 63) to 65,028 (idx 0)
+    t  = m * x0        4,261,675,008 to 4,328,198,652
+    u                  65,029 to 66,044
+    rsh(x0 * u, 16)    32,768 to 65,532
+
+So u stays far inside 18 bits, and x1 = rsh(x0 * u, 16) at most reaches
+65,532, half of the upper bound 131,071 of sat(x, 18). The widths alone
+give the same for the clamp of x1: x0 is below 2^16 and u lies in
+[-2^17, 2^17 - 1], so rsh(x0 * u, 16) lies in [-2^17, 2^17 - 2] whatever
+u holds. No input reaches either bound of that clamp, and no test can
+tell the clamped x1 from the unclamped one. The RTL checks every x1 of
+the four pivots against the range 32,768 to 65,532 before its clamp.
+
 Selector, warm-up and erase conditions
 --------------------------------------
 
