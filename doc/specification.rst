@@ -626,6 +626,56 @@ fails on a conflict. The RTL asserts in each simulation that no multiplier is
 issued twice in one cycle.
 
 
+Size
+====
+
+The size of a level is counted in placed cells. A placed cell is a
+standard-cell instance of the layout other than a fill, decap or tap cell.
+Scan flops, tie cells and the buffers and delay cells that the layout adds are
+placed cells, while the memories and the slices inside the top are not. A
+count is taken at the end of the placement stage (global placement with its
+repair and legalization) unless it names a later stage. Routing and the ECO
+add clock tree, hold and port buffers to it.
+
+Utilization is the area of the standard cells, tap cells included, over the
+core area less the memories and their halos. Fill and decap cells are left
+out. A slice starts at 54% by the floorplan's count, which takes the
+synthesized netlist with every flop as its scan twin and adds the tap cells
+that the floorplan inserts. The outline is sized to that figure and is frozen
+with the RTL. At the end of the placement stage the utilization is higher by
+what placement repair added.
+
+The slice is built with five engine multipliers, the least that the engine's
+schedule allows. At that size it is planned at the measured 30,861 placed
+cells, which replaces the first estimate of 28,000. The block of eight slices
+and the top is planned at 266,227 placed cells.
+
+.. list-table:: Measured size at five multipliers
+   :header-rows: 1
+   :widths: 40 12 12 16 20
+
+   * - figure
+     - slice
+     - top
+     - block (8 slices and the top)
+     - run
+   * - placed cells at the end of placement
+     - 30,861
+     - 19,339
+     - 266,227
+     - slice run 1, top run 18
+   * - placed cells after routing and the ECO
+     - 32,049
+     - 21,065
+     - 277,457
+     - slice runs 12 to 17, top run 18
+
+In slice run 1 the floorplan's count gave 54.07% (4,401.8 um² of cells with
+scan twins, and the tap cells). At the end of placement the same slice stood
+at 56.40%. The 2.33 points between the two are what placement
+repair added.
+
+
 Resets
 ======
 
