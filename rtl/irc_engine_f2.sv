@@ -525,6 +525,44 @@ module irc_engine_f2
       end
     end
   end
+
+  // Check that each operation code in the product pipeline names an entry of the schedule tables
+  // Past their ends a read gives x in simulation and any value in the netlist.
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        assert (int'(operation_1[m]) < OPERATIONS)
+          else $error("F2 multiplier %0d holds operation %0d past the %0d of the schedule", m,
+                      operation_1[m], OPERATIONS);
+      end
+    end
+  end
+
+  // Check the reciprocal before its clamp against the reachable range of the specification
+  // (Number formats and rounding, Reachable range of the reciprocal): x0 u rounded by 16 bits
+  // lies in 32,768 to 65,532, so the clamp to 18 bits never acts.
+  function automatic logic signed [47:0] unclamped_x1(input product_t product);
+    return (48'(product) + 48'sd32768) >>> 16;
+  endfunction
+
+  function automatic logic reachable_x1(input product_t product);
+    return unclamped_x1(product) >= 48'sd32768 && unclamped_x1(product) <= 48'sd65532;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      if (posted(RECIP2_X0_U)) begin
+        assert (reachable_x1(product[UNIT[RECIP2_X0_U]]))
+          else $error("F2 reciprocal 2: x0 u rounds to %0d, outside 32768 to 65532",
+                      unclamped_x1(product[UNIT[RECIP2_X0_U]]));
+      end
+      if (posted(RECIP3_X0_U)) begin
+        assert (reachable_x1(product[UNIT[RECIP3_X0_U]]))
+          else $error("F2 reciprocal 3: x0 u rounds to %0d, outside 32768 to 65532",
+                      unclamped_x1(product[UNIT[RECIP3_X0_U]]));
+      end
+    end
+  end
 `endif
 
 endmodule

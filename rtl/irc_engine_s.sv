@@ -526,6 +526,21 @@ module irc_engine_s
       end
     end
   end
+
+  // Check that each operation code in the product pipeline names an entry of the schedule tables
+  // Past their ends a read gives x in simulation and any value in the netlist.
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      for (int m = 0; m < MULTIPLIERS; m++) begin
+        assert (int'(operation_1[m]) < OPERATIONS)
+          else $error("S multiplier %0d holds operation %0d past the %0d of the schedule", m,
+                      operation_1[m], OPERATIONS);
+        assert (int'(operation_2[m]) < OPERATIONS)
+          else $error("S multiplier %0d holds operation %0d past the %0d of the schedule", m,
+                      operation_2[m], OPERATIONS);
+      end
+    end
+  end
 `endif
 
 endmodule
