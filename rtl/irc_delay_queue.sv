@@ -138,6 +138,18 @@ module irc_delay_queue #(
         else $error("bin queue overflow");
     end
   end
+
+  // Check that the time counter restarts at zero
+  // Exit times are relative to the counter, so an offset left by a reset delays no bin.
+  logic was_reset;
+
+  always_ff @(posedge clk) begin
+    was_reset <= !rst_n;
+    if (checks_armed && rst_n && was_reset) begin
+      assert (now == '0)
+        else $error("bin queue time %0d in the first cycle after reset", now);
+    end
+  end
 `endif
 
 endmodule

@@ -705,6 +705,15 @@ module irc_engine_f1
       end
     end
   end
+
+  // Check that the clock gate is shut while the stage is idle
+  // An open gate changes no result, only power, so only the gate's own enable shows it.
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && !active) begin
+      assert (!u_gate.open_gate)
+        else $error("F1 clock gate open with no operation in the stage");
+    end
+  end
 `endif
 
 endmodule

@@ -353,6 +353,18 @@ module irc_slice
         else $error("bin left before its engine result");
     end
   end
+
+  // Check the covariance memory enables against the slice cycle plan
+  // The plan enables them only for a candidate's read and its write back; an extra read costs
+  // power and changes no result.
+  always_ff @(posedge core_clk) begin
+    if (checks_armed && rst_n) begin
+      assert (!u_sram_low.enable || bin_candidate || covariance_write)
+        else $error("low covariance memory enabled in phase %0d with no read or write", phase);
+      assert (!u_sram_high.enable || bin_candidate || covariance_write)
+        else $error("high covariance memory enabled in phase %0d with no read or write", phase);
+    end
+  end
 `endif
 
 endmodule
