@@ -9,7 +9,7 @@ TOOL_VERSIONS := $(shell for tool in $(SYNTH) $(ROUTER) $(EQUIV); do $$tool --ve
 
 # Synthesis
 # Each level is built alone; the top keeps the slices as instances of the hardened block and
-# times them by the slice's slow view once the layout has written one.
+# times them by the slice's slow view, so the slice is laid out first.
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 SLICE_VIEW_SS ?= build/irc_slice/irc_slice_SS.lib
@@ -31,7 +31,7 @@ build/irc_slice/synth.v: $(STAMPS)/synth-slice.sum
 
 build/irc_top/synth.v: $(STAMPS)/synth-top.sum
 	$(call synthesize,irc_top,$@,$(TOP_RTL),$(TOP_SDC),-blackbox irc_slice $(addprefix -include ,$(TOP_INC)) \
-	  $(if $(wildcard $(SLICE_VIEW_SS)),-lib $(SLICE_VIEW_SS)))
+	  -lib $(SLICE_VIEW_SS))
 
 # Layout
 # The router runs the layout scripts from the project root; they read the netlist, the
