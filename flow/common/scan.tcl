@@ -404,6 +404,15 @@ proc scan_split_sinks {items fanout} {
                  [scan_split_sinks [lrange $sorted $half end] $fanout]]
 }
 
+# Give the place of a sink: a cell's centre, or the pin itself on a hardened block
+proc sink_location {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return [inst_centre [$iterm getInst]]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Build a buffer tree on a high-fanout net, level by level, from clusters of nearby sinks
 # The buffers are kept from removal, because timing-driven placement strips buffers from nets
 # that carry no timing, as the scan enable under case analysis.
@@ -412,7 +421,7 @@ proc scan_buffer_tree {block net buffer_name fanout prefix} {
   set items {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend items [list $iterm {*}[inst_centre [$iterm getInst]]]
+      lappend items [list $iterm {*}[sink_location $iterm]]
     }
   }
   set level 0

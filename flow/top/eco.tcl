@@ -26,14 +26,32 @@ set cells_before [placed_cell_count $block]
 remove_fillers
 global_route -start_incremental
 
-# Move and size up the clock leaf buffers whose registers see too slow an edge
+# Move, size up or split the clock leaf buffers whose registers see too slow an edge
 # A few leaf buffers were legalized far from their registers in the crowded spine, and the
 # registers' clock pins then broke the sign-off's clock slew target at TT. Each leaf buffer
 # whose registers read over CLOCK_SLEW_TARGET at SS is moved to the middle of its registers and
-# takes the next larger clock buffer, and the placement legalizes it there.
+# takes the next larger clock buffer. A leaf whose registers read over CLOCK_SPLIT_SLEW spread
+# too far for any buffer (top run 21), so the half of its registers further along their wider
+# spread moves to a second buffer of the same net. The placement legalizes them there.
+proc centre_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+proc place_leaf {inst master iterms} {
+  lassign [centre_of $iterms] x y
+  $inst swapMaster $master
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
+}
 set_scene SS
-set mended_buffers 0
 set leaf_masters [concat $CLOCK_BUFFERS [list $CLOCK_MEND_BUFFER]]
+set slow_leaves {}
 foreach inst [$block getInsts] {
   set position [lsearch -exact $leaf_masters [[$inst getMaster] getName]]
   if {$position < 0 || [[[$inst findITerm Y] getNet] getSigType] ne "CLOCK"} {
@@ -49,32 +67,58 @@ foreach inst [$block getInsts] {
       set sinks {}
       break
     }
-    lappend sinks [$iterm getInst]
+    lappend sinks $iterm
     set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
     set worst_slew [expr {max($worst_slew, $slew)}]
   }
-  if {[llength $sinks] == 0 || $worst_slew <= $CLOCK_SLEW_TARGET} {
-    continue
+  if {[llength $sinks] > 0 && $worst_slew > $CLOCK_SLEW_TARGET} {
+    lappend slow_leaves [list $inst $position $worst_slew $sinks]
   }
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    set x [expr {$x + [[$sink getBBox] xCenter]}]
-    set y [expr {$y + [[$sink getBBox] yCenter]}]
-  }
-  set master [[ord::get_db] findMaster [lindex $leaf_masters [expr {min($position + 1, [llength $leaf_masters] - 1)}]]]
-  $inst swapMaster $master
-  $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$x / [llength $sinks] - [$master getWidth] / 2}] [expr {$y / [llength $sinks]}]
-  puts "eco: [$inst getName] moved to its [llength $sinks] registers, now [$master getName], from [format %.1f $worst_slew] ps"
-  incr mended_buffers
 }
-puts "eco: $mended_buffers clock leaf buffers moved and sized up"
-# Size up the drivers of nets over their slew limit
-# Most of the top's long nets cross the slices, where no buffer can stand, and a buffering
-# repair there congested the routing. So each cell that drives a net over its slew limit at SS
-# takes the strongest cell of its kind and threshold instead. Clock nets and the slices'
-# own drivers are left alone.
+set mended_buffers 0
+set split_buffers 0
+set mend_master [[ord::get_db] findMaster $CLOCK_MEND_BUFFER]
+foreach leaf $slow_leaves {
+  lassign $leaf inst position worst_slew sinks
+  if {$worst_slew > $CLOCK_SPLIT_SLEW && [llength $sinks] >= 2} {
+    set xs [lmap iterm $sinks {[[$iterm getInst] getBBox] xCenter}]
+    set ys [lmap iterm $sinks {[[$iterm getInst] getBBox] yCenter}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xCenter" : "yCenter"}]
+    set sorted [lsort -command [list apply {{axis a b} {
+      expr {[[[$a getInst] getBBox] $axis] - [[[$b getInst] getBBox] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    set near [lrange $sorted 0 [expr {$half - 1}]]
+    set far [lrange $sorted $half end]
+    set name [$inst getName]_split
+    if {[$block findInst $name] ne "NULL"} {
+      error "an instance $name is already in the design"
+    }
+    set clone [odb::dbInst_create $block $mend_master $name]
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_leaf $clone $mend_master $far
+    place_leaf $inst $mend_master $near
+    puts "eco: [$inst getName] split over [llength $near] and [llength $far] registers, from [format %.1f $worst_slew] ps"
+    incr split_buffers
+  } else {
+    place_leaf $inst [[ord::get_db] findMaster [lindex $leaf_masters [expr {min($position + 1, [llength $leaf_masters] - 1)}]]] $sinks
+    puts "eco: [$inst getName] moved to its [llength $sinks] registers, now [[$inst getMaster] getName], from [format %.1f $worst_slew] ps"
+    incr mended_buffers
+  }
+}
+puts "eco: $mended_buffers clock leaf buffers moved and sized up, $split_buffers split"
+# Size up the drivers of nets over their slew or load limit
+# The causes of the long nets are mended in the slice's port drivers and the scan enable's
+# trunk. The few nets left over a limit get the strongest cell of their driver's kind and
+# threshold. Clock nets and the slices' own drivers are left alone.
 set db [ord::get_db]
 set master_names {}
 foreach library [$db getLibs] {
@@ -82,50 +126,115 @@ foreach library [$db getLibs] {
     lappend master_names [$master getName]
   }
 }
-report_check_types -max_slew -violators -scene SS > $RESULTS_DIR/7_eco_slew_before.rpt
-set report [open $RESULTS_DIR/7_eco_slew_before.rpt]
-set slew_lines [split [read $report] "\n"]
-close $report
-set sized_drivers {}
-foreach line $slew_lines {
-  if {![string match *VIOLATED* $line]} {
-    continue
-  }
-  set pin [get_pins -quiet [lindex $line 0]]
-  if {$pin eq ""} {
-    continue
-  }
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    set name [[$inst getMaster] getName]
-    if {[$inst isBlock] || [lsearch -exact $sized_drivers [$inst getName]] >= 0
-        || [[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"
-        || ![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[RL])$} $name -> kind size strength_suffix flavour]} {
+proc size_slew_drivers {report_file} {
+  global db master_names split_nets
+  report_check_types -max_slew -max_capacitance -violators -scenes [sta::scenes] > $report_file
+  set report [open $report_file]
+  set slew_lines [split [read $report] "\n"]
+  close $report
+  set sized_drivers {}
+  foreach line $slew_lines {
+    if {![string match *VIOLATED* $line]} {
       continue
     }
-    set strongest $name
-    set strongest_size [string map {p .} $size]
-    foreach candidate $master_names {
-      if {[regexp "^${kind}x(\[0-9p\]+)f?_${flavour}\$" $candidate -> candidate_size]
-          && [string map {p .} $candidate_size] > $strongest_size} {
-        set strongest $candidate
-        set strongest_size [string map {p .} $candidate_size]
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      set name [[$inst getMaster] getName]
+      if {[$inst isBlock] || [lsearch -exact $sized_drivers [$inst getName]] >= 0
+          || [[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"
+          || ![regexp {^(.*)x([0-9p]+)(f?)_(ASAP7_75t_[RL])$} $name -> kind size strength_suffix flavour]} {
+        continue
+      }
+      set strongest $name
+      set strongest_size [string map {p .} $size]
+      foreach candidate $master_names {
+        if {[regexp "^${kind}x(\[0-9p\]+)f?_${flavour}\$" $candidate -> candidate_size]
+            && [string map {p .} $candidate_size] > $strongest_size} {
+          set strongest $candidate
+          set strongest_size [string map {p .} $candidate_size]
+        }
+      }
+      if {$strongest ne $name} {
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $strongest]
+        $inst setDoNotTouch $kept
+        lappend sized_drivers [$inst getName]
+      } elseif {[lsearch -exact $split_nets [get_full_name [get_nets -of_objects $driver]]] < 0} {
+        lappend split_nets [get_full_name [get_nets -of_objects $driver]]
       }
     }
-    if {$strongest ne $name} {
-      set kept [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $inst swapMaster [$db findMaster $strongest]
-      $inst setDoNotTouch $kept
-      lappend sized_drivers [$inst getName]
-    }
   }
+  return [llength $sized_drivers]
 }
-puts "eco: [llength $sized_drivers] drivers of nets over their slew limit sized up"
+
+# Split each net whose driver is already the strongest of its kind with a buffer halfway
+# The buffer stands between the driver and the mean place of the sinks, which for these nets
+# lie in the spine, where rows hold it.
+proc split_slow_nets {} {
+  global split_nets ECO_SPLIT_BUFFER
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set index 0
+  foreach net_name $split_nets {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isBlock]} {
+      continue
+    }
+    set x 0
+    set y 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set x [expr {($x / $sinks + [$box xCenter]) / 2.0 / $dbu}]
+    set y [expr {($y / $sinks + [$box yCenter]) / 2.0 / $dbu}]
+    while {[$block findInst eco_split_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -net $net_name -buffer_cell $ECO_SPLIT_BUFFER -buffer_name eco_split_buffer_$index \
+      -net_name eco_split_net_$index -location [list $x $y]
+    incr index
+  }
+  set count [llength $split_nets]
+  set split_nets {}
+  return $count
+}
+set split_nets {}
+set sized [size_slew_drivers $RESULTS_DIR/7_eco_slew_before.rpt]
+set split [split_slow_nets]
+puts "eco: $sized drivers of nets over their slew limit sized up, $split nets split by a buffer"
 
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
 unset_dont_use $HOLD_BUFFERS
+
+# Keep hold buffers off the fabric reset's input net
+# Its paths from pin to pin to the three outputs that it forces have no time for a buffer
+# there (top run 20 lost 31 ps on one), so hold is mended on the synchronizer's own branch.
+foreach port $HOLD_KEPT_PORT_NETS {
+  set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+foreach port $HOLD_KEPT_PORT_NETS {
+  unset_dont_touch [get_nets -of_objects [get_ports $port]]
+}
 detailed_placement
 global_connect
 check_placement -verbose
@@ -140,6 +249,37 @@ global_connect
 check_placement -verbose
 check_threshold_voltages $block
 puts "eco: [expr {[placed_cell_count $block] - $cells_before}] placed cells added"
+
+# Mend the nets that the routing left over their limits
+# Routing the changed nets again detours a few others, so the sizing and splitting are repeated
+# on their extracted wires, up to ECO_LIMIT_ROUNDS in all, with hold repaired after each, and
+# only the changed cells' nets are routed again.
+for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
+  extract_and_read $platform_dir/rcx_patterns.rules $RESULTS_DIR/7_eco_round.spef
+  remove_fillers
+  global_route -start_incremental
+  set sized_again [size_slew_drivers $RESULTS_DIR/7_eco_slew_round_$round.rpt]
+  set split_again [split_slow_nets]
+  foreach port $HOLD_KEPT_PORT_NETS {
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+  }
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+  foreach port $HOLD_KEPT_PORT_NETS {
+    unset_dont_touch [get_nets -of_objects [get_ports $port]]
+  }
+  puts "eco: round $round sized $sized_again drivers and split $split_again nets"
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  detailed_route -output_drc $RESULTS_DIR/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  filler_placement $FILL_CELLS
+  global_connect
+  check_placement -verbose
+  if {$sized_again + $split_again == 0} {
+    break
+  }
+}
 
 # Save the database, layout and netlist ahead of extraction
 write_db $RESULTS_DIR/7_eco.odb

@@ -25,6 +25,7 @@ set CLOCK_DELAY_BUFFER BUFx2_ASAP7_75t_L
 # The sign-off's clock slew target is 60 ps at TT, which the router's extraction read as about
 # 64 ps at SS on the same pins, so the ECO mends leaf buffers from 50 ps at SS.
 set CLOCK_SLEW_TARGET 50
+set CLOCK_SPLIT_SLEW 54
 set CLOCK_MEND_BUFFER BUFx16f_ASAP7_75t_L
 
 # Slice insertion delay
@@ -67,3 +68,6 @@ set ECO_SETUP_MARGIN 10
 # The sign-off read hold on the routed top up to 10 ps worse than the router's extraction did,
 # on slice outputs into the tap registers, so the ECO keeps a wider margin than the slice's.
 set ECO_HOLD_MARGIN 15
+set HOLD_KEPT_PORT_NETS {hresetn}
+set ECO_SPLIT_BUFFER BUFx12f_ASAP7_75t_R
+set ECO_LIMIT_ROUNDS 3

@@ -3,6 +3,8 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/repair.tcl
 source $flow_dir/top/settings.tcl
 
 # Read the slice views and the floorplan
@@ -64,6 +66,130 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+detailed_placement
+
+# Take the scan enable tree of the scan step apart
+# That tree clustered the sinks where they stood before timing-driven placement, which then
+# spread some clusters over 300 um. It is built again below from the legal places.
+set scan_enable_net [[$block findBTerm $SCAN_ENABLE_PORT] getNet]
+set old_buffers [net_buffers $scan_enable_net]
+foreach buffer $old_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $old_buffers [$iterm getInst]] < 0} {
+      $iterm disconnect
+      $iterm connect $scan_enable_net
+    }
+  }
+}
+foreach buffer $old_buffers {
+  $buffer setDoNotTouch 0
+}
+foreach buffer $old_buffers {
+  set output_net [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output_net
+}
+
+# Build the tree again, with stronger buffers above the leaves
+scan_buffer_tree $block $scan_enable_net $SCAN_BUFFER $SCAN_ENABLE_FANOUT scan_enable_buffer
+set trunk_master [[ord::get_db] findMaster $SCAN_ENABLE_TRUNK_BUFFER]
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_buffer_([0-9]+)_[0-9]+$} [$inst getName] -> level] && $level > 0} {
+    $inst setDoNotTouch 0
+    $inst swapMaster $trunk_master
+    $inst setDoNotTouch 1
+  }
+}
+
+# Hang the tree's first branches on a trunk from the pin along the spine
+# The root of the built tree stood at the mean place of its branches, and its net spread over
+# 365 um of the spine. The root is taken out, and a chain of buffers runs instead from the pin,
+# which stands under the west strip, north through the strip and east along the spine's centre
+# line, in equal hops of at most SCAN_ENABLE_REPEATER_SPACING. Each branch hangs on the
+# nearest buffer of the chain.
+set roots [lmap iterm [$scan_enable_net getITerms] {
+  expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+}]
+if {[llength $roots] != 1 || ![string match scan_enable_buffer_* [[lindex $roots 0] getName]]} {
+  error "the scan enable tree has [llength $roots] roots: [lmap root $roots {$root getName}]"
+}
+set root [lindex $roots 0]
+set root_net [[$root findITerm Y] getNet]
+set branches [lmap iterm [$root_net getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : [continue]}
+}]
+foreach iterm $branches {
+  [$iterm getInst] setDoNotTouch 0
+  $iterm disconnect
+}
+$root setDoNotTouch 0
+odb::dbInst_destroy $root
+odb::dbNet_destroy $root_net
+
+# Lay out the trunk's buffers
+set south_row_top [tcl::mathfunc::max {*}[lmap box $slice_boxes {
+  expr {[$box yMax] < [$core yCenter] ? [$box yMax] : [continue]}
+}]]
+set north_row_bottom [tcl::mathfunc::min {*}[lmap box $slice_boxes {
+  expr {[$box yMin] > [$core yCenter] ? [$box yMin] : [continue]}
+}]]
+set spine_y [expr {($south_row_top + $north_row_bottom) / 2}]
+set pin_box [[$block findBTerm $SCAN_ENABLE_PORT] getBBox]
+set pin_x [$pin_box xCenter]
+set pin_y [expr {[$pin_box yMax] + round(1.0 * $dbu)}]
+set east_x [tcl::mathfunc::max {*}[lmap iterm $branches {lindex [sink_location $iterm] 0}]]
+set spacing [expr {round($SCAN_ENABLE_REPEATER_SPACING * $dbu)}]
+set rise [expr {$spine_y - $pin_y}]
+set run [expr {max(0, $east_x - $pin_x)}]
+set points {}
+set hops [expr {int(ceil(double($rise) / $spacing))}]
+for {set hop 0} {$hop < $hops} {incr hop} {
+  lappend points [list $pin_x [expr {$pin_y + $hop * $rise / $hops}]]
+}
+set hops [expr {max(1, int(ceil(double($run) / $spacing)))}]
+for {set hop 0} {$hop <= $hops} {incr hop} {
+  lappend points [list [expr {$pin_x + $hop * $run / $hops}] $spine_y]
+}
+
+# Chain the trunk's buffers
+set trunk {}
+set driver_net $scan_enable_net
+foreach point $points {
+  set name scan_enable_trunk_[llength $trunk]
+  if {[$block findInst $name] ne "NULL"} {
+    error "an instance $name is already in the design"
+  }
+  set node [odb::dbInst_create $block $trunk_master $name]
+  set node_net [odb::dbNet_create $block ${name}_net]
+  [$node findITerm A] connect $driver_net
+  [$node findITerm Y] connect $node_net
+  $node setLocation {*}$point
+  $node setPlacementStatus PLACED
+  lappend trunk [list $node $node_net {*}$point]
+  set driver_net $node_net
+}
+
+# Hang each branch on the nearest buffer of the trunk
+foreach iterm $branches {
+  lassign [sink_location $iterm] x y
+  set nearest ""
+  set nearest_distance inf
+  foreach entry $trunk {
+    lassign $entry node node_net node_x node_y
+    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $node_net
+      set nearest_distance $distance
+    }
+  }
+  $iterm connect $nearest
+  [$iterm getInst] setDoNotTouch 1
+}
+foreach entry $trunk {
+  [lindex $entry 0] setDoNotTouch 1
+}
+global_connect
+puts "placement: scan enable trunk of [llength $trunk] buffers carries [llength $branches] branches"
 detailed_placement
 
 # Repair limits and setup again on the legal placement

@@ -72,7 +72,8 @@ set M8_M9_CUT_PITCH 0.114
 # a negative end counts back from the far corner.
 # The AHB pins stand over the west strip, whose north end holds the slave, and the fabric reset
 # beside the three outputs that it forces while it is low, since those paths run from pin to pin
-# within the AHB budgets.
+# within the AHB budgets. The scan pins stand under the west and east strips, whose rows hold
+# buffers next to them; over a slice, each scan net crossed 114 um before it reached a row.
 set SPINE_PIN_SPAN 60.0
 # Pin width and length on each pin layer. M4 takes only the widths of its width table, of
 # which 0.024 um is the narrowest, and M7 pins are as wide as its wires.
@@ -83,8 +84,8 @@ set IO_PIN_GROUPS {
   {{hclk ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_haddr* ahb_hwdata*
     hresetn ahb_hreadyout ahb_hresp stat_irq ahb_hrdata*} top M7 {0.3 15.0}}
   {{core_rst_n core_clk} top M7 centre}
-  {{scan_en scan_in*} bottom M7 {10.0 100.0}}
-  {{scan_out*} bottom M7 {-100.0 -10.0}}
+  {{scan_en scan_in*} bottom M7 {3.0 25.0}}
+  {{scan_out*} bottom M7 {-7.6 -3.0}}
 }
 
 # Routing layers
@@ -109,6 +110,10 @@ set SCAN_BUFFER BUFx4_ASAP7_75t_R
 set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_INVERTER INVx1_ASAP7_75t_R
 set SCAN_ENABLE_FANOUT 32
+# The trunk's hops stay under the longest wire that a strong buffer drives within the slew limit
+# at SS, about 200 um on the top's routes.
+set SCAN_ENABLE_TRUNK_BUFFER BUFx12f_ASAP7_75t_R
+set SCAN_ENABLE_REPEATER_SPACING 150.0
 set SCAN_PLACE_DENSITY 0.55
 
 # Placement
