@@ -5,7 +5,9 @@ Jizera-IRC design review
 The architecture was reviewed before design work, against the requirements
 alone, by working concrete cases through it. Findings R1 to R9 come from that
 review of the architecture. R10 and R11 come from a second review of the reset
-and handshake design of the AHB slave. Each fix is part of the Jizera-IRC
+and handshake design of the AHB slave. R12 to R17 come from a review, against
+the requirements alone, of the move of the scan pins to the south edge under
+the strips and of the scan enable's trunk along the spine. Each fix is part of the Jizera-IRC
 specification, and each row names the testbench run (``+test=NAME``) or the
 run record that covers it.
 
@@ -118,3 +120,55 @@ run record that covers it.
      - The request is held low for 16 ``hclk`` cycles after each fabric reset,
        and then until the acknowledge is low.
      - ``short_fabric_reset``
+   * - R12
+     - The first trunk code marked every buffer above the leaves, the root
+       among them, as not to be touched, and then rewired the root's input,
+       which the database refuses, so the placement stage stopped.
+     - serious
+     - The tree's buffers are freed before any rewiring, and the root is
+       taken out altogether. The trunk and the branches are marked once they
+       are wired.
+     - top run 20, placement stage
+   * - R13
+     - The root was taken as the first input on the pin's net. A tree that
+       ended in two top buffers would leave the second driven from the pin
+       across the die, and a net with no tree would fail without a clear
+       message.
+     - serious
+     - The stage stops unless the pin's net holds exactly one input, a buffer
+       of the tree.
+     - top run 20, placement stage
+   * - R14
+     - The first repeater loop stopped once less than half a spacing was
+       left, so the last hop could reach 225 um, beyond the reach of about
+       200 um at SS, on buffers that the repair may not touch.
+     - serious
+     - The way from the pin is split into equal hops, as many as the spacing
+       of 150 um needs.
+     - top run 20, slew limits
+   * - R15
+     - The root stood at the mean place of its branches, which nothing tied to
+       the spine, so the trunk could land over a slice, where the top has no
+       rows.
+     - moderate
+     - The trunk runs on the spine's centre line, found from the slices'
+       places, and the branches hang on its nearest buffer. Legalization
+       still moves each buffer to the nearest free site without a bound on
+       the distance.
+     - top run 20, placement stage
+   * - R16
+     - Pins 0.4 um and 1.0 um from the south corners leave chip routes no
+       room to turn, and fall inside the usual keep-out at a die corner.
+     - moderate
+     - The scan pins keep 3 um from each corner. The chip's own corner
+       keep-out is not known to the block and is listed in the Jizera-IRC
+       integration notes.
+     - top run 20, floorplan stage
+   * - R17
+     - A new instance whose name was taken would be created empty and fail
+       later with an unclear message, and the trunk's buffers are told from
+       the leaves by their names' level.
+     - minor
+     - The stage stops when a trunk buffer's name is taken. The selection by
+       level stays.
+     - top run 20, placement stage
