@@ -47,7 +47,14 @@ set lines [split [read $report] "\n"]
 close $report
 set worst [dict create]
 set seen_table 0
+set section ""
 foreach line $lines {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+    continue
+  }
+  if {$section ne "slew"} {
+    continue
+  }
   if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
     set seen_table 1
     set pins [get_pins -quiet $pin]
