@@ -65,8 +65,8 @@ $(STAMPS)/kit.sum: FORCE
 	$(call refresh_stamp,scripts/kit_setup.py $(KIT_SOURCES),$(FLOW_HOME))
 $(STAMPS)/synth-slice.sum: build/kit/kit.mk FORCE
 	$(call refresh_stamp,$(SLICE_DESIGN) $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum,$(TOOL_VERSIONS) $(THREADS))
-$(STAMPS)/synth-top.sum: build/kit/kit.mk FORCE
-	$(call refresh_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(wildcard $(SLICE_VIEW_SS)),$(TOOL_VERSIONS) $(THREADS))
+$(STAMPS)/synth-top.sum: build/kit/kit.mk $(SLICE_VIEWS) FORCE
+	$(call refresh_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(SLICE_VIEW_SS),$(TOOL_VERSIONS) $(THREADS))
 $(STAMPS)/place-slice.sum: build/irc_slice/synth.v FORCE
 	$(call refresh_stamp,build/irc_slice/synth.v $(SLICE_SDC_FILES) $(SLICE_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-slice.sum: $(SLICE_PLACED) FORCE
@@ -105,16 +105,20 @@ equiv-slice: build/irc_slice/equiv/report.json
 
 # Sign-off
 # Every run has a folder of its own. The early runs take the placed slice and the
-# synthesized top.
+# synthesized top. SIGNOFF_FLAGS passes --record or --release to the runs of the routed
+# levels, and SIGNOFF_THREADS sets their cores apart from the layout's, whose count is part of
+# the stage hashes.
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 early: early-slice early-top
 early-slice: $(SLICE_PLACED)
 	signoff run signoff/irc_slice.toml -j $(THREADS) --early $(SLICE_PLACED) --out build/signoff/irc_slice.early
 early-top: build/irc_top/synth.v
 	signoff run signoff/irc_top.toml -j $(THREADS) --early build/irc_top/synth.v --out build/signoff/irc_top.early
 signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
-	signoff run signoff/irc_slice.toml -j $(THREADS) --out build/signoff/irc_slice
+	signoff run signoff/irc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_slice
 signoff-top: signoff-slice $(TOP_FINAL) $(TOP_GDS)
-	signoff run signoff/irc_top.toml -j $(THREADS) --out build/signoff/irc_top
+	signoff run signoff/irc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top
 signoff: signoff-top
 	$(MAKE) --no-print-directory checks
 
