@@ -49,6 +49,36 @@ proc place_leaf {inst master iterms} {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
 }
+# Let new and moved cells into the region where they stand
+# Cells of no group may not be legalized inside a region, so a clock leaf buffer moved to its
+# registers in the tap region, or a buffer inserted there, was pushed out of the region, one
+# leaf 55 um from its registers (top run 23). Each such cell joins the group of the region that
+# holds its place before the placement legalizes it.
+proc join_regions {block} {
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+      foreach region_box [$region getBoundaries] {
+        if {$x > [$region_box xMin] && $x < [$region_box xMax] && $y > [$region_box yMin] && $y < [$region_box yMax]} {
+          [lindex [$region getGroups] 0] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  return $joined
+}
+
 set_scene SS
 set leaf_masters [concat $CLOCK_BUFFERS [list $CLOCK_MEND_BUFFER]]
 set slow_leaves {}
@@ -127,7 +157,8 @@ foreach library [$db getLibs] {
   }
 }
 proc size_slew_drivers {report_file} {
-  global db master_names split_nets
+  global db master_names split_nets ECO_SLEW_LIMIT
+  set_max_transition $ECO_SLEW_LIMIT [current_design]
   report_check_types -max_slew -max_capacitance -violators -scenes [sta::scenes] > $report_file
   set report [open $report_file]
   set slew_lines [split [read $report] "\n"]
@@ -235,6 +266,7 @@ repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 foreach port $HOLD_KEPT_PORT_NETS {
   unset_dont_touch [get_nets -of_objects [get_ports $port]]
 }
+puts "eco: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
 check_placement -verbose
@@ -268,6 +300,7 @@ for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
     unset_dont_touch [get_nets -of_objects [get_ports $port]]
   }
   puts "eco: round $round sized $sized_again drivers and split $split_again nets"
+  puts "eco: [join_regions $block] cells join the region where they stand"
   detailed_placement
   global_connect
   global_route -end_incremental

@@ -70,4 +70,7 @@ set ECO_SETUP_MARGIN 10
 set ECO_HOLD_MARGIN 15
 set HOLD_KEPT_PORT_NETS {hresetn}
 set ECO_SPLIT_BUFFER BUFx12f_ASAP7_75t_R
+# The sign-off's extraction read two edges of top run 23 up to 9.2 ps over the 320 ps limit,
+# which the router's extraction read under it, so the ECO mends every edge over 300 ps.
+set ECO_SLEW_LIMIT 300
 set ECO_LIMIT_ROUNDS 3
