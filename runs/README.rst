@@ -491,3 +491,157 @@ runs/signoff.csv as it was committed with that record.
      - 21,065
      - 3,187
      - Top runs 15 to 18 and top sign-off runs 5 to 7
+   * - slice
+     - 18
+     - clock tree, port loads with 44 to 48 fF on inputs, 476 pins over the slew limit
+     - +15.0
+     - 0
+     - +5.1
+     - n/a
+     - n/a
+     - 32,547
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - slice
+     - 19
+     - ECO, GDS, inputs at 24 fF, outline grown to 108.432 um
+     - +35.8
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 32,919
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - slice
+     - 20
+     - clock tree, outline frozen, scan outputs over 0.2 ns
+     - +15.7
+     - 0
+     - +5.1
+     - n/a
+     - n/a
+     - 32,749
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - slice
+     - 21
+     - ECO, GDS and views, port loads of the top
+     - +27.6
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 33,453
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - slice
+     - 22
+     - sign-off of slice run 21, timing, clock and electrical checks only
+     - +27.2
+     - 0
+     - +7.2
+     - n/a
+     - n/a
+     - 33,453
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - 19
+     - ECO, scan pins under the strips, scan enable tree rebuilt
+     - +17.1
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - 18,336
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - 20
+     - ECO, scan enable trunk along the spine
+     - -30.6
+     - -66.5
+     - +15.1
+     - n/a
+     - 0
+     - 20,120
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - 21
+     - ECO, fabric reset net kept from hold repair, sizing repeated
+     - +12.1
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - 20,121
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - sign-off 8
+     - sign-off of top run 21, timing, clock and electrical checks only
+     - +42.9
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - 20,121
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - 22
+     - stopped in the ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - 23
+     - ECO alone, slow nets and clock leaves split, three rounds
+     - +12.1
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - 20,126
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - sign-off 9
+     - sign-off of top run 23, timing, clock and electrical checks only
+     - +7.8
+     - 0
+     - +7.0
+     - n/a
+     - n/a
+     - 20,126
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - 24
+     - ECO alone, new cells join their regions, edges over 300 ps mended
+     - +12.1
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - 20,139
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - top
+     - sign-off 10
+     - sign-off of top run 24, timing, clock and electrical checks only
+     - +50.6
+     - 0
+     - +6.6
+     - n/a
+     - n/a
+     - 20,139
+     - n/a
+     - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
