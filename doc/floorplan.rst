@@ -74,7 +74,9 @@ taps. The outline it reports replaces the one above and is fixed at RTL
 freeze. For the frozen RTL, at five multipliers, the slice's die is
 107.568 x 114.480 um (12,314.4 um²) with a core of 107.136 x 113.940 um. The
 floorplan's count fills 54.07% of the area left for cells, and the 30,861
-placed cells at the end of placement fill 56.40% (slice run 1). The slice
+placed cells at the end of placement fill 56.40% (slice run 1). With the port
+drivers of slice run 23 the figures are 54.64% and 57.27% (31,894 placed
+cells). The slice
 outline and the top's outline above are frozen with the RTL.
 
 Macros and regions

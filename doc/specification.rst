@@ -646,11 +646,12 @@ with the RTL. At the end of the placement stage the utilization is higher by
 what placement repair added.
 
 The slice is built with five engine multipliers, the least that the engine's
-schedule allows. At that size it is planned at the measured 30,861 placed
-cells, which replaces the first estimate of 28,000. The block of eight slices
-and the top is planned at 266,227 placed cells.
+schedule allows. At that size it is planned at the measured 31,894 placed
+cells at the end of placement, which replaces the first estimate of 28,000.
+The block of eight slices and the top is planned at 273,288 placed cells at
+the end of placement and takes 287,763 after routing and the ECO.
 
-.. list-table:: Measured size at five multipliers
+.. list-table:: Measured size at five multipliers, release 1.0
    :header-rows: 1
    :widths: 40 12 12 16 20
 
@@ -660,21 +661,23 @@ and the top is planned at 266,227 placed cells.
      - block (8 slices and the top)
      - run
    * - placed cells at the end of placement
-     - 30,861
-     - 19,339
-     - 266,227
-     - slice run 1, top run 18
+     - 31,894
+     - 18,136
+     - 273,288
+     - slice run 23, top run 25
    * - placed cells after routing and the ECO
-     - 32,049
-     - 21,065
-     - 277,457
-     - slice runs 12 to 17, top run 18
+     - 33,453
+     - 20,139
+     - 287,763
+     - slice run 23, top run 25
 
-In slice run 1 the floorplan's count gave 54.07% (4,401.8 um² of cells with
+The slice's port drivers, sized since slice run 18 for the loads of the top's
+routed nets, added about 1,000 placed cells to the 30,861 of slice run 1.
+
+In slice run 23 the floorplan's count gave 54.64% (4,449.0 um² of cells with
 scan twins, and the tap cells). At the end of placement the same slice stood
-at 56.40%. The 2.33 points between the two are what placement
-repair added.
-
+at 57.27%. The 2.63 points between the two are what placement repair
+added.
 
 Resets
 ======
