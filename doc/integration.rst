@@ -12,10 +12,11 @@ the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
 clocking.
 
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The figures of the top come from top run 18 and top sign-off
-run 7, and those of the slice from slice run 16 and its sign-off, slice run 17.
-The memories have a typical-only timing view, so every figure of the slice's
-timing is an estimate (section Memories).
+counts them. The figures are those of release 1.0. The top's come from top
+run 25 and top sign-off run 11, and the slice's from slice run 23 and slice
+sign-off run 24. Both levels pass sign-off (SIGNOFF PASS). The memories have a
+typical-only timing view, so every figure of the slice's timing is an estimate
+(section Memories).
 
 
 Pins
@@ -24,10 +25,10 @@ Pins
 All signal pins stand at the die edge. A pin on M4 is 0.128 um deep and
 0.024 um wide, and a pin on M7 is 0.032 um wide and 0.128 um deep. The
 positions are the pin centres, with the origin at the south-west corner of the
-die, as the block's LEF abstract of top run 18 gives them. Each bus runs from
+die, as the block's LEF abstract of top run 25 gives them. Each bus runs from
 bit 0 at the first position to its top bit at the last.
 
-.. list-table:: Pins of ``irc_top``, top run 18
+.. list-table:: Pins of ``irc_top``, top run 25
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -90,20 +91,23 @@ bit 0 at the first position to its top bit at the last.
    * - ``scan_en``
      - south
      - M7
-     - x = 10.000
+     - x = 3.024
    * - ``scan_in[15:0]``
      - south
      - M7
-     - x = 15.952 to 99.984, about 5.6 um apart
+     - x = 4.304 to 24.976
    * - ``scan_out[15:0]``
      - south
      - M7
-     - x = 396.368 to 486.352, about 6.0 um apart
+     - x = 488.784 to 493.328
 
-The bin pins lie 0.384 or 0.432 um apart on the M4 tracks, and the north pins
-0.128 or 0.192 um apart on the M7 tracks. The scan pins are to move along the
-south edge. Their positions above are those of top run 18 and will be
-replaced by those of the final run.
+The bin pins lie 0.384 or 0.432 um apart on the M4 tracks. The north pins of a
+row lie 0.128 or 0.192 um apart on the M7 tracks, but for a gap of 0.960 um
+between ``ahb_hrdata[14]`` and ``ahb_hrdata[15]``. The scan pins stand on the
+south edge, ``scan_en`` and ``scan_in`` under the west strip and ``scan_out``
+under the east strip, clear of the south corners (section Placement in the
+chip). The ``scan_in`` pins lie 1.216 to 2.048 um apart, and the ``scan_out``
+pins 0.256 or 0.320 um apart.
 
 The supply pins are the block's M9 straps (section Power).
 
@@ -121,8 +125,9 @@ the outside time.
 Nothing of the chip may be routed over the block. The block routes its
 signals on M1 to M7 and carries its supply mesh on M8 and M9, and its LEF
 abstract blocks every layer from M1 to M9 over the whole outline, but for the
-pins. The chip's keep-out at the block's corners is not known to the block
-and is listed among the open items.
+pins. The block keeps its scan pins 3 um from each south corner (Jizera-IRC
+design review, finding R16). The chip's own keep-out at the block's corners is
+not known to the block and is listed among the open items.
 
 
 Clocks
@@ -172,44 +177,60 @@ registers, which the top's tree balances against.
    * - ``core_clk``
      - top, 4,042 registers
      - SS
-     - 430.9
-     - 33.7
-     - top sign-off run 7
+     - 426.6
+     - 46.4
+     - top sign-off run 11
    * - ``core_clk``
      - top
      - FF
-     - 262.6
-     - 34.4
-     - top sign-off run 7
+     - 259.1
+     - 47.6
+     - top sign-off run 11
    * - ``hclk``
      - top, 94 flops
      - SS
-     - 443.2
-     - 3.2
-     - top sign-off run 7
+     - 446.3
+     - 3.8
+     - top sign-off run 11
    * - ``hclk``
      - top
      - FF
-     - 245.2
-     - 1.8
-     - top sign-off run 7
+     - 248.0
+     - 2.7
+     - top sign-off run 11
    * - ``core_clk``
      - slice, 6,472 registers
      - SS
-     - 261.2
-     - 10.2
-     - slice run 17
+     - 262.9
+     - 13.3
+     - slice sign-off run 24
    * - ``core_clk``
      - slice
      - FF
-     - 152.7
-     - 9.1
-     - slice run 17
+     - 153.6
+     - 10.9
+     - slice sign-off run 24
 
-The lockup latch of scan chain 8 is clocked by ``hclk`` 487.5 ps after the
-pin at SS and 250.5 ps at FF (top sign-off run 7), later than the flops, and
-serves only mode shift. The top meets setup with +24.0 ps at SS and hold with
-+10.0 ps at FF in both modes (top sign-off run 7).
+The lockup latch of scan chain 8 is clocked by ``hclk`` 490.0 ps after the
+pin at SS and 252.3 ps at FF (top sign-off run 11), later than the flops, and
+serves only mode shift.
+
+.. list-table:: Worst slack over both modes
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - level
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - run
+   * - top
+     - +50.6
+     - +6.6
+     - top sign-off run 11
+   * - slice
+     - +27.2
+     - +7.2
+     - slice sign-off run 24
 
 
 Resets
@@ -389,17 +410,17 @@ phase, with a period of 10 ns. Chain 8 starts on the ``hclk`` flops, so its
 input is taken on ``hclk``, and a lockup latch holds its data for half a cycle
 before the first ``core_clk`` flop. No other chain crosses between the clocks.
 
-.. list-table:: Scan chains, top run 18
+.. list-table:: Scan chains, top run 25
    :header-rows: 1
    :widths: 34 22 44
 
    * - chains
      - flops
      - data at ``scan_out``
-   * - 0, 2 to 6, 9 to 11, 13, 14
+   * - 0 to 6, 9, 10, 12, 13
      - 3,494
      - as shifted in
-   * - 1, 7, 12, 15
+   * - 7, 11, 14, 15
      - 3,495
      - inverted
    * - 8 (``hclk`` flops, lockup latch)
@@ -408,7 +429,8 @@ before the first ``core_clk`` flop. No other chain crosses between the clocks.
 
 A full load or unload therefore takes 3,498 shifts. The chain lengths and
 polarities are those that the scan shift check of the project found on the
-netlists of top run 18, and the final run may change them.
+netlists of top run 25 and slice run 23, where every chain shifted a walking
+one through exactly.
 
 
 Power
@@ -453,20 +475,20 @@ testbench's workload at TT, with each memory taken as always active.
      - drop, VDD and VSS
      - run
    * - each slice
-     - 16.2
-     - 23.2
-     - 0.16%, 0.14% of 1.0%
-     - slice run 17
+     - 16.3
+     - 23.3
+     - 0.17%, 0.16% of 1.0%
+     - slice sign-off run 24
    * - top's own cells
-     - 8.3
-     - 11.9
+     - 7.6
+     - 10.9
      -
-     - top sign-off run 7
+     - top sign-off run 11
    * - block, slices included
-     - 138.3
-     - 197.6
-     - 1.12%, 0.98% of 1.5%
-     - top sign-off run 7
+     - 138.1
+     - 197.4
+     - 1.00%, 0.81% of 1.5%
+     - top sign-off run 11
 
 
 Memories
@@ -534,36 +556,80 @@ counts as a change of the synthesis inputs and lays out both levels again.
 
 The committed constraints count the port budgets from the mean clock arrival,
 which only a routed layout with its clock trees resolves, and they take the
-helper that does it from the sign-off installation. The SDC views are
+procedure that does it from the sign-off installation. The SDC views are
 therefore written out after the constraints are read on the routed layout
 with its extraction, one for each corner, because the register nearest the
-mean differs by corner. They need neither the helper nor the layout, and they
+mean differs by corner. They need neither that procedure nor the layout, and they
 match the shipped netlist and SPEF. Read with the sign-off's own extraction,
 the same constraints may name another register near the mean, a few ps away.
 The manifest lists the committed constraints and the kit set-up script with
 their hashes.
 
 For the chip you need only the ``irc_top`` files. The ``irc_slice`` files
-serve flat timing and checks across the hierarchy.
+serve flat timing and checks across the hierarchy. Time the top's model with
+propagated clocks: with ideal clocks the timer drops the model's own clock
+tree delay, and its clock-to-output times read about 110 ps instead of
+590 ps at SS.
+
+The top's timing model was checked against sign-off on a sample of ports.
+The model of release 1.0 (top run 25) was timed with the block's drivers,
+loads and clock uncertainties, and the same paths were timed on the layout of
+top sign-off run 11 with its constraints and extraction, which reproduce its
+slacks. The sample holds ``bin_in_data[5]``, ``bin_in_data[100]``,
+``bin_in_tag[3]``, ``bin_in_valid``, ``ahb_haddr[3]``, ``ahb_hwdata[7]`` and
+``ahb_hsel`` for the inputs, ``bin_out_data[5]``, ``bin_out_data[100]``,
+``bin_out_tag[3]``, ``bin_out_valid`` and ``ahb_hrdata[5]`` for the outputs,
+and the arc from ``hresetn`` to ``ahb_hreadyout``. The table gives the model's
+times against the sign-off's.
+
+.. list-table:: Timing model against top sign-off run 11
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - arcs
+     - SS
+     - FF
+   * - setup time of the inputs
+     - 0.2 ps shorter to 10.2 ps longer
+     - 0.2 to 9.2 ps longer
+   * - hold time of the inputs
+     - 1.3 ps longer to 11.0 ps shorter
+     - 0.3 ps longer to 9.4 ps shorter
+   * - late clock to ``bin_out_*``
+     - 36.8 to 37.7 ps shorter
+     - 25.3 to 25.6 ps shorter
+   * - early clock to ``bin_out_*``
+     - 21.0 to 25.3 ps longer
+     - 8.0 to 9.9 ps longer
+   * - late clock to ``ahb_hrdata[5]``
+     - 26.4 ps shorter
+     - 14.2 ps shorter
+   * - early clock to ``ahb_hrdata[5]``
+     - 34.9 ps longer
+     - 18.2 ps longer
+   * - ``hresetn`` to ``ahb_hreadyout``, late
+     - 5.4 ps shorter
+     - 2.2 ps shorter
+   * - ``hresetn`` to ``ahb_hreadyout``, early
+     - 6.8 ps longer
+     - 3.6 ps longer
+
+A shorter late time, a longer early time and a shorter hold time are
+optimistic. The setup times of the inputs are on the safe side, or within
+0.2 ps of the sign-off's, and the arcs from ``hresetn`` are within 7 ps.
 
 
 Open items
 ==========
 
-- The top is not signed off (SIGNOFF OPEN, top sign-off run 7): 672 pins on
-  288 nets exceed their slew limit at SS, worst 0.641 ns against 0.32 ns.
-  Setup and hold are met with those edges.
-- The scan pins are to move along the south edge, and the final run may
-  change the chain lengths and polarities. The figures marked top run 18 and
-  top sign-off run 7 are replaced by those of the final run.
-- The chip's keep-out at the block's corners is not known to the block. Tell
-  the block team its size, so that the pins can keep clear of it.
 - The memories are abstract models with a typical-only timing view and no
   layout (section Memories).
-- The top's timing model of top run 18 gives the setup and hold times of the
-  input ports within 19 ps of top sign-off run 7, and the pin-to-pin arcs
-  from ``hresetn`` within 9 ps. Its late clock-to-output times are up to
-  43 ps shorter than the sign-off's at SS, and its early ones up to about
-  30 ps longer, which is optimistic for setup and for hold at the receiver.
-  Until the model is mended, keep that margin on the block's outputs when
-  you time them by the model.
+- The top's timing model is optimistic at its ports. Its late
+  clock-to-output times are shorter and its early ones longer than the
+  sign-off's, which is optimistic for setup and for hold at the receiver, and
+  its hold times of the inputs are shorter, which is optimistic for hold
+  inside the block. Until the model is mended, keep the margins of the table
+  in section Hand-off views when you time the block by the model.
+- The chip's own keep-out at the block's corners is not known to the block.
+  Tell the block team its size if it is wider than the clearance that the
+  scan pins keep from the south corners (section Placement in the chip).
