@@ -645,3 +645,69 @@ runs/signoff.csv as it was committed with that record.
      - 20,139
      - n/a
      - Slice runs 18 to 22 and top runs 19 to 24: slew at its causes
+   * - slice
+     - 23
+     - release build from an empty build folder: ECO, GDS and views
+     - +27.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.0
+   * - slice
+     - 24
+     - sign-off of slice run 23, recorded, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.0
+   * - slice
+     - 25
+     - sign-off of slice run 23 with the release bars, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.0
+   * - top
+     - 25
+     - release build from an empty build folder: ECO and GDS, the same layout as top run 24
+     - +12.1
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.0
+   * - top
+     - sign-off 11
+     - sign-off of top run 25, recorded, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.0
+   * - top
+     - sign-off 12
+     - sign-off of top run 25 with the release bars, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.0
