@@ -138,6 +138,15 @@ Clock leaves (top runs 23 and 24)
 Before and after
 ================
 
+.. image:: img/top-route.png
+   :width: 640
+
+The routed top of run 24, which the release build repeated byte for byte
+(top run 25), drawn by flow/common/image.tcl with M1, M2, M8 and M9 hidden.
+At this scale it matches the picture of top run 18: the changes lie in the
+cells of the strips and the spine and in the scan pins on the south edge.
+
+
 The router's figures are on its own extraction after the ECO. The sign-off
 runs 8 to 10 ran the timing, clock and electrical checks alone.
 
