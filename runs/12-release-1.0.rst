@@ -178,6 +178,15 @@ Own checks
    utilization: cell area 4714.9 um2, free core area 8233.2 um2, utilization 57.27%
    utilization: PASS
 
+``make check-faults`` ran after it on the same layouts, and each own check
+failed on its bad input, as it must.
+
+.. code-block:: text
+
+   faults: slice_moved failed as it must: clock_report: FAIL: the plain channel between u_slice_0 and u_slice_1 is 13.936 um
+   faults: feed_strap_moved failed as it must: power sources: VDD points step by [38.0, 40.0, 42.0] um, not 40.0 um
+   faults: every bad input failed its check
+
 Hand-off views
 ==============
 
