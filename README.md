@@ -64,8 +64,10 @@ What stays short of a full mark, each with its reason:
   (`irc_delay_queue.sv:102`, `irc_engine_f1.sv:309`, `irc_engine_pkg.sv:69`,
   `irc_slice.sv:179`, `irc_engine_s.sv:234`) and one of the top
   (`irc_engine_sums.sv:41`), while 90% of the slice's and 97% of the top's
-  drawn mutants are caught, above the limits. None of the six changes an output of the block. Assertions of
-  the design's intent, which every bench run evaluates, catch the first,
+  drawn mutants are caught, above the limits. None of the six changed an
+  output of the block in the bench runs or in long random runs of the slice,
+  which is tested, not proved. Assertions of the design's intent, which every
+  bench run evaluates, catch the first,
   second and fourth in the bench's own runs (shown by hand on mutated copies),
   but the sign-off builds its mutants without assertions and still counts
   them. F2's upper clamp (`irc_engine_pkg.sv:69`) cannot be reached: the
