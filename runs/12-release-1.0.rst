@@ -15,6 +15,12 @@ and ``make handoff`` wrote the hand-off views.
 The top's layout came out byte for byte the same as top run 24, and the
 slice's as slice run 21 (runs/11-top-slew-causes.rst).
 
+.. image:: img/top-route.png
+   :width: 640
+
+The routed top of release 1.0 (top run 25), drawn by flow/common/image.tcl
+with M1, M2, M8 and M9 hidden.
+
 Sign-off
 ========
 
