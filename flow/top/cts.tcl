@@ -9,6 +9,7 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
+source $flow_dir/top/regions.tcl
 
 read_db $RESULTS_DIR/3_place.odb
 read_mode_constraints $TIMING_MODES
@@ -23,6 +24,8 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_L
 # The tree builder reads each slice's insertion delay from its view and clocks the slice pins
 # that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$CLOCK_TREE_OPTIONS
+report_leaf_distances $block "clock tree, as built" $RESULTS_DIR/4_cts_leaf_distance_built.rpt
+puts "clock tree: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
 
@@ -97,6 +100,7 @@ foreach bterm [$block getBTerms] {
   puts "clock tree: buffered output [$bterm getName], which logic drives"
 }
 
+puts "clock tree: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
 
@@ -110,6 +114,7 @@ estimate_parasitics -placement
 # registers into the core domain are timed for hold there. A chain of buffers ahead of the fabric
 # tree puts its registers where the core registers are, in place of hold buffers on each path.
 delay_clock_root hclk $CLOCK_DELAY_BUFFER [register_mean_arrival core_clk SS] SS hclk_delay
+puts "clock tree: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
 read_mode_constraints $TIMING_MODES
@@ -128,9 +133,11 @@ unset_dont_use $HOLD_BUFFERS
 repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
 # Legalize
+puts "clock tree: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
 check_placement -verbose
+report_leaf_distances $block "clock tree, legalized" $RESULTS_DIR/4_cts_leaf_distance.rpt
 check_threshold_voltages $block
 
 # Report cells, clock and timing

@@ -8,6 +8,7 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
+source $flow_dir/top/regions.tcl
 
 read_db $RESULTS_DIR/6_final.odb
 set ::clock_tree_built 1
@@ -49,36 +50,6 @@ proc place_leaf {inst master iterms} {
   $inst setPlacementStatus PLACED
   $inst setLocation [expr {$x - [$master getWidth] / 2}] $y
 }
-# Let new and moved cells into the region where they stand
-# Cells of no group may not be legalized inside a region, so a clock leaf buffer moved to its
-# registers in the tap region, or a buffer inserted there, was pushed out of the region, one
-# leaf 55 um from its registers (top run 23). Each such cell joins the group of the region that
-# holds its place before the placement legalizes it.
-proc join_regions {block} {
-  set joined 0
-  foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region [$block getRegions] {
-      foreach region_box [$region getBoundaries] {
-        if {$x > [$region_box xMin] && $x < [$region_box xMax] && $y > [$region_box yMin] && $y < [$region_box yMax]} {
-          [lindex [$region getGroups] 0] addInst $inst
-          incr joined
-          break
-        }
-      }
-      if {[$inst getGroup] ne "NULL"} {
-        break
-      }
-    }
-  }
-  return $joined
-}
-
 set_scene SS
 set leaf_masters [concat $CLOCK_BUFFERS [list $CLOCK_MEND_BUFFER]]
 set slow_leaves {}
@@ -325,6 +296,7 @@ report_stage $block eco
 report_design_area
 report_clock_arrivals eco core_clk $RESULTS_DIR/7_eco_clock.rpt
 report_slice_balance eco $RESULTS_DIR/7_eco_balance.rpt
+report_leaf_distances $block eco $RESULTS_DIR/7_eco_leaf_distance.rpt
 report_scene_timing eco $RESULTS_DIR/7_eco_timing.rpt
 report_check_types -scenes [sta::scenes] -max_slew -max_capacitance -max_fanout -min_pulse_width \
   -violators > $RESULTS_DIR/7_eco_limits.rpt

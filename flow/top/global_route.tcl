@@ -9,6 +9,7 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
+source $flow_dir/top/regions.tcl
 
 read_db $RESULTS_DIR/4_cts.odb
 set ::clock_tree_built 1
@@ -40,6 +41,7 @@ for {set round 1} {$round <= $GLOBAL_ROUTE_REPAIR_ROUNDS} {incr round} {
   }
   repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN -skip_last_gasp
   repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+  puts "global route: [join_regions $block] cells join the region where they stand"
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $RESULTS_DIR/5_1_global_route_congestion.rpt

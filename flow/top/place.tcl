@@ -6,6 +6,7 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/top/settings.tcl
+source $flow_dir/top/regions.tcl
 
 # Read the slice views and the floorplan
 read_lef $SLICE_LEF
@@ -66,6 +67,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
+puts "placement: [join_regions $block] cells join the region where they stand"
 detailed_placement
 
 # Take the scan enable tree of the scan step apart
@@ -190,6 +192,7 @@ foreach entry $trunk {
 }
 global_connect
 puts "placement: scan enable trunk of [llength $trunk] buffers carries [llength $branches] branches"
+puts "placement: [join_regions $block] cells join the region where they stand"
 detailed_placement
 
 # Repair limits and setup again on the legal placement
@@ -198,6 +201,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
+puts "placement: [join_regions $block] cells join the region where they stand"
 detailed_placement
 check_placement -verbose
 
