@@ -8,7 +8,7 @@ import subprocess
 import sys
 
 RECORD_SUFFIX = ".source"
-COLUMNS = ("kind", "file", "sha256", "bytes", "target", "script", "source", "note")
+COLUMNS = ("kind", "file", "sha256", "bytes", "target", "script", "source", "note", "written_at")
 
 
 def fail(message):
@@ -36,8 +36,11 @@ def read_record(path):
     if len(lines) != 1:
         fail(f"{path} holds {len(lines)} lines, not one")
     fields = lines[0].split("\t")
-    if len(fields) != 4 or not all(fields):
-        fail(f"{path} is not a line of target, script, source and note: {lines[0]!r}")
+    if len(fields) != 5 or not all(fields):
+        fail(f"{path} is not a line of target, script, source, note and commit: {lines[0]!r}")
+    commit = fields[4].split()
+    if len(commit) not in (1, 2) or len(commit[0]) != 40 or commit[1:] not in ([], ["dirty"]):
+        fail(f"{path} names no commit: {fields[4]!r}")
     return fields
 
 
@@ -56,6 +59,8 @@ def main():
     parser.add_argument("--records", required=True, help="folder of the records and run logs")
     parser.add_argument("--files", nargs="+", required=True, help="hand-off files, relative to the folder")
     parser.add_argument("--sources", nargs="+", required=True, help="committed files that the views were made from")
+    parser.add_argument("--allow-dirty", action="store_true",
+                        help="let views written from a work tree with changes through")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -83,32 +88,38 @@ def main():
         record = os.path.join(args.records, name + RECORD_SUFFIX)
         if not os.path.exists(record):
             fail(f"{name} has no record {record}")
-        target, script, source, note = read_record(record)
-        rows.append(("view", name, sha256(path), str(os.path.getsize(path)), target, script, source, note))
-        print(f"manifest: {name}")
+        target, script, source, note, written_at = read_record(record)
+        rows.append(("view", name, sha256(path), str(os.path.getsize(path)), target, script, source, note, written_at))
+        print(f"manifest: {name} from {written_at[:12]}{' with changes in the tree' if written_at.endswith('dirty') else ''}")
 
     # Hash the committed sources and the run records
     for path in args.sources:
         if not os.path.isfile(path):
             fail(f"source {path} is missing")
-        rows.append(("source", path, sha256(path), str(os.path.getsize(path)), "", "", "", source_state(path)))
+        rows.append(("source", path, sha256(path), str(os.path.getsize(path)), "", "", "", source_state(path), ""))
     for name in sorted(os.listdir(args.records)):
         if name.endswith(RECORD_SUFFIX):
             continue
         path = os.path.join(args.records, name)
         rows.append(("record", os.path.join(records_name, name), sha256(path), str(os.path.getsize(path)),
-                     "", "", "", "run log or run record"))
+                     "", "", "", "run log or run record", ""))
 
     # Name the commit and what the tree holds beside it
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain", "--untracked-files=all").splitlines() if line]
     tree = "clean" if not changes else "dirty: " + ", ".join(line.strip() for line in changes)
+    written = sorted({row[8] for row in rows if row[0] == "view"})
+    dirty = [row[1] for row in rows if row[0] == "view" and row[8].endswith("dirty")]
+    if (dirty or changes) and not args.allow_dirty:
+        fail(f"{len(dirty)} views were written from a work tree with changes and the tree now holds "
+             f"{len(changes)} changes: commit them and write the views again")
 
     header = [
         "# Hand-off manifest of irc_slice and irc_top",
         "# Written by scripts/handoff_manifest.py for make handoff",
         f"# commit {commit}",
         f"# work tree {tree}",
+        f"# views written at {', '.join(written)}",
         "\t".join(COLUMNS),
     ]
     with open(args.out + ".part", "w") as stream:
