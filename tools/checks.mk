@@ -26,9 +26,19 @@ CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fa
 CHECK_MODES := func shift
 CHECK_CORNERS := SS FF
 
-.PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults
+# Timing models against their layouts
+# The slice's model is the one that its layout wrote for the top, the top's the hand-off's.
+# {corner} in a path stands for SS or FF.
+CHECK_SLICE_DB ?= build/irc_slice/7_eco.odb
+CHECK_TOP_DB ?= build/irc_top/7_eco.odb
+CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
+CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
+CHECK_MODEL_SLEWS ?= 0 20/20 40 0/40 40/0 30/60 80/80
 
-checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization
+.PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
+  check-models
+
+checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models
 
 # Scan shift through every chain of the netlists
 check-scan:
@@ -64,17 +74,53 @@ check-flat-timing:
 	echo "flat_timing: $$failed of $$sessions sessions failed"; \
 	test $$failed -eq 0
 
-# Clock figures of both levels and the outline of the top
+# Clock figures of both levels at SS and FF, and the outline of the top
 check-clocks:
 	@mkdir -p $(CHECK_DIR)/clocks
 	@failed=0; \
-	for level in irc_slice irc_top; do \
-	  if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); \
-	  else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); fi; \
-	  CLOCK_LEVEL=$$level CLOCK_DEF=$$def CLOCK_SPEF=$$spef \
-	    $(CHECK_TIMER) scripts/clock_report.tcl > $(CHECK_DIR)/clocks/$$level.log 2>&1 || failed=$$((failed + 1)); \
-	  grep '^clock_report:' $(CHECK_DIR)/clocks/$$level.log || echo "clock_report: $$level printed no figures"; \
+	for corner in $(CHECK_CORNERS); do \
+	  for level in irc_slice irc_top; do \
+	    if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); \
+	    else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); fi; \
+	    log=$(CHECK_DIR)/clocks/$${level}_$$corner.log; \
+	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_DEF=$$def CLOCK_SPEF=$$spef \
+	      $(CHECK_TIMER) scripts/clock_report.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
+	    grep '^clock_report:' $$log || { echo "clock_report: $$level at $$corner printed no figures"; failed=$$((failed + 1)); }; \
+	  done; \
 	done; \
+	test $$failed -eq 0
+
+# Timing models of both levels against their routed layouts, port by port, at SS and FF
+# $(call model_timing,ROLE,LEVEL,CORNER,OUT,ENVIRONMENT): time one level's ports in one session
+model_timing = env MODEL_ROLE=$(1) MODEL_LEVEL=$(2) MODEL_CORNER=$(3) MODEL_OUT=$(4) \
+  MODEL_SDC=constraints/$(2)_func.sdc MODEL_SLEWS='$(CHECK_MODEL_SLEWS)' $(5) \
+  $(CHECK_TIMER) scripts/model_check.tcl > $(basename $(4)).log 2>&1 \
+  || { grep '^model_check:' $(basename $(4)).log || tail -5 $(basename $(4)).log; false; }
+check-models:
+	@mkdir -p $(CHECK_DIR)/models
+	@rm -f $(CHECK_DIR)/models/summary.txt
+	@failed=0; \
+	for corner in SS FF; do \
+	  slice_model=$$(echo '$(CHECK_SLICE_MODEL)' | sed "s/{corner}/$$corner/g"); \
+	  top_model=$$(echo '$(CHECK_TOP_MODEL)' | sed "s/{corner}/$$corner/g"); \
+	  for level in irc_slice irc_top; do \
+	    work=$(CHECK_DIR)/models/$${level}_$$corner; \
+	    echo "model_check: $$level at $$corner"; \
+	    if [ $$level = irc_top ]; then \
+	      layout="MODEL_DB=$(CHECK_TOP_DB) MODEL_SPEF=$(CHECK_TOP_SPEF) MODEL_BLOCK_LIBS=$$slice_model"; model=$$top_model; \
+	    else \
+	      layout="MODEL_DB=$(CHECK_SLICE_DB) MODEL_SPEF=$(CHECK_SLICE_SPEF)"; model=$$slice_model; \
+	    fi; \
+	    { $(call model_timing,layout,$$level,$$corner,$$work.layout.tsv,$$layout) && \
+	      $(call model_timing,model,$$level,$$corner,$$work.model.tsv,MODEL_LIB=$$model MODEL_PORTS=$$work.layout.ports) && \
+	      $(PYTHON) scripts/model_check.py --layout $$work.layout.tsv --model $$work.model.tsv \
+	        --name "$$level $$corner" --summary $(CHECK_DIR)/models/summary.txt > $$work.txt; } \
+	      || { failed=$$((failed + 1)); echo "model_check: $$level $$corner FAIL" >> $(CHECK_DIR)/models/summary.txt; }; \
+	    test -f $$work.txt && sed -n '2,8p' $$work.txt; \
+	  done; \
+	done; \
+	cat $(CHECK_DIR)/models/summary.txt; \
+	echo "model_check: $$failed of 4 comparisons failed"; \
 	test $$failed -eq 0
 
 # Threshold-voltage mix of both levels: no SLVT cell, and RVT at least 30% of the placed cells
@@ -98,6 +144,12 @@ define expect_failure
 	  echo "faults: $(1) failed as it must: $$(grep -m1 '$(2)' $(FAULT_DIR)/$(1).log)"; \
 	fi
 endef
+
+FAULT_MODEL := $(FAULT_DIR)/models/irc_slice_SS_shortened.lib
+FAULT_MODEL_LAYOUT = MODEL_DB=$(CHECK_SLICE_DB) MODEL_SPEF=$(CHECK_SLICE_SPEF)
+FAULT_MODEL_CHECK = $(call model_timing,layout,irc_slice,SS,$(FAULT_DIR)/models/layout.tsv,$(FAULT_MODEL_LAYOUT)) \
+  && $(call model_timing,model,irc_slice,SS,$(FAULT_DIR)/models/model.tsv,MODEL_LIB=$(FAULT_MODEL) MODEL_PORTS=$(FAULT_DIR)/models/layout.ports) \
+  && $(PYTHON) scripts/model_check.py --layout $(FAULT_DIR)/models/layout.tsv --model $(FAULT_DIR)/models/model.tsv --name irc_slice_SS
 
 check-faults:
 	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl_copy
@@ -128,4 +180,7 @@ check-faults:
 	awk -f tests/faults/feed_strap_moved.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_strap_moved.def
 	$(call expect_failure,feed_strap_moved,not 40.0 um,$(PYTHON) scripts/power_sources.py \
 	  --def $(FAULT_DIR)/top_strap_moved.def --out $(FAULT_DIR)/top_strap_moved.toml)
+	@mkdir -p $(FAULT_DIR)/models
+	awk -f tests/faults/model_arc_shortened.awk $(subst {corner},SS,$(CHECK_SLICE_MODEL)) > $(FAULT_MODEL)
+	$(call expect_failure,model_arc_shortened,ps optimistic,$(FAULT_MODEL_CHECK))
 	@echo "faults: every bad input failed its check"

@@ -25,7 +25,10 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level))
 handoff: $(HANDOFF_DIR)/manifest.tsv
 
 # $(call handoff_record,FILE,TARGET,SCRIPT,SOURCE,NOTE): write the line that the manifest gives a file
-handoff_record = printf '%s\t%s\t%s\t%s\n' '$(2)' '$(3)' '$(4)' '$(subst ','\'',$(5))' > $(HANDOFF_WORK)/$(notdir $(1)).source;
+# The line ends with the commit that the file was written from, marked dirty where the work tree
+# held changes then.
+handoff_tree = $$(git rev-parse HEAD)$$(test -z "$$(git status --porcelain --untracked-files=all)" || echo ' dirty')
+handoff_record = printf '%s\t%s\t%s\t%s\t%s\n' '$(2)' '$(3)' '$(4)' '$(subst ','\'',$(5))' "$(handoff_tree)" > $(HANDOFF_WORK)/$(notdir $(1)).source;
 
 # $(call handoff_copy,SOURCE,TARGET,SCRIPT,NOTE): copy a result of the layout rules
 define handoff_copy
@@ -131,8 +134,9 @@ $(HANDOFF_DIR)/irc_top.v $(HANDOFF_DIR)/irc_top_physical.v &: $(TOP_FINAL) $(SLI
 
 # Manifest
 # It is written again on every call, since the commit and the state of the tree may change while
-# the files stay.
+# the files stay. It fails where a view was written from a work tree with changes, so that a
+# release's views come from a commit; HANDOFF_DIRTY=allow lets a trial through, marked dirty.
 $(HANDOFF_DIR)/manifest.tsv: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --records $(HANDOFF_WORK) \
 	  --files $(notdir $(HANDOFF_FILES)) --sources $(SLICE_SDC_FILES) $(TOP_SDC_FILES) scripts/kit_setup.py \
-	  --out $@
+	  $(if $(filter allow,$(HANDOFF_DIRTY)),--allow-dirty) --out $@
