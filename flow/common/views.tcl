@@ -156,11 +156,25 @@ proc measured_check {port edge side period through} {
   return [expr {$at_port - $slack}]
 }
 
+# Add the midpoint of every step wider than 5 ps to a table index
+proc refined_index {values} {
+  set refined [list [lindex $values 0]]
+  foreach low [lrange $values 0 end-1] high [lrange $values 1 end] {
+    if {$high - $low > 5.0} {
+      lappend refined [format %.4g [expr {($low + $high) / 2.0}]]
+    }
+    lappend refined $high
+  }
+  return $refined
+}
+
 # Write measured setup and hold tables into a written model
 # The writer takes each input net's wire delay at a single input transition, whereas on a long
 # net it grows with the transition (1.7 ps from 0 to 40 ps on a bin input of the top at SS),
 # so its setup times fell short of the layout's. Each input's setup and hold tables are
-# measured instead on the timed layout at every point of their own index, all inputs at once.
+# measured instead on the timed layout, all inputs at once, at every point of their own index
+# with the midpoint of each wider step added, since the setup time curves between the writer's
+# points by up to 1.2 ps.
 proc write_measured_checks {library skipped} {
   set handle [open $library]
   set text [read $handle]
@@ -196,6 +210,8 @@ proc write_measured_checks {library skipped} {
         }
         lassign [template_index $text $template related_pin_transition] clock_position clocks
         lassign [template_index $text $template constrained_pin_transition] -> transitions
+        set clocks [refined_index $clocks]
+        set transitions [refined_index $transitions]
         if {![dict exists $clock_transitions $clock_pin]} {
           dict set clock_transitions $clock_pin $clocks
         } elseif {$clocks ne [dict get $clock_transitions $clock_pin]} {
@@ -254,23 +270,20 @@ proc write_measured_checks {library skipped} {
   }
   set_input_transition 0 [all_inputs]
 
-  # Replace each table with its measured values
-  set replaced 0
+  # Replace each table with its measured values, on a template of its own index
+  set templates {}
   foreach table $tables {
-    lassign $table name kind edge template clock_position transitions
+    lassign $table name kind edge template clock_position transitions clock_pin
     set values [dict get $figures [list $name $kind $edge]]
     set rows {}
     for {set row 0} {$row < $clock_points} {incr row} {
       lappend rows [lrange $values [expr {$row * $points}] [expr {($row + 1) * $points - 1}]]
     }
-    if {$clock_position != 1} {
-      set columns {}
-      for {set column 0} {$column < $points} {incr column} {
-        lappend columns [lmap row $rows {lindex $row $column}]
-      }
-      set rows $columns
+    set index [list [dict get $clock_transitions $clock_pin] $transitions]
+    if {![dict exists $templates $index]} {
+      dict set templates $index measured_check_[dict size $templates]
     }
-    set table_text "${edge}_constraint($template) \x7b\n values([join [lmap row $rows {string cat \" [join $row ,] \"}] ",\\\n "]);"
+    set table_text "${edge}_constraint([dict get $templates $index]) \x7b\n values([join [lmap row $rows {string cat \" [join $row ,] \"}] ",\\\n "]);"
     set pin_at [string first "pin(\"$name\")" $text]
     set pin_close [group_end $text [string first "\x7b" $text $pin_at]]
     set pin_text [string range $text $pin_at $pin_close]
@@ -293,10 +306,22 @@ proc write_measured_checks {library skipped} {
       set done 1
     }
     set text [string replace $text $pin_at $pin_close $pin_text]
-    incr replaced
   }
+  set template_text ""
+  dict for {index template} $templates {
+    lassign $index clocks transitions
+    append template_text "\n  lu_table_template($template) \x7b\n    variable_1 : related_pin_transition;\n"
+    append template_text "    variable_2 : constrained_pin_transition;\n"
+    append template_text "    index_1(\"[join $clocks ,]\");\n    index_2(\"[join $transitions ,]\");\n  \x7d"
+  }
+  set last [lindex [regexp -all -indices -inline {lu_table_template\(\w+\)\s*\x7b} $text] end]
+  if {$last eq ""} {
+    error "the model $library has no table template"
+  }
+  set after [group_end $text [lindex $last 1]]
+  set text [string replace $text $after $after "\x7d$template_text"]
   set handle [open $library w]
   puts -nonewline $handle $text
   close $handle
-  puts "views: [llength $tables] setup and hold tables of [llength [lsort -unique [lmap table $tables {lindex $table 0}]]] inputs measured at [expr {$clock_points * $points}] points"
+  puts "views: [llength $tables] setup and hold tables of [llength [lsort -unique [lmap table $tables {lindex $table 0}]]] inputs measured at [expr {$clock_points * $points}] points, on [dict size $templates] templates"
 }
