@@ -10,11 +10,13 @@ source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
 source $flow_dir/top/regions.tcl
+source $flow_dir/top/feedthrough.tcl
 
 read_db $RESULTS_DIR/3_place.odb
 read_mode_constraints $TIMING_MODES
 
 set block [ord::get_db_block]
+set placed_cells [instance_names $block]
 set dbu [$block getDbUnitsPerMicron]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
@@ -25,7 +27,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_L
 # that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$CLOCK_TREE_OPTIONS
 report_leaf_distances $block "clock tree, as built" $RESULTS_DIR/4_cts_leaf_distance_built.rpt
-puts "clock tree: [join_regions $block] cells join the region where they stand"
+puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 
@@ -100,7 +102,12 @@ foreach bterm [$block getBTerms] {
   puts "clock tree: buffered output [$bterm getName], which logic drives"
 }
 
-puts "clock tree: [join_regions $block] cells join the region where they stand"
+# Give the kept inputs' registers a branch of their own
+foreach port $HOLD_KEPT_INPUTS {
+  puts "clock tree: [split_register_loads $block $port $REGISTER_BRANCH_BUFFER] registers behind $port take a branch of their own"
+}
+
+puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 
@@ -114,7 +121,7 @@ estimate_parasitics -placement
 # registers into the core domain are timed for hold there. A chain of buffers ahead of the fabric
 # tree puts its registers where the core registers are, in place of hold buffers on each path.
 delay_clock_root hclk $CLOCK_DELAY_BUFFER [register_mean_arrival core_clk SS] SS hclk_delay
-puts "clock tree: [join_regions $block] cells join the region where they stand"
+puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 read_mode_constraints $TIMING_MODES
@@ -130,10 +137,11 @@ repair_scan_outputs $block $SCAN_OUT_PORT {
 }
 repair_timing -setup -setup_margin $SETUP_MARGIN
 unset_dont_use $HOLD_BUFFERS
-repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+set kept [repair_hold_keeping $block $HOLD_KEPT_INPUTS $FORCED_OUTPUTS -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS]
+puts "clock tree: $kept nets from $HOLD_KEPT_INPUTS to $FORCED_OUTPUTS kept from hold repair"
 
 # Legalize
-puts "clock tree: [join_regions $block] cells join the region where they stand"
+puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 check_placement -verbose

@@ -60,6 +60,7 @@ puts "placement: edge rows blocked, $cut_taps taps taken out"
 
 # Place the top's own cells for timing, around the fixed slices
 global_placement -timing_driven -density $PLACE_DENSITY
+set placed_cells [instance_names $block]
 report_stage $block "global placement"
 
 # Repair slew, capacitance and fanout
@@ -67,7 +68,7 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-puts "placement: [join_regions $block] cells join the region where they stand"
+puts "placement: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 
 # Take the scan enable tree of the scan step apart
@@ -192,7 +193,7 @@ foreach entry $trunk {
 }
 global_connect
 puts "placement: scan enable trunk of [llength $trunk] buffers carries [llength $branches] branches"
-puts "placement: [join_regions $block] cells join the region where they stand"
+puts "placement: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 
 # Repair limits and setup again on the legal placement
@@ -201,7 +202,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
-puts "placement: [join_regions $block] cells join the region where they stand"
+puts "placement: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 check_placement -verbose
 

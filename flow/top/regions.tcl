@@ -5,11 +5,16 @@
 # registers in a tap region, or a repair buffer inserted there, is pushed out of the region, one
 # leaf 55 um from its registers (top run 23). Each such cell joins the group of the region that
 # holds its place before the placement legalizes it. Every stage that makes or moves cells calls
-# this ahead of its legalization, so the cells join where they are made.
-proc join_regions {block} {
+# this ahead of its legalization, so the cells join where they are made. Placement, the clock
+# tree and global routing name the cells that stood before they began, which stay where the
+# legalizer puts them: joining the synthesized logic that the global placer left inside the
+# regions as well overfilled them and cost 41 ps of setup between the tap registers (top run
+# 27). The ECO lets every ungrouped cell in a region join.
+proc join_regions {block {known {}}} {
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
+        || [dict exists $known [$inst getName]]} {
       continue
     }
     set box [$inst getBBox]
@@ -29,6 +34,15 @@ proc join_regions {block} {
     }
   }
   return $joined
+}
+
+# Name every cell of the block
+proc instance_names {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
 }
 
 # Report how far each clock leaf buffer stands from its registers
