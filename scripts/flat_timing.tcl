@@ -109,8 +109,8 @@ proc flat_timing {} {
     set handle [open $report w]
     puts $handle $line
     close $handle
-    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
+    report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report
   }
   report_checks -path_delay max -digits 1
   report_checks -path_delay min -digits 1
