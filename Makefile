@@ -108,6 +108,8 @@ equiv-slice: build/irc_slice/equiv/report.json
 # synthesized top. SIGNOFF_FLAGS passes --record or --release to the runs of the routed
 # levels, and SIGNOFF_THREADS sets their cores apart from the layout's, whose count is part of
 # the stage hashes.
+# make signoff builds every layout and timing view before the first run, since a run with
+# --record rewrites the run table, and the views are then written from the commit alone.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 early: early-slice early-top
@@ -119,7 +121,8 @@ signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
 	signoff run signoff/irc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_slice
 signoff-top: signoff-slice $(TOP_FINAL) $(TOP_GDS)
 	signoff run signoff/irc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top
-signoff: signoff-top
+signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(TOP_HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory checks
 
 # Tests run on every landing
