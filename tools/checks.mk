@@ -33,10 +33,10 @@ CHECK_SLICE_DB ?= build/irc_slice/7_eco.odb
 CHECK_TOP_DB ?= build/irc_top/7_eco.odb
 CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
 CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
-CHECK_MODEL_SLEWS ?= 0 20/20 40 0/40 40/0 30/60 80/80
+CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
 
 .PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
-  check-models
+  check-models level-paths
 
 checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models
 
@@ -111,8 +111,8 @@ check-models:
 	    else \
 	      layout="MODEL_DB=$(CHECK_SLICE_DB) MODEL_SPEF=$(CHECK_SLICE_SPEF)"; model=$$slice_model; \
 	    fi; \
-	    { $(call model_timing,layout,$$level,$$corner,$$work.layout.tsv,$$layout) && \
-	      $(call model_timing,model,$$level,$$corner,$$work.model.tsv,MODEL_LIB=$$model MODEL_PORTS=$$work.layout.ports) && \
+	    { $(call model_timing,layout,$${level},$$corner,$$work.layout.tsv,$$layout) && \
+	      $(call model_timing,model,$${level},$$corner,$$work.model.tsv,MODEL_LIB=$$model MODEL_PORTS=$$work.layout.ports) && \
 	      $(PYTHON) scripts/model_check.py --layout $$work.layout.tsv --model $$work.model.tsv \
 	        --name "$$level $$corner" --summary $(CHECK_DIR)/models/summary.txt > $$work.txt; } \
 	      || { failed=$$((failed + 1)); echo "model_check: $$level $$corner FAIL" >> $(CHECK_DIR)/models/summary.txt; }; \
@@ -122,6 +122,17 @@ check-models:
 	cat $(CHECK_DIR)/models/summary.txt; \
 	echo "model_check: $$failed of 4 comparisons failed"; \
 	test $$failed -eq 0
+
+# Worst flat paths against each level's own timing, for the run records
+# It is no check: it lists the 20 worst setup paths at SS and hold paths at FF of the flat
+# timing with the slack that the slice or the top alone gives each.
+level-paths:
+	@mkdir -p $(CHECK_DIR)/level_paths
+	LEVEL_TOP_NETLIST=$(CHECK_TOP_NETLIST) LEVEL_SLICE_NETLIST=$(CHECK_SLICE_NETLIST) \
+	  LEVEL_TOP_SPEF=$(CHECK_TOP_SPEF) LEVEL_SLICE_SPEF=$(CHECK_SLICE_SPEF) \
+	  LEVEL_SLICE_LIB=$(CHECK_SLICE_MODEL) $(PYTHON) scripts/level_paths.py --timer '$(CHECK_TIMER)' \
+	  --work $(CHECK_DIR)/level_paths --out $(CHECK_DIR)/level_paths/level_paths.tsv \
+	  --source "the routed layouts at commit $$(git rev-parse --short=12 HEAD)"
 
 # Threshold-voltage mix of both levels: no SLVT cell, and RVT at least 30% of the placed cells
 check-vt:

@@ -84,7 +84,7 @@ TOP_HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_top_
 HANDOFF_TOP_ENV = RESULTS_DIR=build/irc_top SYNTH_NETLIST_FILES=build/irc_top/synth.v SDC_FILE=$(TOP_SDC) \
   VIEWS_SOURCE=$(TOP_STAGE)
 
-$(TOP_HANDOFF_VIEWS) &: $(TOP_FINAL) $(SLICE_VIEWS) $(TOP_SDC) flow/handoff/top_views.tcl tools/hooks/handoff/top_views.tcl
+$(TOP_HANDOFF_VIEWS) &: $(TOP_FINAL) $(SLICE_VIEWS) $(TOP_SDC) flow/handoff/top_views.tcl flow/common/views.tcl tools/hooks/handoff/top_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: irc_top views at $$corner"; \
