@@ -70,7 +70,7 @@ proc split_register_loads {block port buffer_master} {
     error "$port reaches no register on [$net getName]"
   }
   set name [regsub -all {[][]} $port _]
-  insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $buffer_master \
+  insert_buffer -load_pins $loads -buffer_cell $buffer_master \
     -buffer_name ${name}_register_branch -net_name ${name}_registers
   return [llength $loads]
 }
