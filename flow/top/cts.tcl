@@ -103,9 +103,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # Give the kept inputs' registers a branch of their own
-foreach port $HOLD_KEPT_INPUTS {
-  puts "clock tree: [split_register_loads $block $port $REGISTER_BRANCH_BUFFER] registers behind $port take a branch of their own"
-}
+set moved [split_register_loads $block $HOLD_KEPT_INPUTS $FORCED_OUTPUTS $REGISTER_BRANCH_BUFFER]
+puts "clock tree: $moved registers on the paths from $HOLD_KEPT_INPUTS to $FORCED_OUTPUTS take a branch of their own"
 
 puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement

@@ -48,31 +48,30 @@ proc feedthrough_nets {block inputs outputs} {
   return $nets
 }
 
-# Move the registers that an input pin reaches onto a buffer of their own
+# Move the registers on the paths from input pins to output pins onto buffers of their own
 # Hold on the fabric reset's synchronizer needs delay that its paths from pin to pin to the
 # forced outputs have no time for. With its own branch, hold repair delays only the
 # synchronizer, and the paths to the outputs are kept from hold repair.
-proc split_register_loads {block port buffer_master} {
-  set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set net [[[$iterm getInst] findITerm Y] getNet]
-      break
+proc split_register_loads {block inputs outputs buffer_master} {
+  set moved 0
+  set branch 0
+  foreach name [feedthrough_nets $block $inputs $outputs] {
+    set loads {}
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend loads [sta::db_to_sta_pin $iterm]
+      }
     }
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
-      lappend loads [sta::db_to_sta_pin $iterm]
+    if {[llength $loads] == 0} {
+      continue
     }
+    set label [regsub -all {[][]} [lindex $inputs 0] _]
+    insert_buffer -load_pins $loads -buffer_cell $buffer_master \
+      -buffer_name ${label}_register_branch_$branch -net_name ${label}_registers_$branch
+    incr branch
+    incr moved [llength $loads]
   }
-  if {[llength $loads] == 0} {
-    error "$port reaches no register on [$net getName]"
-  }
-  set name [regsub -all {[][]} $port _]
-  insert_buffer -load_pins $loads -buffer_cell $buffer_master \
-    -buffer_name ${name}_register_branch -net_name ${name}_registers
-  return [llength $loads]
+  return $moved
 }
 
 # Repair hold with the nets from the kept input pins to the forced outputs untouched
