@@ -10,13 +10,11 @@ source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
 source $flow_dir/top/regions.tcl
-source $flow_dir/top/feedthrough.tcl
 
 read_db $RESULTS_DIR/3_place.odb
 read_mode_constraints $TIMING_MODES
 
 set block [ord::get_db_block]
-set placed_cells [instance_names $block]
 set dbu [$block getDbUnitsPerMicron]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
@@ -26,8 +24,6 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_L
 # The tree builder reads each slice's insertion delay from its view and clocks the slice pins
 # that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$CLOCK_TREE_OPTIONS
-report_leaf_distances $block "clock tree, as built" $RESULTS_DIR/4_cts_leaf_distance_built.rpt
-puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 
@@ -102,11 +98,6 @@ foreach bterm [$block getBTerms] {
   puts "clock tree: buffered output [$bterm getName], which logic drives"
 }
 
-# Give the kept inputs' registers a branch of their own
-set moved [split_register_loads $block $HOLD_KEPT_INPUTS $FORCED_OUTPUTS $REGISTER_BRANCH_BUFFER]
-puts "clock tree: $moved registers on the paths from $HOLD_KEPT_INPUTS to $FORCED_OUTPUTS take a branch of their own"
-
-puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 
@@ -120,7 +111,6 @@ estimate_parasitics -placement
 # registers into the core domain are timed for hold there. A chain of buffers ahead of the fabric
 # tree puts its registers where the core registers are, in place of hold buffers on each path.
 delay_clock_root hclk $CLOCK_DELAY_BUFFER [register_mean_arrival core_clk SS] SS hclk_delay
-puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 read_mode_constraints $TIMING_MODES
@@ -136,15 +126,13 @@ repair_scan_outputs $block $SCAN_OUT_PORT {
 }
 repair_timing -setup -setup_margin $SETUP_MARGIN
 unset_dont_use $HOLD_BUFFERS
-set kept [repair_hold_keeping $block $HOLD_KEPT_INPUTS $FORCED_OUTPUTS -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS]
-puts "clock tree: $kept nets from $HOLD_KEPT_INPUTS to $FORCED_OUTPUTS kept from hold repair"
+repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 
 # Legalize
-puts "clock tree: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 global_connect
 check_placement -verbose
-report_leaf_distances $block "clock tree, legalized" $RESULTS_DIR/4_cts_leaf_distance.rpt
+report_leaf_distances $block "clock tree" $RESULTS_DIR/4_cts_leaf_distance.rpt
 check_threshold_voltages $block
 
 # Report cells, clock and timing

@@ -9,7 +9,6 @@ source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
 source $flow_dir/top/regions.tcl
-source $flow_dir/top/feedthrough.tcl
 
 read_db $RESULTS_DIR/6_final.odb
 set ::clock_tree_built 1
@@ -228,9 +227,16 @@ puts "eco: $sized drivers of nets over their slew limit sized up, $split nets sp
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
 unset_dont_use $HOLD_BUFFERS
 
-# Keep hold buffers off the fabric reset's paths to the outputs that it forces
-set kept [repair_hold_keeping $block $HOLD_KEPT_INPUTS $FORCED_OUTPUTS -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS]
-puts "eco: $kept nets from $HOLD_KEPT_INPUTS to $FORCED_OUTPUTS kept from hold repair"
+# Keep hold buffers off the fabric reset's input net
+# Its paths from pin to pin to the three outputs that it forces have no time for a buffer
+# there (top run 20 lost 31 ps on one), so hold is mended on the synchronizer's own branch.
+foreach port $HOLD_KEPT_PORT_NETS {
+  set_dont_touch [get_nets -of_objects [get_ports $port]]
+}
+repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+foreach port $HOLD_KEPT_PORT_NETS {
+  unset_dont_touch [get_nets -of_objects [get_ports $port]]
+}
 puts "eco: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
@@ -257,7 +263,13 @@ for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
   global_route -start_incremental
   set sized_again [size_slew_drivers $RESULTS_DIR/7_eco_slew_round_$round.rpt]
   set split_again [split_slow_nets]
-  repair_hold_keeping $block $HOLD_KEPT_INPUTS $FORCED_OUTPUTS -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+  foreach port $HOLD_KEPT_PORT_NETS {
+    set_dont_touch [get_nets -of_objects [get_ports $port]]
+  }
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+  foreach port $HOLD_KEPT_PORT_NETS {
+    unset_dont_touch [get_nets -of_objects [get_ports $port]]
+  }
   puts "eco: round $round sized $sized_again drivers and split $split_again nets"
   puts "eco: [join_regions $block] cells join the region where they stand"
   detailed_placement

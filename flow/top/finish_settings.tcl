@@ -68,15 +68,7 @@ set ECO_SETUP_MARGIN 10
 # The sign-off read hold on the routed top up to 10 ps worse than the router's extraction did,
 # on slice outputs into the tap registers, so the ECO keeps a wider margin than the slice's.
 set ECO_HOLD_MARGIN 15
-
-# Inputs kept from hold repair on their paths to the forced outputs
-# The fabric reset reaches three outputs from pin to pin, and the router's timer counts those
-# budgets from the reference register's early arrival at launch and its late one at capture,
-# which reads their hold about 30 ps short at FF and their setup 60 ps short at SS (top run 27).
-# Hold repair had put a 63 ps buffer on them. Its synchronizer gets a branch of its own, on
-# which hold is repaired instead.
-set HOLD_KEPT_INPUTS {hresetn}
-set REGISTER_BRANCH_BUFFER BUFx2_ASAP7_75t_R
+set HOLD_KEPT_PORT_NETS {hresetn}
 set ECO_SPLIT_BUFFER BUFx12f_ASAP7_75t_R
 # The sign-off's extraction read two edges of top run 23 up to 9.2 ps over the 320 ps limit,
 # which the router's extraction read under it, so the ECO mends every edge over 300 ps.

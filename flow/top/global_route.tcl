@@ -9,14 +9,12 @@ source $flow_dir/top/settings.tcl
 source $flow_dir/top/finish_settings.tcl
 source $flow_dir/top/slice_views.tcl
 source $flow_dir/top/clock_balance.tcl
-source $flow_dir/top/regions.tcl
 
 read_db $RESULTS_DIR/4_cts.odb
 set ::clock_tree_built 1
 read_mode_constraints $TIMING_MODES
 
 set block [ord::get_db_block]
-set routed_cells [instance_names $block]
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $GLOBAL_ROUTE_ADJUSTMENT
@@ -42,7 +40,6 @@ for {set round 1} {$round <= $GLOBAL_ROUTE_REPAIR_ROUNDS} {incr round} {
   }
   repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN -skip_last_gasp
   repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
-  puts "global route: [join_regions $block $routed_cells] new cells join the region where they stand"
   detailed_placement
   global_connect
   global_route -end_incremental -congestion_report_file $RESULTS_DIR/5_1_global_route_congestion.rpt

@@ -6,7 +6,6 @@ source $flow_dir/common/report.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/top/settings.tcl
-source $flow_dir/top/regions.tcl
 
 # Read the slice views and the floorplan
 read_lef $SLICE_LEF
@@ -60,7 +59,6 @@ puts "placement: edge rows blocked, $cut_taps taps taken out"
 
 # Place the top's own cells for timing, around the fixed slices
 global_placement -timing_driven -density $PLACE_DENSITY
-set placed_cells [instance_names $block]
 report_stage $block "global placement"
 
 # Repair slew, capacitance and fanout
@@ -68,7 +66,6 @@ estimate_parasitics -placement
 repair_design
 
 # Legalize
-puts "placement: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 
 # Take the scan enable tree of the scan step apart
@@ -193,7 +190,6 @@ foreach entry $trunk {
 }
 global_connect
 puts "placement: scan enable trunk of [llength $trunk] buffers carries [llength $branches] branches"
-puts "placement: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 
 # Repair limits and setup again on the legal placement
@@ -202,7 +198,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $PLACE_SETUP_MARGIN
-puts "placement: [join_regions $block $placed_cells] new cells join the region where they stand"
 detailed_placement
 check_placement -verbose
 

@@ -4,12 +4,8 @@
 # Cells of no group may not be legalized inside a region, so a clock leaf buffer placed at its
 # registers in a tap region, or a repair buffer inserted there, is pushed out of the region, one
 # leaf 55 um from its registers (top run 23). Each such cell joins the group of the region that
-# holds its place before the placement legalizes it. Every stage that makes or moves cells calls
-# this ahead of its legalization, so the cells join where they are made. Placement, the clock
-# tree and global routing name the cells that stood before they began, which stay where the
-# legalizer puts them: joining the synthesized logic that the global placer left inside the
-# regions as well overfilled them and cost 41 ps of setup between the tap registers (top run
-# 27). The ECO lets every ungrouped cell in a region join.
+# holds its place before the placement legalizes it. The ECO calls it for its own cells. Joining
+# in the earlier stages too was tried in top runs 26 to 31 and left out (release 1.1 record).
 proc join_regions {block {known {}}} {
   set joined 0
   foreach inst [$block getInsts] {
