@@ -18,7 +18,6 @@ read_spef $RESULTS_DIR/$source_stage.spef
 
 # Write this corner's timing view, and the abstract once
 write_timing_model -library_name ${DESIGN_NAME}_$corner $RESULTS_DIR/${DESIGN_NAME}_$corner.lib
-write_measured_checks $RESULTS_DIR/${DESIGN_NAME}_$corner.lib {}
 puts "views: wrote the $corner timing view of $DESIGN_NAME from $source_stage"
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $RESULTS_DIR/$DESIGN_NAME.lef
