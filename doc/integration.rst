@@ -12,9 +12,9 @@ the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
 clocking.
 
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The figures are those of release 1.0. The top's come from top
-run 25 and top sign-off run 11, and the slice's from slice run 23 and slice
-sign-off run 24. Both levels pass sign-off (SIGNOFF PASS). The memories have a
+counts them. The figures are those of release 1.1, whose layouts are those
+of release 1.0. The top's come from top run 32 and top sign-off run 14, and
+the slice's from slice run 28 and slice sign-off run 29. Both levels pass sign-off (SIGNOFF PASS). The memories have a
 typical-only timing view, so every figure of the slice's timing is an estimate
 (section Memories).
 
@@ -179,40 +179,40 @@ registers, which the top's tree balances against.
      - SS
      - 426.6
      - 46.4
-     - top sign-off run 11
+     - top sign-off run 14
    * - ``core_clk``
      - top
      - FF
      - 259.1
      - 47.6
-     - top sign-off run 11
+     - top sign-off run 14
    * - ``hclk``
      - top, 94 flops
      - SS
      - 446.3
      - 3.8
-     - top sign-off run 11
+     - top sign-off run 14
    * - ``hclk``
      - top
      - FF
      - 248.0
      - 2.7
-     - top sign-off run 11
+     - top sign-off run 14
    * - ``core_clk``
      - slice, 6,472 registers
      - SS
      - 262.9
      - 13.3
-     - slice sign-off run 24
+     - slice sign-off run 29
    * - ``core_clk``
      - slice
      - FF
      - 153.6
      - 10.9
-     - slice sign-off run 24
+     - slice sign-off run 29
 
 The lockup latch of scan chain 8 is clocked by ``hclk`` 490.0 ps after the
-pin at SS and 252.3 ps at FF (top sign-off run 11), later than the flops, and
+pin at SS and 252.3 ps at FF (top sign-off run 14), later than the flops, and
 serves only mode shift.
 
 .. list-table:: Worst slack over both modes
@@ -226,11 +226,11 @@ serves only mode shift.
    * - top
      - +50.6
      - +6.6
-     - top sign-off run 11
+     - top sign-off run 14
    * - slice
      - +27.2
      - +7.2
-     - slice sign-off run 24
+     - slice sign-off run 29
 
 
 Resets
@@ -264,6 +264,10 @@ The path from ``core_rst_n`` to its synchronizer is bounded to one
 ``ahb_hreadyout``, ``ahb_hresp`` and ``stat_irq`` follow it through gates from
 the pin, and these pin-to-pin paths meet the AHB budgets of section Port
 timing.
+
+The timing model states the setup arc of ``core_rst_n`` as its path to the
+synchronizer plus the flop's setup time, without the clock tree, so that you
+can bound it the same way (section Hand-off views).
 
 
 Programming
@@ -397,6 +401,15 @@ that mean as the reference of each budget.
 In mode shift each port has up to 3,000 ps of input and output delay, with
 the same driver and a load of 10 fF.
 
+The paths from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and
+``stat_irq`` have 225 ps between the two budgets, less the ``hclk``
+uncertainty. The block's sign-off counts both budgets from one register near
+the mean arrival, as the budgets are defined, and reads +73.0 ps of
+slack on the worst of them at SS. The router and the flat timing count the
+input budget from that register's late arrival and the output budget from its
+early one, which takes about 60 ps more that no path through the block sees,
+and read +12.1 ps. Time these arcs by the model with your own clocks.
+
 
 Scan
 ====
@@ -478,17 +491,17 @@ testbench's workload at TT, with each memory taken as always active.
      - 16.3
      - 23.3
      - 0.17%, 0.16% of 1.0%
-     - slice sign-off run 24
+     - slice sign-off run 29
    * - top's own cells
      - 7.6
      - 10.9
      -
-     - top sign-off run 11
+     - top sign-off run 14
    * - block, slices included
      - 138.1
      - 197.4
      - 1.00%, 0.81% of 1.5%
-     - top sign-off run 11
+     - top sign-off run 14
 
 
 Memories
@@ -571,52 +584,80 @@ propagated clocks: with ideal clocks the timer drops the model's own clock
 tree delay, and its clock-to-output times read about 110 ps instead of
 590 ps at SS.
 
-The top's timing model was checked against sign-off on a sample of ports.
-The model of release 1.0 (top run 25) was timed with the block's drivers,
-loads and clock uncertainties, and the same paths were timed on the layout of
-top sign-off run 11 with its constraints and extraction, which reproduce its
-slacks. The sample holds ``bin_in_data[5]``, ``bin_in_data[100]``,
-``bin_in_tag[3]``, ``bin_in_valid``, ``ahb_haddr[3]``, ``ahb_hwdata[7]`` and
-``ahb_hsel`` for the inputs, ``bin_out_data[5]``, ``bin_out_data[100]``,
-``bin_out_tag[3]``, ``bin_out_valid`` and ``ahb_hrdata[5]`` for the outputs,
-and the arc from ``hresetn`` to ``ahb_hreadyout``. The table gives the model's
-times against the sign-off's.
+The timing models follow the convention of a standard cell's Liberty. Their
+delay arcs, clock to output and the arcs from ``hresetn`` to
+``ahb_hreadyout``, ``ahb_hresp`` and ``stat_irq``, hold the corner's delays
+without on-chip variation, and your derates apply to them as to every cell.
+The block was closed with 5% early and late on cells and nets. The setup and
+hold arcs already hold the block's own variation, its clock tree and data
+paths derated 5% the adverse way, so they must not be derated again. Timers
+leave check arcs underated unless told otherwise (``-cell_check`` in
+OpenSTA). No arc holds clock uncertainty, so give your clocks your own. The
+arcs count from the block's clock pins with propagated clocks, and the tables
+are indexed by the transitions at the pins and the loads on the outputs.
 
-.. list-table:: Timing model against top sign-off run 11
+The setup and hold tables are measured on the routed layout at every point of
+their index, with the midpoint of each wider step added, in place of the
+model writer's, which took each input net's wire delay at one transition.
+``core_rst_n`` is bounded by a max delay that leaves clock latency out
+(section Resets). Its setup arc is therefore the path from the pin to the
+synchronizer plus the flop's setup time, the same at every clock transition,
+so that a bound of that kind in your constraints reads the block as its own
+constraints do. A synchronous reading of it is pessimistic by the insertion
+delay.
+
+``make check-models`` times every port of both levels on the routed layout
+and by the model, from the same constraints, at SS and FF, at clock/data
+transitions of 0, 40, 25/25, 35/70, 70/35, 50/50 and 100/100 ps. It fails on
+an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
+
+.. list-table:: Model against layout over every port, release 1.1 (make check-models)
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 18 18 18 18
 
-   * - arcs
-     - SS
-     - FF
-   * - setup time of the inputs
-     - 0.2 ps shorter to 10.2 ps longer
-     - 0.2 to 9.2 ps longer
-   * - hold time of the inputs
-     - 1.3 ps longer to 11.0 ps shorter
-     - 0.3 ps longer to 9.4 ps shorter
-   * - late clock to ``bin_out_*``
-     - 36.8 to 37.7 ps shorter
-     - 25.3 to 25.6 ps shorter
-   * - early clock to ``bin_out_*``
-     - 21.0 to 25.3 ps longer
-     - 8.0 to 9.9 ps longer
-   * - late clock to ``ahb_hrdata[5]``
-     - 26.4 ps shorter
-     - 14.2 ps shorter
-   * - early clock to ``ahb_hrdata[5]``
-     - 34.9 ps longer
-     - 18.2 ps longer
-   * - ``hresetn`` to ``ahb_hreadyout``, late
-     - 5.4 ps shorter
-     - 2.2 ps shorter
-   * - ``hresetn`` to ``ahb_hreadyout``, early
-     - 6.8 ps longer
-     - 3.6 ps longer
+   * - worst optimism (ps)
+     - slice SS
+     - slice FF
+     - top SS
+     - top FF
+   * - setup
+     - 0.68
+     - 0.65
+     - 0.47
+     - 0.50
+   * - hold
+     - 0.02
+     - 0.07
+     - 0.20
+     - 0.11
+   * - late clock to output
+     - 0.07
+     - 0.06
+     - 0.19
+     - 0.09
+   * - early clock to output
+     - -0.08
+     - -0.04
+     - -0.05
+     - -0.02
+   * - ``hresetn`` to the outputs, late and early
+     -
+     -
+     - 0.34
+     - 0.30
+   * - arcs compared, result
+     - 5,628, PASS
+     - 5,628, PASS
+     - 5,761, PASS
+     - 5,761, PASS
 
-A shorter late time, a longer early time and a shorter hold time are
-optimistic. The setup times of the inputs are on the safe side, or within
-0.2 ps of the sign-off's, and the arcs from ``hresetn`` are within 7 ps.
+Between the check's transitions and beyond 100 ps the tables interpolate
+between measured points 40 to 80 ps apart, which left up to 1.1 ps on the
+longest bin inputs at 150 ps on the tables of the writer alone.
+
+The flat timing and the router read the paths from ``hresetn`` to the three
+outputs about 60 ps short of the sign-off (section Port timing). Use the
+model's arcs with your own clocks: they give the sign-off's reading.
 
 
 Open items
@@ -624,12 +665,9 @@ Open items
 
 - The memories are abstract models with a typical-only timing view and no
   layout (section Memories).
-- The top's timing model is optimistic at its ports. Its late
-  clock-to-output times are shorter and its early ones longer than the
-  sign-off's, which is optimistic for setup and for hold at the receiver, and
-  its hold times of the inputs are shorter, which is optimistic for hold
-  inside the block. Until the model is mended, keep the margins of the table
-  in section Hand-off views when you time the block by the model.
+- The timing models bound the layout within 1 ps at the transitions that
+  ``make check-models`` uses. Their tables are not checked between those
+  points or beyond 100 ps (section Hand-off views).
 - The chip's own keep-out at the block's corners is not known to the block.
   Tell the block team its size if it is wider than the clearance that the
   scan pins keep from the south corners (section Placement in the chip).

@@ -711,3 +711,168 @@ runs/signoff.csv as it was committed with that record.
      - 20,139
      - 2,963.9
      - Release 1.0
+   * - slice
+     - 26
+     - layout again with the model procedures: the same layout as slice run 23, views unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33,453
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - slice
+     - 27
+     - views with measured check tables at 13 points, same layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33,453
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - 26
+     - ECO and GDS, every ungrouped cell in a region joins in every stage
+     - +4.7
+     - 0
+     - +15.1
+     - 1
+     - 0
+     - 19,104
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - 27
+     - ECO and GDS, as run 26 on the slice views of slice run 26
+     - +5.3
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - 19,401
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - sign-off 13
+     - sign-off of top run 27, not recorded, SIGNOFF FAIL on record (setup and wire length)
+     - +9.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 19,401
+     - 2,999.0
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - 28
+     - ECO and GDS, as run 27 on the views of slice run 27
+     - +10.8
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - 19,248
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - 29
+     - stopped in the ECO: its detailed routing left 31 violations
+     - -289.4
+     - -1,200.3
+     - -26.1
+     - n/a
+     - 31
+     - n/a
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - 30
+     - stopped after detailed routing with 10 violations
+     - -151.9
+     - -191.1
+     - -20.0
+     - 1
+     - 10
+     - n/a
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - top
+     - 31
+     - as run 29 at 7 threads, stopped the same way
+     - -289.4
+     - -1,200.3
+     - -26.1
+     - n/a
+     - 31
+     - n/a
+     - n/a
+     - Top runs 26 to 31: timing models, the levels, and region joining
+   * - slice
+     - 28
+     - release build from an empty build folder: the same layout and views as slice run 23
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.1
+   * - slice
+     - 29
+     - sign-off of slice run 28, recorded, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.1
+   * - slice
+     - 30
+     - sign-off with the release bars on the same layout, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.1
+   * - top
+     - 32
+     - release build from an empty build folder: the same layout as top run 25
+     - +12.1
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.1
+   * - top
+     - sign-off 14
+     - sign-off of top run 32, recorded, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.1
+   * - top
+     - sign-off 15
+     - sign-off with the release bars on the same layout, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.1
