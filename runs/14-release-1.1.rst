@@ -85,7 +85,7 @@ differ from the sign-off's, which count the registers on port paths.
 ``make check-faults`` on the same build, every bad input failing its check::
 
   faults: scan_chain_cut failed as it must: scan_shift: FAIL: irc_top chain 8: net _03890_ feeds nothing, not one chain element
-  faults: scan_enable_tied failed as it must: ERROR: /var/cache/jizera-irc/rel11/tests/checks/scan_shift_tb.sv:155: scan_shift_tb: 2 chains failed
+  faults: scan_enable_tied failed as it must: ERROR: tests/checks/scan_shift_tb.sv:155: scan_shift_tb: 2 chains failed
   faults: xcheck_slave_reset failed as it must: irc_x_tb: 775 checks to core_clk edge 536, 474 unknown control outputs, 24 of 24 bins out
   faults: flat_timing_missing_spef failed as it must: flat_timing: FAIL: build/checks/faults/irc_top.spef is missing
   faults: slice_moved failed as it must: clock_report: FAIL: the plain channel between u_slice_0 and u_slice_1 is 13.936 um
