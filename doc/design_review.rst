@@ -7,7 +7,10 @@ alone, by working concrete cases through it. Findings R1 to R9 come from that
 review of the architecture. R10 and R11 come from a second review of the reset
 and handshake design of the AHB slave. R12 to R17 come from a review, against
 the requirements alone, of the move of the scan pins to the south edge under
-the strips and of the scan enable's trunk along the spine. Each fix is part of the Jizera-IRC
+the strips and of the scan enable's trunk along the spine. R18 to R28 come from
+a review, against the requirements and the plan alone, of the release 1.2 change
+that adds the two activity counters as a functional ECO on the routed release 1.1
+top. Each fix is part of the Jizera-IRC
 specification, and each row names the testbench run (``+test=NAME``) or the
 run record that covers it.
 
@@ -172,3 +175,100 @@ run record that covers it.
      - The stage stops when a trunk buffer's name is taken. The selection by
        level stays.
      - top run 20, placement stage
+   * - R18
+     - The ECO's sign-off judged against the release 1.1 design file would
+       fail its RTL check and gate simulation, since 0x038 answers OKAY in the
+       netlist and ERROR in the old RTL and cases, and its coverage and
+       mutants would never see the new code.
+     - serious
+     - The patched copy has a design file of its own that names the patched
+       RTL, bench, model and cases, and the ECO's sign-off configuration takes
+       it.
+     - ECO sign-off (bench, RTL check, gate simulation, mutants), and the ECO
+       bench and mutants in CI
+   * - R19
+     - A change confined to the core-side registers leaves both counters
+       answering ERROR, because the slave rejects unmapped words on the
+       ``hclk`` side before the crossing.
+     - serious
+     - The mapped-address decode that the slave uses changes with the
+       register map.
+     - ``+test=activity_counters``: reads and writes of both counters end
+       OKAY and 0x040 still ends ERROR
+   * - R20
+     - A stage added during layout would change the stated count delay and
+       break equivalence with the patched RTL.
+     - minor
+     - The RTL registers the events exactly at tap B and tap A, and the ECO
+       adds no register that the patched synthesis lacks.
+     - ECO record, the event path after placement, after routing and at
+       sign-off, and the ECO's equivalence
+   * - R21
+     - A counter flop stitched at its nearest link in the north of the west
+       strip lands among chain 8's ``hclk`` flops, ahead of its lockup latch.
+     - minor
+     - New flops go only between two ``core_clk`` flops of the top, outside
+       any synchronizer, and never into the longest chain.
+     - scan shift check and shift-mode sign-off on the ECO's layout
+   * - R22
+     - Repeaters and gates of the event path land in the spine centre's reset
+       region and the east strip's output region, and would push cells of no
+       group out of them (top run 23 saw 55 um).
+     - minor
+     - Every new cell joins the region where it stands before legalization.
+     - ECO record, added cells by region, and the leaf distance report
+   * - R23
+     - Counter flops hung on a leaf behind a register's clock gate get an edge
+       only during a write to that register, so events in other cycles are
+       lost.
+     - serious
+     - New flops hang only on leaves that reach ``core_clk`` through buffers
+       alone, or on new leaf buffers on such a leaf's parent net.
+     - gate simulation of the ECO's netlist in its sign-off, with events and
+       no writes in most cycles
+   * - R24
+     - The routed top has fill in every free site, so each new cell takes the
+       place of fill cells. If fill counted as start cells, no new cell could
+       be placed without a removed or moved start cell.
+     - serious
+     - The start cells are held in place for every legalization, fill is
+       taken out before and put back after the change, and the frozen check's
+       figures are read for the cells of the logic.
+     - ECO sign-off, frozen placement, and the ECO record's cell counts
+   * - R25
+     - If the release chains were balanced at 3,497 to 3,498 flops, 68 new
+       flops could not fit under a longest chain of 3,499.
+     - minor
+     - The release chains are 3,494 to 3,495 flops long but for chain 8
+       (3,498), which leaves 71 places under 3,499 without chain 8. The
+       stitching keeps to that bound.
+     - scan shift check on the ECO's layout
+   * - R26
+     - Event stages without a reset would count an event of a bin that left
+       just before a short core reset, so the counter would read 1 after the
+       reset.
+     - minor
+     - Both event stages are reset by the synchronized core reset.
+     - ``+test=activity_counters``, core reset around a pending counter read
+   * - R27
+     - Equivalence against the patched copy's synthesized netlist alone never
+       proves the patched RTL against the ECO's netlist.
+     - minor
+     - The ECO's sign-off runs its RTL check against the patched RTL as well
+       as equivalence against the patched synthesis.
+     - ECO sign-off, equivalence and RTL check
+   * - R28
+     - 700 new LVT cells among the top's own cells could take the RVT share
+       below its floor of 30%.
+     - minor
+     - The ECO's cells come from the patched synthesis, which maps with RVT
+       first, and the threshold check reads the ECO's layout.
+     - threshold-voltage check on the ECO's layout
+   * - R29
+     - Read as read-to-clear, RC would let a read in the cycle of an event
+       return the old count and clear the event with it, and a fabric reset
+       during a pending read would lose the whole count.
+     - minor
+     - None needed. The interface defines RC as read normally and cleared by
+       any write, as for the release 1.1 counters, so a read has no effect.
+     - ``+test=activity_counters``, reads during a stream and around resets

@@ -452,6 +452,16 @@ bits read 0 and ignore writes.
      - RC
      - [31:0] bins dealt as candidates, wrapping
      - 0
+   * - 0x038
+     - NULLED_COUNT
+     - RC
+     - [31:0] bins that left with status 1 (nulled), wrapping
+     - 0
+   * - 0x03C
+     - ERASED_COUNT
+     - RC
+     - [31:0] bins that left with status 2 (erased), wrapping
+     - 0
    * - 0x100 + 4i
      - WINDOW[i], i = 0 to 63
      - RW
@@ -461,7 +471,20 @@ bits read 0 and ignore writes.
 Access RO is read-only, and a write to it is ignored and answered OKAY. W1C
 bits are cleared by writing 1 and set by their events. RC counters are read
 normally, and any write clears them whatever its data. Any other address in
-0x000 to 0xFFF, 0x01C included, is unmapped.
+0x000 to 0xFFF, 0x01C and 0x040 included, is unmapped.
+
+NULLED_COUNT and ERASED_COUNT were added in release 1.2. In earlier releases
+0x038 and 0x03C are unmapped and answer ERROR.
+
+NULLED_COUNT and ERASED_COUNT count the bins on ``bin_out_*`` by their status.
+A bin whose ``bin_out_valid`` is high in the cycle after ``core_clk`` edge N
+is counted at core edge N + 3. Its event is taken from the output register,
+registered on the spine at tap B and at tap A, and counted by the next edge.
+The two event registers are reset with the core, so a core reset leaves both
+counters at 0, even for a bin that left just before it. Because 2^32 bins
+take 19.6 s at one bin in four cycles of 875 MHz, a counter that you read at
+least every 19 s gives the bins since the previous read as the difference of
+the two reads modulo 2^32.
 
 CLEAR reads as 0. A write with bit 8 set clears all slots. A write with bit 8
 clear and bit 7 set clears the four slots of window [5:0] in all slices. A
@@ -599,7 +622,17 @@ the last cycle of its window.
      - The read returns the value before or after the increment (free).
    * - counter at its limit
      - OVERRUN_COUNT, ORDER_COUNT and REDIRECT_COUNT stay at 0xFFFF.
-       CANDIDATE_COUNT wraps to 0.
+       CANDIDATE_COUNT, NULLED_COUNT and ERASED_COUNT wrap to 0.
+   * - NULLED_COUNT or ERASED_COUNT write and the count of a bin of that
+       status in the same cycle
+     - The write clears the old count and the bin is counted, so the
+       counter reads 1.
+   * - NULLED_COUNT or ERASED_COUNT read and the count of a bin of that
+       status in the same cycle
+     - The read returns the value before or after the count (free).
+   * - nulled or erased bin that leaves just before a core reset
+     - Its event is dropped with the event registers. After the reset both
+       counters read 0 until the next bin is counted.
    * - STATUS write 1 to clear and a new event of that bit in the same cycle
      - The event wins and the bit stays set.
    * - IRQ_ENABLE or STATUS write and an event

@@ -548,6 +548,30 @@ Tests keep bins whose result depends on a write out of that window, as the
 Jizera-IRC interface, section Requests that meet, describes.
 
 
+Activity counters
+=================
+
+Release 1.2 adds two counters, NULLED_COUNT and ERASED_COUNT, of the bins that
+leave the block nulled and erased. You can read them to see how much of the
+stream the block changes while you tune the flag and erase ratios for a
+deployment.
+
+A bin's status is final only in the output register (E3) on the east edge,
+while the counters stand with the other registers in the west strip, about
+580 um away. Two event bits, one for a nulled and one for an erased bin, are
+formed from the output register and carried west along the spine. They are
+registered once at tap B and once at tap A, so each of the three segments of
+the path is a plain buffered wire well within a core cycle, and the counter
+counts at the edge after tap A. The count delay is given in the Jizera-IRC
+interface, section Registers. The event registers are reset by the top's
+synchronized core reset, like the counters themselves. Counting at the east
+strip and carrying 64 bits of count west would have cost far more wire.
+
+The slices are not changed. Only the top gains the decode of the two
+addresses, the two 32-bit counters, the four event flops and the read
+multiplexer inputs.
+
+
 Engine schedule
 ===============
 
@@ -696,11 +720,11 @@ Core reset alone
 ----------------
 
 A core reset empties the pipeline and drops the bins in flight, returns the
-configuration to its reset values (all windows disabled), clears the counters,
-STATUS and the slot valid bits, and drops the core side's ready level. No bin
-is accepted until the internal reset is released. The fabric side stays out of
-reset and answers each access with ERROR while the ready level it sees is
-low.
+configuration to its reset values (all windows disabled), clears the counters
+and their event registers, STATUS and the slot valid bits, and drops the core
+side's ready level. No bin is accepted until the internal reset is released.
+The fabric side stays out of reset and answers each access with ERROR while
+the ready level it sees is low.
 
 .. list-table:: Core reset delays
    :header-rows: 1
