@@ -38,7 +38,31 @@ TOP_FINAL := build/irc_top/7_eco.def
 TOP_GDS := build/irc_top/7_eco.gds
 FLOW_COMMON := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
 SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
-TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
+TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/top/eco_% tools/hooks/top/eco_%,$(wildcard flow/top/*.tcl tools/hooks/top/*.tcl))
+
+# Release 1.2: the activity counter ECO on the routed release 1.1 top
+# The patches in eco/ apply to a copy of the frozen sources, whose test cases the patched model
+# writes again. The copy is synthesized as the ECO's reference and never laid out. The ECO's
+# stages add the difference to the routed release 1.1 top and write a layout of their own,
+# which is the released top.
+ECO_DESIGN := eco/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py))
+ECO_COPY := build/eco/copy
+ECO_RTL := $(call design_field,$(ECO_DESIGN),files)
+ECO_SYNTH := build/eco/synth/synth.v
+ECO_DIR := build/irc_top_eco
+ECO_NETLIST := $(ECO_DIR)/eco_netlist.tcl
+ECO_PLACED := $(ECO_DIR)/8_1_counters.odb
+ECO_FINAL := $(ECO_DIR)/8_2_counters.def
+ECO_GDS := $(ECO_DIR)/8_2_counters.gds
+ECO_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
+
+# The released top, whose views the hand-off gives and the checks read
+RELEASED_TOP_DIR := $(ECO_DIR)
+RELEASED_TOP_FINAL := $(ECO_FINAL)
+RELEASED_TOP_GDS := $(ECO_GDS)
+RELEASED_TOP_STAGE := $(basename $(notdir $(ECO_FINAL)))
 
 # Library set
 -include build/kit/kit.mk
@@ -47,7 +71,8 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
-        early early-slice early-top signoff-slice signoff-top signoff test clean FORCE
+        early early-slice early-top signoff-slice signoff-top signoff-eco signoff test clean FORCE \
+        eco-copy synth-eco layout-eco
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
 
@@ -77,6 +102,14 @@ $(STAMPS)/place-top.sum: build/irc_top/synth.v $(SLICE_VIEWS) FORCE
 	$(call refresh_stamp,build/irc_top/synth.v $(SLICE_VIEWS) $(TOP_SDC_FILES) $(TOP_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-top.sum: $(TOP_PLACED) FORCE
 	$(call refresh_stamp,$(TOP_PLACED) $(TOP_SDC_FILES) $(TOP_FLOW),$(TOOL_VERSIONS))
+$(STAMPS)/eco-copy.sum: FORCE
+	$(call refresh_stamp,$(ECO_PATCHES) $(ECO_BASE) $(ECO_DESIGN),)
+$(STAMPS)/synth-eco.sum: build/kit/kit.mk $(SLICE_VIEWS) $(ECO_COPY)/.copied FORCE
+	$(call refresh_stamp,$(ECO_DESIGN) $(ECO_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(SLICE_VIEW_SS),$(TOOL_VERSIONS) $(THREADS))
+$(STAMPS)/eco-place.sum: $(TOP_FINAL) $(ECO_NETLIST) FORCE
+	$(call refresh_stamp,$(TOP_FINAL:.def=.odb) $(ECO_NETLIST) $(TOP_SDC_FILES) $(ECO_FLOW),$(TOOL_VERSIONS))
+$(STAMPS)/eco-route.sum: $(ECO_PLACED) FORCE
+	$(call refresh_stamp,$(ECO_PLACED) $(TOP_SDC_FILES) $(ECO_FLOW),$(TOOL_VERSIONS))
 $(STAMPS)/equiv-slice.sum: $(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v FORCE
 	$(call refresh_stamp,$(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v $(SLICE_DESIGN) $(SLICE_RTL) tools/drop_ports.py tools/equiv_job.py $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 
@@ -95,6 +128,30 @@ place-top: $(TOP_PLACED)
 layout-slice: $(SLICE_FINAL) $(SLICE_GDS)
 views-slice: $(SLICE_VIEWS)
 layout-top: $(TOP_FINAL) $(TOP_GDS)
+
+# Patched copy of the sources
+# Each patch applies with patch -p1 in the copy, and the patched generator writes the cases.
+eco-copy: $(ECO_COPY)/.copied
+$(ECO_COPY)/.copied: $(STAMPS)/eco-copy.sum
+	@echo "eco: copy of the sources with $(words $(ECO_PATCHES)) patches"
+	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
+	@cp -r rtl tb model $(ECO_COPY)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_COPY) < $$patch || exit 1; \
+	done
+	@echo "eco: writing the test cases from the patched model"
+	@$(PYTHON) $(ECO_COPY)/model/gen_cases.py > build/eco/gen_cases.log 2>&1 || { tail -20 build/eco/gen_cases.log; exit 1; }
+	@touch $@
+$(filter $(ECO_COPY)/%,$(ECO_RTL)): $(ECO_COPY)/.copied ;
+
+# Cells and pins that the ECO adds or re-drives, from the two synthesized netlists
+$(ECO_NETLIST): build/irc_top/synth.v $(ECO_SYNTH) scripts/eco_netlist.py
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/eco_netlist.py --old build/irc_top/synth.v --new $(ECO_SYNTH) --out $@
+
+synth-eco: $(ECO_SYNTH)
+layout-eco: $(ECO_FINAL) $(ECO_GDS)
 
 # Supply feed points of the top for the drop analysis, written into the sign-off configuration
 power-sources: $(TOP_FINAL)
@@ -121,17 +178,25 @@ signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
 	signoff run signoff/irc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_slice
 signoff-top: signoff-slice $(TOP_FINAL) $(TOP_GDS)
 	signoff run signoff/irc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top
-signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(TOP_HANDOFF_VIEWS)
+signoff-eco: $(ECO_FINAL) $(ECO_GDS) $(ECO_SYNTH)
+	signoff run signoff/irc_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top_eco
+signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(ECO_FINAL) $(ECO_GDS) $(ECO_SYNTH) \
+         $(TOP_HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory checks
 
 # Tests run on every landing
 # Each step runs even when an earlier one fails, but for the steps that need the placed slice,
 # and the last line counts them. The mutants take about 13 of the 20 minutes.
-TEST_STEPS := top-bench place-slice equiv-slice early-slice early-top floorplan-check
+TEST_STEPS := top-bench eco-bench counter-proof place-slice equiv-slice early-slice early-top floorplan-check
 BENCH_CHECKS := lock,design,bench,coverage,mutants
+ECO_BENCH_CHECKS := lock,design,bench,mutants
 test-top-bench:
 	signoff run signoff/irc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/irc_top.bench
+test-eco-bench: $(ECO_COPY)/.copied
+	signoff run signoff/irc_top_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff/irc_top_eco.bench
+test-counter-proof: check-counter
 test-place-slice: place-slice
 test-equiv-slice: equiv-slice
 test-early-slice: early-slice
@@ -153,6 +218,6 @@ test:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/irc_slice build/irc_top build/signoff $(STAMPS)
+	rm -rf build/irc_slice build/irc_top build/irc_top_eco build/eco build/signoff $(STAMPS)
 
 FORCE:

@@ -388,6 +388,7 @@ def main():
                         help="command with {files}, {top} and {plusargs} (default: $SIMULATOR)")
     parser.add_argument("--yosys", default=os.environ.get("YOSYS", "yosys"))
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
+    parser.add_argument("--max-length", type=int, help="most flops that a top chain may hold")
     arguments = parser.parse_args()
 
     started = time.time()
@@ -409,6 +410,9 @@ def main():
     lengths = [chain["length"] for chain in top_chains]
     progress(f"{len(top_chains)} top chains of {min(lengths)} to {max(lengths)} flops, "
              f"{sum(lengths)} flops in all, traced in {time.time() - started:.0f} s")
+    if arguments.max_length is not None and max(lengths) > arguments.max_length:
+        longest = lengths.index(max(lengths))
+        fail(f"chain {longest} holds {max(lengths)} flops, over the bound of {arguments.max_length}")
 
     # Write the chain table and the file list
     table = arguments.work / "chains.hex"
