@@ -14,41 +14,47 @@ CHECK_DIR := build/checks
 # missing input. The defaults are the routed and ECO'd files of both levels, with the router's
 # extraction, which serves every corner since the kit has one set of extraction rules; the
 # utilization is that of the slice's global placement, against which its target is set.
-CHECK_TOP_NETLIST ?= build/irc_top/7_eco.v
+CHECK_TOP_NETLIST ?= $(RELEASED_TOP_DIR)/$(RELEASED_TOP_STAGE).v
 CHECK_SLICE_NETLIST ?= build/irc_slice/7_eco.v
-CHECK_TOP_DEF ?= build/irc_top/7_eco.def
+CHECK_TOP_DEF ?= $(RELEASED_TOP_FINAL)
 CHECK_SLICE_DEF ?= build/irc_slice/7_eco.def
 CHECK_SLICE_PLACED_DEF ?= build/irc_slice/3_place.def
-CHECK_TOP_SPEF ?= build/irc_top/7_eco.spef
+CHECK_TOP_SPEF ?= $(RELEASED_TOP_DIR)/$(RELEASED_TOP_STAGE).spef
 CHECK_SLICE_SPEF ?= build/irc_slice/7_eco.spef
 CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
 CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
 CHECK_MODES := func shift
+# Release 1.1's longest chain held 3,498 flops, and the ECO may lengthen it by one
+CHECK_CHAIN_LIMIT := 3499
 CHECK_CORNERS := SS FF
 
 # Timing models against their layouts
 # The slice's model is the one that its layout wrote for the top, the top's the hand-off's.
 # {corner} in a path stands for SS or FF.
 CHECK_SLICE_DB ?= build/irc_slice/7_eco.odb
-CHECK_TOP_DB ?= build/irc_top/7_eco.odb
+CHECK_TOP_DB ?= $(RELEASED_TOP_DIR)/$(RELEASED_TOP_STAGE).odb
 CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
 CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
 CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
 
 .PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
-  check-models level-paths
+  check-models check-counter level-paths
 
-checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models
+checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter
 
 # Scan shift through every chain of the netlists
 check-scan:
 	$(PYTHON) scripts/scan_shift.py --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) \
 	  --liberty $(CHECK_CELL_LIBERTY) --models $(CHECK_MODELS) --work $(CHECK_DIR)/scan_shift \
-	  --simulator '$(CHECK_SIMULATOR)'
+	  --simulator '$(CHECK_SIMULATOR)' --max-length $(CHECK_CHAIN_LIMIT)
 
-# Four-state simulation of the RTL through both resets
-check-xcheck:
-	$(PYTHON) scripts/xcheck.py --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck --simulator '$(CHECK_SIMULATOR)'
+# Proof of the activity counters' next state, the wrap included
+check-counter: $(ECO_COPY)/.copied
+	$(PYTHON) scripts/counter_proof.py --rtl $(ECO_COPY)/rtl/irc_event_counter.sv
+
+# Four-state simulation of the patched RTL through both resets
+check-xcheck: $(ECO_COPY)/.copied
+	$(PYTHON) scripts/xcheck.py --design $(ECO_DESIGN) --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck --simulator '$(CHECK_SIMULATOR)'
 
 # Flat timing of the top with its slices, one session for each mode and corner
 # Every session runs even when an earlier one misses, and the summary lists them all.
@@ -172,6 +178,12 @@ check-faults:
 	$(call expect_failure,scan_enable_tied,chains failed,$(PYTHON) scripts/scan_shift.py \
 	  --top $(CHECK_TOP_NETLIST) --slice $(FAULT_DIR)/slice_enable_tied.v --liberty $(CHECK_CELL_LIBERTY) \
 	  --models $(CHECK_MODELS) --work $(FAULT_DIR)/scan_enable_tied --simulator '$(CHECK_SIMULATOR)')
+	$(call expect_failure,chain_over_bound,over the bound,$(PYTHON) scripts/scan_shift.py \
+	  --top $(CHECK_TOP_NETLIST) --slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_CELL_LIBERTY) \
+	  --models $(CHECK_MODELS) --work $(FAULT_DIR)/chain_over_bound --simulator '$(CHECK_SIMULATOR)' \
+	  --max-length $$(($(CHECK_CHAIN_LIMIT) - 1)))
+	$(call expect_failure,counter_saturating,FAIL,$(PYTHON) scripts/counter_proof.py \
+	  --rtl tests/faults/event_counter_saturating.sv)
 	cp -r rtl $(FAULT_DIR)/rtl_copy/
 	patch -s -p1 -d $(FAULT_DIR)/rtl_copy < tests/faults/xcheck_slave_reset.patch
 	$(call expect_failure,xcheck_slave_reset,unknown control outputs,$(PYTHON) scripts/xcheck.py \

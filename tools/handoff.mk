@@ -10,7 +10,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LEVELS := irc_slice irc_top
 SLICE_STAGE := $(basename $(notdir $(SLICE_FINAL)))
-TOP_STAGE := $(basename $(notdir $(TOP_FINAL)))
+TOP_STAGE := $(RELEASED_TOP_STAGE)
 
 # Files of one level
 handoff_constraints_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(mode)_$(corner).sdc))
@@ -58,20 +58,20 @@ HANDOFF_NOTE_PHYSICAL = netlist with every cell and the supply connections
 # Layouts and routed databases
 $(HANDOFF_DIR)/irc_slice.gds: $(SLICE_GDS)
 	$(call handoff_copy,$<,layout-slice,flow/common/merge_gds.py,$(HANDOFF_NOTE_GDS))
-$(HANDOFF_DIR)/irc_top.gds: $(TOP_GDS)
-	$(call handoff_copy,$<,layout-top,flow/common/merge_gds.py,$(HANDOFF_NOTE_TOP_GDS))
+$(HANDOFF_DIR)/irc_top.gds: $(RELEASED_TOP_GDS)
+	$(call handoff_copy,$<,layout-eco,flow/common/merge_gds.py,$(HANDOFF_NOTE_TOP_GDS))
 $(HANDOFF_DIR)/irc_slice.odb: $(SLICE_FINAL)
 	$(call handoff_copy,$(<:.def=.odb),layout-slice,flow/slice/eco.tcl,$(HANDOFF_NOTE_DATABASE))
-$(HANDOFF_DIR)/irc_top.odb: $(TOP_FINAL)
-	$(call handoff_copy,$(<:.def=.odb),layout-top,flow/top/eco.tcl,$(HANDOFF_NOTE_DATABASE))
+$(HANDOFF_DIR)/irc_top.odb: $(RELEASED_TOP_FINAL)
+	$(call handoff_copy,$(<:.def=.odb),layout-eco,flow/top/eco_counters_route.tcl,$(HANDOFF_NOTE_DATABASE))
 
 # Parasitics
 # The kit has one set of extraction rules, so each corner's file is a copy of the routed layout's
 # one extraction, which the layout and the timing views read at every corner.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_slice_$(corner).spef): $(SLICE_FINAL)
 	$(call handoff_copy,$(<:.def=.spef),layout-slice,flow/slice/eco.tcl,$(HANDOFF_NOTE_SPEF))
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_top_$(corner).spef): $(TOP_FINAL)
-	$(call handoff_copy,$(<:.def=.spef),layout-top,flow/top/eco.tcl,$(HANDOFF_NOTE_TOP_SPEF))
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_top_$(corner).spef): $(RELEASED_TOP_FINAL)
+	$(call handoff_copy,$(<:.def=.spef),layout-eco,flow/top/eco_counters_route.tcl,$(HANDOFF_NOTE_TOP_SPEF))
 
 # Slice views, as the slice layout wrote them for the top
 $(HANDOFF_DIR)/irc_slice.lef: $(SLICE_VIEWS)
@@ -81,17 +81,17 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_slice_$(corner).lib): $(H
 
 # Top views, one session a corner as for the slice, with the slices' views of the same corner
 TOP_HANDOFF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_top_$(corner).lib) $(HANDOFF_DIR)/irc_top.lef
-HANDOFF_TOP_ENV = RESULTS_DIR=build/irc_top SYNTH_NETLIST_FILES=build/irc_top/synth.v SDC_FILE=$(TOP_SDC) \
+HANDOFF_TOP_ENV = RESULTS_DIR=$(RELEASED_TOP_DIR) SYNTH_NETLIST_FILES=build/irc_top/synth.v SDC_FILE=$(TOP_SDC) \
   VIEWS_SOURCE=$(TOP_STAGE)
 
-$(TOP_HANDOFF_VIEWS) &: $(TOP_FINAL) $(SLICE_VIEWS) $(TOP_SDC) flow/handoff/top_views.tcl flow/common/views.tcl tools/hooks/handoff/top_views.tcl
+$(TOP_HANDOFF_VIEWS) &: $(RELEASED_TOP_FINAL) $(SLICE_VIEWS) $(TOP_SDC) flow/handoff/top_views.tcl flow/common/views.tcl tools/hooks/handoff/top_views.tcl
 	@mkdir -p $(HANDOFF_WORK)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: irc_top views at $$corner"; \
 	  $(call handoff_router,irc_top_views_$$corner,flow/handoff/top_views.tcl,tools/hooks/handoff/top_views.tcl,$(HANDOFF_TOP_ENV) CORNER=$$corner); \
 	done
-	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_record,$(HANDOFF_DIR)/irc_top_$(corner).lib,handoff,flow/handoff/top_views.tcl,build/irc_top/$(TOP_STAGE).odb,$(HANDOFF_NOTE_LIBERTY)))
-	@$(call handoff_record,$(HANDOFF_DIR)/irc_top.lef,handoff,flow/handoff/top_views.tcl,build/irc_top/$(TOP_STAGE).odb,$(HANDOFF_NOTE_LEF))
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_record,$(HANDOFF_DIR)/irc_top_$(corner).lib,handoff,flow/handoff/top_views.tcl,$(RELEASED_TOP_DIR)/$(TOP_STAGE).odb,$(HANDOFF_NOTE_LIBERTY)))
+	@$(call handoff_record,$(HANDOFF_DIR)/irc_top.lef,handoff,flow/handoff/top_views.tcl,$(RELEASED_TOP_DIR)/$(TOP_STAGE).odb,$(HANDOFF_NOTE_LEF))
 
 # Constraints of each mode, as read on the routed layout at each corner
 # The committed files source the sign-off command's helper and count the port budgets from the
@@ -113,8 +113,8 @@ endef
 $(call handoff_constraints_files,irc_slice) &: $(SLICE_FINAL) $(SLICE_SDC_FILES) flow/handoff/constraints.tcl tools/hooks/handoff/constraints.tcl
 	$(call handoff_constraints,irc_slice,$(SLICE_STAGE),RESULTS_DIR=build/irc_slice VIEWS_SOURCE=$(SLICE_STAGE))
 
-$(call handoff_constraints_files,irc_top) &: $(TOP_FINAL) $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/handoff/constraints.tcl tools/hooks/handoff/constraints.tcl
-	$(call handoff_constraints,irc_top,$(TOP_STAGE),RESULTS_DIR=build/irc_top VIEWS_SOURCE=$(TOP_STAGE) HANDOFF_BLOCKS=build/irc_slice/irc_slice)
+$(call handoff_constraints_files,irc_top) &: $(RELEASED_TOP_FINAL) $(SLICE_VIEWS) $(TOP_SDC_FILES) flow/handoff/constraints.tcl tools/hooks/handoff/constraints.tcl
+	$(call handoff_constraints,irc_top,$(TOP_STAGE),RESULTS_DIR=$(RELEASED_TOP_DIR) VIEWS_SOURCE=$(TOP_STAGE) HANDOFF_BLOCKS=build/irc_slice/irc_slice)
 
 # Netlists with and without the physical-only cells
 # $(call handoff_netlists,LEVEL,STAGE,ENVIRONMENT)
@@ -129,8 +129,8 @@ endef
 $(HANDOFF_DIR)/irc_slice.v $(HANDOFF_DIR)/irc_slice_physical.v &: $(SLICE_FINAL) flow/handoff/netlists.tcl tools/hooks/handoff/netlists.tcl
 	$(call handoff_netlists,irc_slice,$(SLICE_STAGE),RESULTS_DIR=build/irc_slice VIEWS_SOURCE=$(SLICE_STAGE))
 
-$(HANDOFF_DIR)/irc_top.v $(HANDOFF_DIR)/irc_top_physical.v &: $(TOP_FINAL) $(SLICE_VIEWS) flow/handoff/netlists.tcl tools/hooks/handoff/netlists.tcl
-	$(call handoff_netlists,irc_top,$(TOP_STAGE),RESULTS_DIR=build/irc_top VIEWS_SOURCE=$(TOP_STAGE) HANDOFF_BLOCKS=build/irc_slice/irc_slice)
+$(HANDOFF_DIR)/irc_top.v $(HANDOFF_DIR)/irc_top_physical.v &: $(RELEASED_TOP_FINAL) $(SLICE_VIEWS) flow/handoff/netlists.tcl tools/hooks/handoff/netlists.tcl
+	$(call handoff_netlists,irc_top,$(TOP_STAGE),RESULTS_DIR=$(RELEASED_TOP_DIR) VIEWS_SOURCE=$(TOP_STAGE) HANDOFF_BLOCKS=build/irc_slice/irc_slice)
 
 # Manifest
 # It is written again on every call, since the commit and the state of the tree may change while
