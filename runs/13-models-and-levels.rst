@@ -252,6 +252,41 @@ available. The release keeps joining in the ECO only, and the leaf distance
 report (``4_cts_leaf_distance.rpt``, ``7_eco_leaf_distance.rpt``) gives the
 distances of every run.
 
+How the two checks work
+=======================
+
+The model check (``scripts/model_check.tcl``, joined by
+``scripts/model_check.py``) times one level at one corner in each session,
+either on its routed layout (database and extraction, with the slices by their
+views at the top) or by its timing model alone, the Liberty cell in a wrapper
+with one net per port. Both sessions read the level's own mode constraints in
+the same way, so their figures differ only by what the model leaves out or
+adds. The set_driving_cell lines are left out, as when the models are written,
+and every input, clocks included, gets the same transitions, one pass for each
+entry of MODEL_SLEWS (a number for every input, or a clock and data pair). The
+port budgets are read as plain delays on the clock, so that every figure counts
+from the clock edge at the level's clock pin, and clock uncertainty is set to
+zero, since the model leaves it to the chip. Clocks are propagated, and the 5%
+derates of the constraints apply to the layout's cells and wires and to the
+model's delay arcs, as a chip applies its own to every cell. Each session
+writes one row for each port and kind of arc, in ps: an input's setup and hold
+time at its clock pin, an output's latest and earliest clock-to-output time,
+and the late and early delay from an input to an output with no register
+between. A port that reaches no timed path gets the kind "untimed".
+
+The level comparison (``scripts/level_paths.tcl``, run by
+``scripts/level_paths.py``) has three kinds of session. The flat session reads
+the top with its slices' netlists and parasitics, as the flat timing does, and
+writes the LEVEL_COUNT (20) worst paths of one check (setup or hold), each with
+its class and the query that times it at its own level. The slice session
+times the rows whose level is the slice, alone with its own constraints and
+with the slice instance's prefix taken off every pin. The top session times
+the other rows with the slices as hard macros by their Liberty views, each
+slice's part of a path replaced by the macro pin where the path leaves or
+enters the slice. A path's class follows from where it starts and ends: inside
+a slice, top register to slice, slice to top register, port to slice, slice to
+port, slice to slice, port to port, or top only.
+
 Not run: sign-off of top runs 26 and 28 to 31, an analysis of their routing
 failures, the model check at TT, and layout pictures of these runs, whose
 layouts were not kept. The release layout is drawn in the README.

@@ -1,28 +1,4 @@
 # Worst paths, flat and by level
-#
-# One session a run, by LEVEL_ROLE:
-#   flat    the top with its slices' netlists and parasitics, as the flat timing reads them; it
-#           writes the LEVEL_COUNT worst paths of one check (LEVEL_CHECK setup or hold) to
-#           LEVEL_PATHS, each with its class and the query that times it at its own level
-#   slice   the slice alone, with its own constraints; it times the rows of LEVEL_PATHS whose
-#           level is the slice, the slice instance's prefix taken off every pin
-#   top     the top with the slices as hard macros by their Liberty view; it times the other rows,
-#           with each slice's part of a path replaced by the macro pin where the path leaves or
-#           enters the slice
-# A level session writes one row a path to LEVEL_RESULT, and both kinds write the full report of
-# each path to LEVEL_REPORT. scripts/level_paths.py runs the sessions and joins their rows.
-# Inputs, with their defaults in build/ and {corner} standing for SS or FF in a file name:
-# KIT_DIR, LEVEL_TOP_NETLIST, LEVEL_SLICE_NETLIST, LEVEL_TOP_SPEF, LEVEL_SLICE_SPEF, LEVEL_SLICE_LIB
-# (the slice's Liberty view), and LEVEL_TOP_SDC and LEVEL_SLICE_SDC, which default to the mode
-# LEVEL_MODE (func) of constraints/. LEVEL_SLICES lists the slice instances and LEVEL_COUNT (20)
-# gives the number of paths.
-# Classes, by where a path starts and ends:
-#   inside a slice         both ends in one slice instance
-#   top register to slice  a top register to a slice
-#   slice to top register  a slice to a top register
-#   port to slice, slice to port, slice to slice   the rarer mixes
-#   port to port           input port to output port
-#   top only               every other path of the top
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

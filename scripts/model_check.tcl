@@ -1,23 +1,4 @@
 # Port timing of a level's layout or of its timing model
-#
-# One session times one level at one corner, either on its routed layout (MODEL_ROLE=layout:
-# database, extraction, the slices by their views at the top) or by its timing model alone
-# (MODEL_ROLE=model: the Liberty cell in a wrapper with one net per port). Both sessions read
-# the level's own mode constraints in the same way, so the two sets of figures differ only by
-# what the model leaves out or adds:
-# - set_driving_cell lines are left out, as when the models are written, and every input,
-#   the clocks too, gets the same input transitions (MODEL_SLEWS, in ps, one pass each);
-# - the port budgets are read as plain delays on the clock, so that every figure counts from
-#   the clock edge at the level's clock pin, and clock uncertainty is set to zero, since the
-#   model leaves it to the chip;
-# - clocks are propagated; the 5% derates of the constraints apply to the layout's cells and
-#   wires, and to the model's delay arcs, as a chip applies its own to every cell.
-# From the slacks it writes one row per port and kind of arc, in ps:
-# MODEL_SLEWS lists the transitions, each a number for every input or a clock/data pair.
-#   setup, hold        an input's setup and hold time at its clock pin
-#   late, early       an output's latest and earliest clock-to-output time
-#   through_late, through_early   the delay from an input to an output with no register between
-# Every input and output is timed; a port that reaches no timed path gets the row kind "untimed".
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
