@@ -56,6 +56,7 @@ ECO_NETLIST := $(ECO_DIR)/eco_netlist.tcl
 ECO_PLACED := $(ECO_DIR)/8_1_counters.odb
 ECO_FINAL := $(ECO_DIR)/8_2_counters.def
 ECO_GDS := $(ECO_DIR)/8_2_counters.gds
+ECO_ADDED := $(ECO_DIR)/eco_added.txt
 ECO_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
 
 # The released top, whose views the hand-off gives and the checks read
@@ -149,6 +150,10 @@ $(filter $(ECO_COPY)/%,$(ECO_RTL)): $(ECO_COPY)/.copied ;
 $(ECO_NETLIST): build/irc_top/synth.v $(ECO_SYNTH) scripts/eco_netlist.py
 	@mkdir -p $(ECO_DIR)
 	$(PYTHON) scripts/eco_netlist.py --old build/irc_top/synth.v --new $(ECO_SYNTH) --out $@
+
+# Cells and nets that the ECO added, for its clock figures and picture
+$(ECO_ADDED): $(TOP_FINAL) $(ECO_FINAL) scripts/eco_cells.py
+	$(PYTHON) scripts/eco_cells.py --start $(TOP_FINAL) --final $(ECO_FINAL) --out $@
 
 synth-eco: $(ECO_SYNTH)
 layout-eco: $(ECO_FINAL) $(ECO_GDS)

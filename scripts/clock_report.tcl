@@ -83,6 +83,18 @@ proc clock_report {} {
   set slice_dir [setting SLICE_DIR build/irc_slice]
   set def [setting CLOCK_DEF build/$level/3_place.def]
   set spef [setting CLOCK_SPEF ""]
+  set group_cells [dict create]
+  set group_file [setting CLOCK_GROUP ""]
+  if {$group_file ne ""} {
+    require_file $group_file
+    set handle [open $group_file]
+    while {[gets $handle line] >= 0} {
+      if {[lindex $line 0] eq "cell"} {
+        dict set group_cells [lindex $line 1] 1
+      }
+    }
+    close $handle
+  }
   set speed [expr {$corner eq "FF" ? "fast" : "slow"}]
   set spef [string map [list \{corner\} $corner \{speed\} $speed] $spef]
   set sdc constraints/${level}_$mode.sdc
@@ -217,6 +229,21 @@ proc clock_report {} {
       puts [format "clock_report: %s %s %s macros %d insertion_ps min %.1f mean %.1f max %.1f offset_ps %.1f%s" \
               $level $corner $name [llength $macros] [tcl::mathfunc::min {*}$macro_values] [mean $macro_values] \
               [tcl::mathfunc::max {*}$macro_values] [expr {[mean $macro_values] - $average}] $estimate]
+    }
+
+    # Give the flops of a listed group apart, such as those that an ECO added
+    if {[llength $group_cells] > 0} {
+      set group_flops [lmap pin $flops {
+        expr {[dict exists $group_cells [get_full_name [get_cells -of_objects $pin]]] ? $pin : [continue]}
+      }]
+      if {[llength $group_flops] > 0} {
+        set group_values [arrivals $group_flops]
+        puts [format "clock_report: %s %s %s group flops %d insertion_ps min %.1f mean %.1f max %.1f spread_ps %.1f offset_ps %.1f%s" \
+                $level $corner $name [llength $group_flops] [tcl::mathfunc::min {*}$group_values] [mean $group_values] \
+                [tcl::mathfunc::max {*}$group_values] \
+                [expr {[tcl::mathfunc::max {*}$group_values] - [tcl::mathfunc::min {*}$group_values]}] \
+                [expr {[mean $group_values] - $average}] $estimate]
+      }
     }
 
     # Count a port that feeds many sinks straight as a clock without a tree

@@ -34,7 +34,7 @@ eco_hold_start_cells $block $start_cells 1
 
 # Add the registers and gates of the patch, and re-drive the changed registers
 set added [eco_add_cells $block [concat $eco_registers $eco_gates $eco_joins] $eco_redrive]
-set new_registers [lmap entry $eco_registers {lindex $entry 0}]
+set new_registers [lmap entry $eco_registers {eco_escape [lindex $entry 0]}]
 puts "eco: [llength $added] cells added, of which [llength $new_registers] registers; [llength $eco_redrive] register inputs re-driven"
 
 # Place the registers, then each gate among the pins that it joins
@@ -61,6 +61,7 @@ set repaired [expr {[dict size [instance_names $block]] - [dict size $names_befo
 puts "eco: repair added $repaired cells"
 eco_legalize $block $start_cells
 global_connect
+puts "eco: [eco_release_changed_wires $block $start_cells] changed start nets to be routed again"
 global_route -end_incremental -congestion_report_file $RESULTS_DIR/8_1_counters_congestion.rpt
 estimate_parasitics -global_routing
 check_placement -verbose

@@ -1,5 +1,10 @@
 # Database edits of a functional ECO
 
+# Escape the brackets of a flat name as the database does for the names that it reads
+proc eco_escape {name} {
+  return [regsub -all {(?:\\)?([][])} $name {\\\1}]
+}
+
 # Find or make the net that a spec of the ECO netlist names
 # new:NAME is a net of the patch, made on first use, whose name no cell of the patch takes; pin:CELL:PIN and old:CELL:PIN are the net
 # on an existing cell's pin, and port:NAME the net of an input port.
@@ -8,6 +13,7 @@ proc eco_net {block spec} {
   set rest [string range $spec [expr {[string length $kind] + 1}] end]
   switch -- $kind {
     new {
+      set rest [eco_escape $rest]
       if {[string index $rest 0] eq "_"} {
         set name eco$rest
       } elseif {[string match eco_* $rest]} {
@@ -57,7 +63,7 @@ proc eco_add_cells {block entries redrive} {
     if {$master eq "NULL"} {
       error "eco: no cell $master_name in the kit"
     }
-    set inst_name [expr {[string index $name 0] eq "_" ? "eco$name" : $name}]
+    set inst_name [eco_escape [expr {[string index $name 0] eq "_" ? "eco$name" : $name}]]
     if {[$block findInst $inst_name] ne "NULL"} {
       error "eco: a cell $inst_name is already in the database"
     }
@@ -739,7 +745,7 @@ proc eco_connect_clock {block names} {
 # the release's extraction does not see, and buffering the new gates that they drive added 283
 # buffers (ECO run 2).
 proc eco_repair {block start_cells} {
-  global ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFERS HOLD_REPAIR_OPTIONS
+  global ECO_SETUP_MARGIN ECO_HOLD_MARGIN HOLD_BUFFERS
   set held_nets {}
   set held_cells {}
   foreach net [$block getNets] {
@@ -781,13 +787,33 @@ proc eco_repair {block start_cells} {
   }
   repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
   unset_dont_use $HOLD_BUFFERS
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
   foreach net $held_nets {
     $net setDoNotTouch 0
   }
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
+}
+
+# Take the wires off every start net that the ECO joined, so that it is routed again whole
+# A net whose pins changed keeps its old wire to the pins that it lost and none to its new
+# ones, which the detailed route then leaves open (ECO run 3: 173 nets).
+proc eco_release_changed_wires {block start_cells} {
+  set released 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![dict exists $start_cells [[$iterm getInst] getName]]} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+        break
+      }
+    }
+  }
+  return $released
 }
 
 # Report the worst path of each event segment

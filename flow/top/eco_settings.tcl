@@ -40,5 +40,7 @@ set ECO_LEAF_LOADS 40
 set ECO_NEW_LEAF_LOADS 24
 
 # Repair
+# Hold is repaired up to the margin on the new paths, not only where it misses: the sign-off
+# read a new scan link 10.5 ps worse than the router's extraction (ECO run 3).
 set ECO_HOLD_MARGIN 15
 set ECO_SETUP_MARGIN 10
