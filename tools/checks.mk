@@ -32,6 +32,7 @@ CHECK_CORNERS := SS FF
 # The slice's model is the one that its layout wrote for the top, the top's the hand-off's.
 # {corner} in a path stands for SS or FF.
 CHECK_SLICE_DB ?= build/irc_slice/7_eco.odb
+CHECK_TOP_GROUP ?= $(ECO_ADDED)
 CHECK_TOP_DB ?= $(RELEASED_TOP_DIR)/$(RELEASED_TOP_STAGE).odb
 CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
 CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
@@ -81,15 +82,16 @@ check-flat-timing:
 	test $$failed -eq 0
 
 # Clock figures of both levels at SS and FF, and the outline of the top
-check-clocks:
+# The flops that the ECO added are given apart at the top.
+check-clocks: $(CHECK_TOP_GROUP)
 	@mkdir -p $(CHECK_DIR)/clocks
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  for level in irc_slice irc_top; do \
-	    if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); \
-	    else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); fi; \
+	    if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); group=$(CHECK_TOP_GROUP); \
+	    else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); group=; fi; \
 	    log=$(CHECK_DIR)/clocks/$${level}_$$corner.log; \
-	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_DEF=$$def CLOCK_SPEF=$$spef \
+	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_DEF=$$def CLOCK_SPEF=$$spef CLOCK_GROUP=$$group \
 	      $(CHECK_TIMER) scripts/clock_report.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
 	    grep '^clock_report:' $$log || { echo "clock_report: $$level at $$corner printed no figures"; failed=$$((failed + 1)); }; \
 	  done; \
