@@ -33,15 +33,17 @@ CHECK_CORNERS := SS FF
 # {corner} in a path stands for SS or FF.
 CHECK_SLICE_DB ?= build/irc_slice/7_eco.odb
 CHECK_TOP_GROUP ?= $(ECO_ADDED)
+CHECK_EVENT_SPEF ?= build/signoff/irc_top_eco/parasitics/SS.spef
 CHECK_TOP_DB ?= $(RELEASED_TOP_DIR)/$(RELEASED_TOP_STAGE).odb
 CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
 CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
 CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
 
 .PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
-  check-models check-counter level-paths
+  check-models check-counter check-event-paths level-paths
 
-checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter
+checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter \
+  check-event-paths
 
 # Scan shift through every chain of the netlists
 check-scan:
@@ -52,6 +54,12 @@ check-scan:
 # Proof of the activity counters' next state, the wrap included
 check-counter: $(ECO_COPY)/.copied
 	$(PYTHON) scripts/counter_proof.py --rtl $(ECO_COPY)/rtl/irc_event_counter.sv
+
+# Event paths of the activity counters on the ECO sign-off's slow parasitics
+check-event-paths:
+	@mkdir -p $(CHECK_DIR)
+	EVENT_DB=$(CHECK_TOP_DB) EVENT_SPEF=$(CHECK_EVENT_SPEF) EVENT_REPORT=$(CHECK_DIR)/event_paths.rpt \
+	  RESULTS_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_SDC) $(CHECK_TIMER) scripts/event_paths.tcl
 
 # Four-state simulation of the patched RTL through both resets
 check-xcheck: $(ECO_COPY)/.copied
