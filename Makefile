@@ -73,7 +73,7 @@ include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
         early early-slice early-top signoff-slice signoff-top signoff-eco signoff test clean FORCE \
-        eco-copy synth-eco layout-eco
+        eco-copy synth-eco layout-eco eco-image
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
 
@@ -154,6 +154,12 @@ $(ECO_NETLIST): build/irc_top/synth.v $(ECO_SYNTH) scripts/eco_netlist.py
 # Cells and nets that the ECO added, for its clock figures and picture
 $(ECO_ADDED): $(TOP_FINAL) $(ECO_FINAL) scripts/eco_cells.py
 	$(PYTHON) scripts/eco_cells.py --start $(TOP_FINAL) --final $(ECO_FINAL) --out $@
+
+# Picture of the top with the ECO's cells and nets marked, for its run record
+# The drawing needs the klayout module, which PYTHON_EXE points at where it is not in python3.
+eco-image: $(ECO_ADDED) $(ECO_FINAL)
+	$${PYTHON_EXE:-$(PYTHON)} scripts/eco_image.py --def $(ECO_FINAL) --added $(ECO_ADDED) \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-counters.png
 
 synth-eco: $(ECO_SYNTH)
 layout-eco: $(ECO_FINAL) $(ECO_GDS)

@@ -317,7 +317,7 @@ bring-up after both resets are released is the following sequence.
      - 0x7
      - clear the sticky bits
    * - 9
-     - OVERRUN_COUNT to CANDIDATE_COUNT
+     - OVERRUN_COUNT to ERASED_COUNT
      - any
      - clear the counters
    * - 10
@@ -339,6 +339,19 @@ You can clear all slots or one window with a CLEAR write (0x100 for all, or
 slice after the write, and no bin is computed with a mix of old and new values.
 On an interrupt, read STATUS and the counters, write 1 to the STATUS bits that
 you have handled, and write the counters to clear them.
+
+Release 1.2 adds NULLED_COUNT (0x038) and ERASED_COUNT (0x03C), which count
+the bins that leave with status 1 and 2. Use them to tune FLAG_RATIO and
+ERASE_RATIO for a deployment: read both counters, let the stream run, and read
+them again. The bins nulled and erased in between are the differences modulo
+2^32, which hold as long as you read each counter at least every 19 s at one
+bin in four cycles of 875 MHz. A read has no side effect. A write of any value
+clears the counter, and a bin counted in the same cycle leaves it at 1. A bin
+is counted three core cycles after its ``bin_out_valid``, so a count read just
+after the stream stops can miss the last bins of the stream for those cycles.
+A core reset clears both counters. In releases 1.0 and 1.1 both addresses are
+unmapped and answer ERROR, so software can tell the releases apart by a read
+of 0x038.
 
 
 Port timing

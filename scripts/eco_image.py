@@ -2,8 +2,10 @@
 # Layout picture of an ECO
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as kdb
 import klayout.lay as klay
@@ -126,12 +128,12 @@ def main():
         top.shapes(layers[WIRE]).insert(kdb.DPath([kdb.DPoint(*start), kdb.DPoint(*end)], 0.8))
 
     # Draw it
+    # The view reads the layout from a file, which is removed once drawn
     view = klay.LayoutView()
-    index = view.load_layout_from_layout(layout) if hasattr(view, "load_layout_from_layout") else None
-    if index is None:
-        path = arguments.out + ".gds"
-        layout.write(path)
-        view.load_layout(path)
+    folder = tempfile.mkdtemp(prefix="eco_image_")
+    path = os.path.join(folder, "eco.gds")
+    layout.write(path)
+    view.load_layout(path)
     view.max_hier()
     for key, colour in COLOURS.items():
         properties = klay.LayerPropertiesNode()
@@ -144,6 +146,8 @@ def main():
     view.zoom_fit()
     height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(arguments.out, arguments.width, height)
+    os.remove(path)
+    os.rmdir(folder)
     print(f"eco_image: wrote {arguments.out}")
 
 
