@@ -12,9 +12,12 @@ the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
 clocking.
 
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The figures are those of release 1.1, whose layouts are those
-of release 1.0. The top's come from top run 32 and top sign-off run 14, and
-the slice's from slice run 28 and slice sign-off run 29. Both levels pass sign-off (SIGNOFF PASS). The memories have a
+counts them. The slice's figures come from slice run 28 and slice sign-off
+run 29 (release 1.1, the same layout in release 1.2). The top's clock and
+slack figures are those of release 1.2, after the ECO that added the activity
+counters (ECO run 5, ECO sign-off run 3); its other figures are release 1.1's
+(top run 32, top sign-off run 14), from which ECO sign-off run 3 differs by
+under 1% (power 138.27 against 138.15 mW, IR drop 1.01% against 1.00%). Every level passes sign-off (SIGNOFF PASS). The memories have a
 typical-only timing view, so every figure of the slice's timing is an estimate
 (section Memories).
 
@@ -175,17 +178,17 @@ registers, which the top's tree balances against.
      - skew (ps)
      - run
    * - ``core_clk``
-     - top, 4,042 registers
+     - top, 4,110 registers
      - SS
-     - 426.6
-     - 46.4
-     - top sign-off run 14
+     - 426.9
+     - 73.5
+     - make check-clocks, release 1.2 build
    * - ``core_clk``
      - top
      - FF
-     - 259.1
-     - 47.6
-     - top sign-off run 14
+     - 256.0
+     - 59.3
+     - make check-clocks, release 1.2 build
    * - ``hclk``
      - top, 94 flops
      - SS
@@ -224,9 +227,9 @@ serves only mode shift.
      - hold at FF (ps)
      - run
    * - top
-     - +50.6
-     - +6.6
-     - top sign-off run 14
+     - +41.6
+     - +0.1
+     - ECO sign-off run 3 (release 1.2)
    * - slice
      - +27.2
      - +7.2

@@ -5,7 +5,9 @@ Runs
 Each row is one run of the layout flow or of the sign-off command, on the
 slice (``irc_slice``) or on the top (``irc_top``). The slice's sign-off runs
 are counted with its layout runs. The top's sign-off runs have a count of
-their own, and each follows the top run whose layout it judged.
+their own, and each follows the top run whose layout it judged. The release
+1.2 ECO on the routed top (``top ECO``) has its own counts of runs and
+sign-off runs.
 
 Slack is in ps, setup at SS and hold at FF, in both modes, on the stage's own
 parasitics (placement or global-route estimates, or extraction after detailed
@@ -876,3 +878,135 @@ runs/signoff.csv as it was committed with that record.
      - 20,139
      - 2,963.9
      - Release 1.1
+   * - slice
+     - 31
+     - release 1.2 build, the layout of slice run 28, recorded, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.2
+   * - slice
+     - 32
+     - sign-off with the release bars on the same layout, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - Release 1.2
+   * - top
+     - sign-off 16
+     - release 1.2 build, the release 1.1 top of top run 32, recorded, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - Release 1.2
+   * - top ECO
+     - 1
+     - ECO global route, counters spread, ripple increment after the event
+     - -642.8
+     - -14,356.5
+     - -26.7
+     - n/a
+     - n/a
+     - 20,999
+     - n/a
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - 2
+     - ECO global route, increment selected by the event, counters in free rows
+     - +11.3
+     - 0
+     - -15.8
+     - n/a
+     - n/a
+     - 20,915
+     - n/a
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - 3
+     - ECO global route, local leaf groups, x2 counter flops
+     - +11.3
+     - 0
+     - -32.1
+     - n/a
+     - n/a
+     - 20,899
+     - n/a
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - 4
+     - ECO detailed route, limits repaired on the placement estimate
+     - +12.3
+     - 0
+     - +8.5
+     - n/a
+     - 0
+     - 20,692
+     - n/a
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - sign-off 1
+     - sign-off of ECO run 4, FAIL (parasitics, hold, power)
+     - n/a
+     - n/a
+     - -2.0
+     - 0
+     - n/a
+     - 20,692
+     - n/a
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - 5
+     - ECO detailed route, joined nets routed again whole
+     - +12.3
+     - 0
+     - +8.5
+     - n/a
+     - 0
+     - 20,692
+     - 3,031.1
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - sign-off 2
+     - sign-off of ECO run 5, all but the record pass
+     - +41.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 20,692
+     - 3,031.1
+     - ECO runs 1 to 5: the activity counters
+   * - top ECO
+     - sign-off 3
+     - release 1.2 build, ECO run 5 repeated, recorded, SIGNOFF PASS
+     - +41.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 20,692
+     - 3,031.1
+     - Release 1.2
+   * - top ECO
+     - sign-off 4
+     - sign-off with the release bars on the same layout
+     - +41.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 20,692
+     - 3,031.1
+     - Release 1.2

@@ -10,74 +10,99 @@ erased. Every bin leaves exactly 128 core cycles after it entered. The block is
 built on ASAP7 with RVT and LVT cells only, at 875 MHz, as eight hardened
 `irc_slice` partitions under `irc_top`, with three SRAM macros in each slice.
 
-<img src="runs/img/top-route.png" alt="routed top" width="480">
+<img src="runs/img/eco-counters.png" alt="routed top with the release 1.2 ECO marked" width="480">
 
-The routed top of release 1.1, the same layout as release 1.0 (496.4 x
-252.5 um), drawn with its M6 and M7 straps: the eight slices in two rows with
-the north row mirrored, the spine between them with the regions of the two
-taps and the core reset, the west strip with the AHB slave's region at its
-north end, and the east strip.
+The routed top of release 1.2 (496.4 x 252.5 um): the eight slices in two
+rows, the spine between them, the west strip with the configuration
+registers and the AHB slave, and the east strip. The cells and wires that the
+release 1.2 ECO added are marked in red and yellow, from the counters in the
+west strip along the spine to the egress register in the east strip.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 was built from commit `fa23399`, and the commits after it add
-only its records and documents (tag `release-1.1`). Its figures come from one
-`make signoff` of that commit in a fresh clone with an empty build folder
-(runs/14-release-1.1.rst): both levels give SIGNOFF PASS, recorded with `--record` (slice sign-off run 29, top sign-off run 14), and the sign-off's release bars pass at both levels (slice sign-off run 30, top sign-off run 15). The project's own checks pass on the same layouts, the model check among them, and each fails on its bad input. Nothing is open in signoff/pending. Both levels' layouts are
-byte-identical to release 1.0's. What changed is the top's timing model,
-which now bounds the layout at every port, the project's checks, and the
-order in which a release is written (below). The memories have a
-typical-only timing view, so every memory timing figure is an estimate.
-Release 1.0 stays buildable from its tag.
+Release 1.2 adds two counters, NULLED_COUNT (0x038) and
+ERASED_COUNT (0x03C), of the bins that leave nulled and erased, so that
+software can tune the flag and erase ratios (Jizera-IRC interface, section
+Registers). The change is made as a functional ECO on the routed release 1.1
+top, and the slices do not change. The release 1.1 RTL, bench, constraints,
+scripts and sign-off configurations are unchanged, so `make` still builds and
+signs off release 1.1 (`signoff/irc_slice.toml`, `signoff/irc_top.toml`), and
+release 1.1 stays buildable from its tag as well. The change itself is three
+patches in eco/ (RTL, model, bench), which make applies to a copy of the
+sources in the build folder with its own design file (eco/design.json). The
+copy's synthesis is the ECO's reference, and the ECO's two stages
+(flow/top/eco_counters.tcl, flow/top/eco_counters_route.tcl) add only the
+difference to the routed release 1.1 database. The ECO has its own sign-off
+configuration, signoff/irc_top_eco.toml, with the same locked limits, a
+[frozen] table whose start is the routed release 1.1 top, and its own goals.
+runs/15-counters-eco.rst records the ECO and runs/16-release-1.2.rst the
+release.
+
+Release 1.2 is built from commit `2c79b0e` (tag `release-1.2`); the
+commits after it add records, documents and the picture's generator. Its
+figures come from one `make signoff` of that commit in a fresh clone with an
+empty HOME, whose build folder held release 1.1's slice and top layouts
+(runs/16-release-1.2.rst). The slice, the release 1.1 top and the ECO's top give SIGNOFF PASS, recorded with `--record` (slice sign-off run 31, top sign-off run 16, ECO sign-off run 3), and the project's checks pass on the same layouts. The release bars were run on the slice (slice sign-off run 32) and on the ECO's top (ECO sign-off run 4). Nothing is open in signoff/pending. The memories have a typical-only timing view, so every memory timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +27.2 ps, hold +7.2 ps; top: setup +50.6 ps, hold +6.6 ps | slice sign-off run 29, top sign-off run 14 |
-| flat timing of the routed levels, both modes, SS and FF | no miss | setup +12.1 ps at SS, hold +8.1 ps at FF | make check-flat-timing, release build |
-| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.68 ps (slice SS), 0.65 ps (slice FF), 0.47 ps (top SS), 0.50 ps (top FF), none pessimistic beyond the bound | make check-models, release build |
-| fabric clock | 2,500 ps | met in every mode and corner at the top | top sign-off run 14 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +27.2 ps, hold +7.2 ps; top after the ECO: setup +41.6 ps, hold +0.1 ps (release 1.1: +50.6 ps, +6.6 ps) | slice sign-off run 31, ECO sign-off run 3 |
+| ECO: start cells moved or removed | none | 0 moved, 0 removed, 0 resized; ports, pins, pin order, outline and placement kept | ECO sign-off run 3, frozen |
+| ECO: cells added | 350 to 700, the plan's estimate | 553 (68 registers, 327 gates, 3 clock leaf buffers, 155 of repair); 2,996 nets rerouted | ECO sign-off run 3, frozen |
+| ECO: paths that the change does not touch | no worse than release 1.1 | not met: worst setup path 9.0 ps worse, worst hold +0.1 ps against +6.6 ps (see Status) | ECO sign-off run 3 |
+| ECO: event path, three segments | a plain buffered wire each, no stage added | worst segment (tap A to counter) +317.8 ps at SS on the sign-off's parasitics; +302.5 ps routed, +198.5 ps at global route | make check-event-paths, ECO run 5 |
+| ECO: scan chains | longest at most 3,499 flops, new flops only between two core_clk flops | 16 chains of 3,496 to 3,499 flops shift exactly; shift mode signed off | make check-scan, ECO sign-off run 3 |
+| bench, counters against the model | every run reads both counters | 12 runs, 13 scenarios, all pass; lines 100%, branches 98.7% | ECO sign-off run 3 |
+| mutants of the new and changed code | caught | 28 of 30 and 18 of 20 (control) in the sign-off's draw, 1 survivor in the new code (see Status) | ECO sign-off run 3 |
+| equivalence and RTL check of the ECO | proved | both proved register by register against the patched copy's synthesis and RTL | ECO sign-off run 3 |
+| flat timing of the routed levels, both modes, SS and FF | no miss | setup +12.4 ps at SS, hold +8.1 ps at FF | make check-flat-timing, release build |
+| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.68 ps (slice SS), 0.65 ps (slice FF), 0.48 ps (top SS), 0.54 ps (top FF) | make check-models, release build |
 | sustained rate | at most 4 cycles a bin | 4.000 cycles a bin | bench, workload |
-| latency, input register to output register | 128 cycles, the same for every bin | 128 cycles for every bin | bench, all twelve runs |
-| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice sign-off run 29, top sign-off run 14 |
-| clock slew at TT | at most 60 ps | slice 27.0 ps, top 42.2 ps | slice sign-off run 29, top sign-off run 14 |
-| placed cells at five multipliers | slice planned at 31,894 at the end of placement | slice 31,894, top 18,136, block 273,288 at the end of placement; 33,453, 20,139 and 287,763 after routing and the ECO | slice run 28, top run 32 |
-| slice utilization | starts at 54% by the floorplan's count | 54.64% by the floorplan's count, 57.27% at the end of placement | slice run 28 |
-| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 75.3% (slice), 82.2% (top) | make check-vt, release build |
-| outline, frozen with the RTL | slice 107.568 x 114.480 um, top 496.368 x 252.450 um | both as frozen; channels 9.936 um | slice sign-off run 29, top sign-off run 14 |
-| clock skew and insertion | | SS: slice 14.7 ps, 270 ps mean; top 37.3 ps, 425 ps mean (core_clk). FF: slice 11.6 ps, 157 ps mean; top 39.5 ps, 255 ps mean | make check-clocks, release build |
-| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.17%, top 1.00% on the worse rail, fed at points 40 um apart | slice sign-off run 29, top sign-off run 14 |
-| scan | 8 chains a slice, 16 at the top | 16 chains of 3,494 to 3,498 flops shift exactly, through the slices | make check-scan, release build |
-| sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS, 27 checks (28 with the release bars); top: SIGNOFF PASS, 28 checks (29 with the release bars) | slice sign-off runs 29 and 30, top sign-off runs 14 and 15 |
+| latency, input register to output register | 128 cycles, the same for every bin | 128 cycles for every bin | bench, all runs |
+| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice sign-off run 31, ECO sign-off run 3 |
+| clock slew at TT | at most 60 ps | slice 27.0 ps, top 42.2 ps | slice sign-off run 31, ECO sign-off run 3 |
+| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 75.3% (slice), 82.0% (top) | make check-vt, release build |
+| clock skew and insertion, core_clk | | SS: slice 14.7 ps; top 73.5 ps, 426.9 ps mean (release 1.1: 37.3 ps, 425.4 ps). FF: top 59.3 ps, 256.0 ps mean (39.5 ps, 255.1 ps) | make check-clocks, release build |
+| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.17%, top 1.01% on the worse rail | slice sign-off run 31, ECO sign-off run 3 |
+| sign-off | SIGNOFF PASS at every level | slice, release 1.1 top and ECO top: SIGNOFF PASS | slice sign-off runs 31 and 32, top sign-off run 16, ECO sign-off runs 3 and 4 |
 
 ## Status
 
-Both levels are closed and signed off. The RTL is frozen
-(runs/09-rtl-freeze.rst); its changes since the freeze add assertions only.
+Both levels and the release 1.2 ECO are closed and signed off. The RTL of
+release 1.1 is frozen (runs/09-rtl-freeze.rst), and release 1.2 changes it only
+through the patches in eco/. Release 1.1 (commit `fa23399`, tag
+`release-1.1`, runs/14-release-1.1.rst) mended the top's timing model, which
+bounds the layout at every port, and release 1.2 keeps that: `make
+check-models` passes on the ECO's top.
 
-Release 1.1 mends what release 1.0 left in its timing model
-(runs/13-models-and-levels.rst). The models follow a standard cell's
-convention: delay arcs without on-chip variation, to which the chip's derates
-apply, and setup and hold arcs with the block's own variation in them. On
-that convention the top's model was short on three counts, each now mended in
-the view writer: the core reset's arc, which the constraints bound by a max
-delay without clock latency, the input nets' wire delay, which the writer
-took at one transition, and the interpolation between its index points. The
-setup and hold tables of the top's model are measured on the layout. The
-slice's model as the writer gives it already passes the check and is kept,
-so the top builds as before. `make check-models` times every port of both
-levels on the layout and by the model at SS and FF and passes at both levels.
+What the ECO leaves short of its targets, each with its reason:
 
-The flat timing's 20 worst setup and 20 worst hold paths read the same at
-their own level, to 0.01 ps (runs/data/release-1.0-level-paths.tsv on the
-release 1.0 layouts, which release 1.1 repeats). The one reading that differs
-is the fabric reset's feed-through to `ahb_hreadyout`, `ahb_hresp` and
-`stat_irq`: the sign-off reads it +73.0 ps, the flat timing and the
-router +12.1 ps, because they derate the budgets' reference register
-late at launch and early at capture. The sign-off's reading is the one that
-the budgets define, and the model's arc gives it to the chip (Jizera-IRC
-integration notes, section Port timing).
+- The paths that the change does not touch do not all keep release 1.1's
+  slack. The sign-off's worst setup path (`u_egress.a_data[74]` to
+  `u_egress.b_data[74]`, no cell or net of it changed) lost 9.0 ps (+50.6 to
+  +41.6 ps), and the worst hold slack went from +6.6 to +0.1 ps in mode shift
+  (`held_address[5]` to `command_address[5]`). The incremental global route
+  rerouted untouched nets around the congestion of the new wires in the
+  spine, and the clock leaves that took new flops were routed again whole.
+  One attempt was made, so the target is not yet listed in signoff/pending,
+  which takes a target after three (runs/15-counters-eco.rst).
+- The clock skew at the top's registers doubled, from 37.3 to 73.5 ps at SS
+  and from 39.5 to 59.3 ps at FF, since the new leaf buffers hang one level
+  up the tree. The sign-off's clock checks pass.
+- The top's timing model moved where the change loads the ports' nets:
+  `ahb_hsize[1]` needs up to 85.6 ps more hold and `ahb_haddr[3]` 79.1 ps
+  more setup at SS, through the new decode of the two words, and
+  `bin_out_status[0]` leaves up to 45.6 ps later, since its register also
+  drives an event gate. Every other arc moved by under 1 ps at the median.
+  The LEF is unchanged. The sign-off's port budgets pass.
+- The bench cannot make a clearing write meet a count in the same cycle in
+  the RTL simulation. Its check at the write's last possible cycle is exact,
+  and the counter proof (`make check-counter`) covers the same-cycle case.
+- One mutant of the new code survives the sign-off's draws (bit 15 of the
+  erased counter's increment stuck at 0), which needs 32,768 erased bins. The
+  counter proof proves every bit of the counter's next state.
 
-What stays short of a full mark, each with its reason:
+What release 1.1 left short stands as before:
 
 - Region joining. The ECO lets its new and moved cells join their region. Top
   runs 26 to 31 put the joining into placement, the clock tree and global
@@ -119,13 +144,13 @@ What stays short of a full mark, each with its reason:
 `make handoff` builds, into build/handoff, the GDS, LEF abstract, Liberty at
 SS, TT and FF, netlists with and without physical-only cells, SPEF at each
 corner, the SDC of each mode as the sign-off reads it, and the routed database
-of the slice and the top, with a manifest of each file's target, script,
+of the slice and of the top after the release 1.2 ECO, with a manifest of each file's target, script,
 checksum and commit. The manifest fails where a view was written from a work
 tree with changes. A release is therefore written in this order: `make
 signoff SIGNOFF_FLAGS=--record`, which writes every layout and view before
 its first run; a commit of runs/signoff.csv; `signoff run --release` at each
-level with its own `--out`; `make checks`, `make check-faults` and `make
-handoff`. The Jizera-IRC integration notes describe the pins,
+level with its own `--out` (for release 1.2, the slice and the ECO's top);
+`make checks`, `make check-faults` and `make handoff`. The Jizera-IRC integration notes describe the pins,
 supplies, clocks, resets, scan and routing rules for the chip.
 
 ## Using the repository
@@ -137,16 +162,18 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: lock, design, bench, coverage and mutants of the top, the slice through placement, its equivalence with the RTL, the early sign-off of both levels (the top's synthesis lays out the slice for its timing views first), the floorplan check |
+| `make test` | the landing checks: lock, design, bench, coverage and mutants of the top, the bench and the new code's mutants of the patched copy, the counter proof, the slice through placement, its equivalence with the RTL, the early sign-off of both levels (the top's synthesis lays out the slice for its timing views first), the floorplan check |
 | `make kit` | builds the RVT and LVT library set under build/kit |
 | `make synth-slice`, `make place-slice`, `make layout-slice`, `make views-slice` | the slice from RTL to GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make layout-top` | the top, from the slice's views to GDS |
 | `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make checks` | the project's own checks on the routed levels: scan shift, reset X check, flat timing, clock and outline report at SS and FF, Vt mix, utilization and the timing models against the layouts |
+| `make eco-copy`, `make synth-eco`, `make layout-eco` | the patched copy of the sources with its test cases, its synthesis, and the ECO on the routed release 1.1 top, to GDS |
+| `make eco-image` | draws the top with the ECO's cells and wires marked, into runs/img |
+| `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off of the slice, the release 1.1 top and the ECO's top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make checks` | the project's own checks on the slice and the ECO's top: scan shift with the chain bound, reset X check of the patched RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof and the event paths on the ECO sign-off's parasitics |
 | `make level-paths` | the flat timing's 20 worst setup and hold paths, each timed at its own level |
 | `make check-faults` | each own check on its bad inputs in tests/faults, which it must fail |
-| `make handoff` | the hand-off views of both levels and their manifest |
+| `make handoff` | the hand-off views of the slice and the ECO's top and their manifest |
 | `python3 model/gen_cases.py` | writes the scenario vectors in tests/cases from the reference model |
 
 Layout stages run with `THREADS=8`, which is part of their input hashes, so
@@ -159,9 +186,10 @@ packages it uses and then runs `make test`.
 | tb/ | the top-level testbench and the simulation models of the memories and the clock gate |
 | model/ | the bit-exact reference model, the vector generator and the engine schedule check |
 | tests/ | scenario vectors (cases/), benches of the own checks (checks/) and their bad inputs (faults/) |
+| eco/ | the release 1.2 patches of the RTL, model and bench, and the patched copy's design file |
 | constraints/ | SDC files of each level and mode |
 | flow/ | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO and hand-off stages |
-| scripts/ | the kit set-up, the project's own checks, the slew and cell counts and the hand-off manifest |
+| scripts/ | the kit set-up, the project's own checks, the ECO's netlist, cell list and picture, the slew and cell counts and the hand-off manifest |
 | signoff/ | sign-off configurations, the locked limits and the list of open items |
 | doc/ | specification, interface, floorplan and clocking, integration notes, design review |
 | runs/ | the table of runs, a record of each run that decided something, and run data |
