@@ -40,7 +40,7 @@ CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
 CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
 
 .PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
-  check-models check-counter check-event-paths level-paths
+  check-models check-counter check-event-paths check-untouched level-paths
 
 checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter \
   check-event-paths
@@ -54,12 +54,39 @@ check-scan:
 # Proof of the activity counters' next state, the wrap included
 check-counter: $(ECO_COPY)/.copied
 	$(PYTHON) scripts/counter_proof.py --rtl $(ECO_COPY)/rtl/irc_event_counter.sv
+	$(PYTHON) scripts/counter_proof.py --rtl $(ECO_COPY)/rtl/irc_event_counter.sv --mutants --jobs 4
 
 # Event paths of the activity counters on the ECO sign-off's slow parasitics
 check-event-paths:
 	@mkdir -p $(CHECK_DIR)
 	EVENT_DB=$(CHECK_TOP_DB) EVENT_SPEF=$(CHECK_EVENT_SPEF) EVENT_REPORT=$(CHECK_DIR)/event_paths.rpt \
 	  RESULTS_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_SDC) $(CHECK_TIMER) scripts/event_paths.tcl
+
+# Endpoint slack of the paths that the ECO did not touch, against release 1.1's top
+# Each layout is timed on its own sign-off's parasitics, one session a corner. {corner} in a
+# path stands for SS or FF.
+CHECK_START_DB ?= $(TOP_FINAL:.def=.odb)
+CHECK_START_SPEF ?= build/signoff/irc_top/parasitics/{corner}.spef
+CHECK_ECO_SPEF ?= build/signoff/irc_top_eco/parasitics/{corner}.spef
+UNTOUCHED_DIR := $(CHECK_DIR)/untouched
+check-untouched:
+	@rm -rf $(UNTOUCHED_DIR) && mkdir -p $(UNTOUCHED_DIR)
+	$(PYTHON) scripts/untouched_paths.py changed --start $(TOP_FINAL) --final $(RELEASED_TOP_FINAL) \
+	  --out $(UNTOUCHED_DIR)/changed.txt
+	@for corner in $(CHECK_CORNERS); do \
+	  echo "untouched paths: endpoints of release 1.1 and the ECO at $$corner"; \
+	  env RESULTS_DIR=build/irc_top SDC_FILE=$(TOP_SDC) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
+	    ENDPOINT_DB=$(CHECK_START_DB) ENDPOINT_SPEF=$(subst {corner},$$corner,$(CHECK_START_SPEF)) \
+	    ENDPOINT_OUT=$(UNTOUCHED_DIR)/start $(CHECK_TIMER) scripts/endpoint_slack.tcl \
+	    > $(UNTOUCHED_DIR)/start_$$corner.log 2>&1 || { tail -20 $(UNTOUCHED_DIR)/start_$$corner.log; exit 1; }; \
+	  env RESULTS_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
+	    ENDPOINT_DB=$(CHECK_TOP_DB) ENDPOINT_SPEF=$(subst {corner},$$corner,$(CHECK_ECO_SPEF)) \
+	    ENDPOINT_CHANGED=$(UNTOUCHED_DIR)/changed.txt ENDPOINT_OUT=$(UNTOUCHED_DIR)/eco $(CHECK_TIMER) \
+	    scripts/endpoint_slack.tcl > $(UNTOUCHED_DIR)/eco_$$corner.log 2>&1 \
+	    || { tail -20 $(UNTOUCHED_DIR)/eco_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/untouched_paths.py compare --release $(UNTOUCHED_DIR)/start --eco $(UNTOUCHED_DIR)/eco \
+	  --touched $(UNTOUCHED_DIR)/eco/touched.txt --out $(UNTOUCHED_DIR)/summary.txt
 
 # Four-state simulation of the patched RTL through both resets
 check-xcheck: $(ECO_COPY)/.copied
@@ -178,7 +205,7 @@ FAULT_MODEL_CHECK = $(call model_timing,layout,irc_slice,SS,$(FAULT_DIR)/models/
   && $(call model_timing,model,irc_slice,SS,$(FAULT_DIR)/models/model.tsv,MODEL_LIB=$(FAULT_MODEL) MODEL_PORTS=$(FAULT_DIR)/models/layout.ports) \
   && $(PYTHON) scripts/model_check.py --layout $(FAULT_DIR)/models/layout.tsv --model $(FAULT_DIR)/models/model.tsv --name irc_slice_SS
 
-check-faults:
+check-faults: $(ECO_COPY)/.copied
 	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl_copy
 	awk -f tests/faults/scan_chain_cut.awk $(CHECK_TOP_NETLIST) > $(FAULT_DIR)/top_chain_cut.v
 	$(call expect_failure,scan_chain_cut,feeds nothing,$(PYTHON) scripts/scan_shift.py \
@@ -194,6 +221,8 @@ check-faults:
 	  --max-length $$(($(CHECK_CHAIN_LIMIT) - 1)))
 	$(call expect_failure,counter_saturating,FAIL,$(PYTHON) scripts/counter_proof.py \
 	  --rtl tests/faults/event_counter_saturating.sv)
+	$(call expect_failure,counter_mutants_output_proof,mutants not caught,$(PYTHON) scripts/counter_proof.py \
+	  --rtl $(ECO_COPY)/rtl/irc_event_counter.sv --mutants --jobs 4 --proofs output)
 	cp -r rtl $(FAULT_DIR)/rtl_copy/
 	patch -s -p1 -d $(FAULT_DIR)/rtl_copy < tests/faults/xcheck_slave_reset.patch
 	$(call expect_failure,xcheck_slave_reset,unknown control outputs,$(PYTHON) scripts/xcheck.py \
