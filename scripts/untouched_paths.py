@@ -35,15 +35,24 @@ def def_nets(path):
     return nets
 
 
+def pins(entry):
+    """The pins of a DEF net entry, ahead of its first property."""
+    text = " ".join(entry)
+    head = re.split(r"\s\+\s", text + " ", maxsplit=1)[0]
+    return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
+
+
 def changed(arguments):
+    # A net is changed when it is new or its pins differ: the netlist's change, whatever the router moved
     start = def_nets(arguments.start)
     final = def_nets(arguments.final)
-    names = sorted(name for name in final if final[name] != start.get(name))
+    names = sorted(name for name in final if name not in start or pins(final[name]) != pins(start[name]))
     new = sum(1 for name in names if name not in start)
+    rewired = sum(1 for name in final if name in start and final[name] != start[name] and name not in names)
     with open(arguments.out, "w") as handle:
         handle.write("".join(f"{name}\n" for name in names))
-    print(f"untouched paths: {len(final)} nets, {len(final) - len(names)} with the start's pins and wires, "
-          f"{len(names)} changed ({new} new, {len(names) - new} rewired), written to {arguments.out}")
+    print(f"untouched paths: {len(final)} nets, {len(names)} changed ({new} new, {len(names) - new} with other pins), "
+          f"{rewired} more with the start's pins routed again, written to {arguments.out}")
     return 0
 
 
