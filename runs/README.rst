@@ -1010,3 +1010,168 @@ runs/signoff.csv as it was committed with that record.
      - 20,692
      - 3,031.1
      - Release 1.2
+   * - top ECO
+     - 6
+     - ECO detailed route with every routed net held, stopped: 33 pins without access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 7
+     - held route, nets over new cells routed again, stopped at 100 to 300 violations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 100 to 300
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 8
+     - held route, then every wire free, stopped at one spacing fault
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 9
+     - mend within 3 um of the violations, leaf buffers sized, stopped by a script error
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 196
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 10
+     - mend within 3 um, routed
+     - -31.7
+     - -31.7
+     - -16.1
+     - n/a
+     - 0
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 11
+     - clock nets held throughout, stopped at one short
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 12
+     - clock nets free in the mend, routed
+     - -71.7
+     - -71.7
+     - -22.8
+     - n/a
+     - 0
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 13
+     - clock nets free where a violation names them, routed first
+     - -37.3
+     - -37.3
+     - -6.4
+     - n/a
+     - 0
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 14
+     - changed clock nets routed alone first, then held route
+     - -53.7
+     - -53.7
+     - -11.8
+     - n/a
+     - 0
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - 15
+     - held wires widened by their rule's extra spacing
+     - -45.3
+     - -45.3
+     - +9.2
+     - n/a
+     - 0
+     - 20,692
+     - n/a
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - slice
+     - 33
+     - new machine, empty build folder, the layout of slice run 28, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top
+     - sign-off 17
+     - new machine, empty build folder, the release 1.1 top of top run 32, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - slice
+     - 34
+     - make signoff of cf2d3d8, recorded, SIGNOFF PASS
+     - +27.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 33,453
+     - 4,820.6
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top
+     - sign-off 18
+     - make signoff of cf2d3d8, recorded, SIGNOFF PASS
+     - +50.6
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 20,139
+     - 2,963.9
+     - ECO runs 6 to 15: the paths the ECO does not touch
+   * - top ECO
+     - sign-off 5
+     - make signoff of cf2d3d8, the layout of ECO run 5, recorded, SIGNOFF PASS
+     - +41.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 20,692
+     - 3,031.1
+     - ECO runs 6 to 15: the paths the ECO does not touch

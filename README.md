@@ -42,18 +42,20 @@ Release 1.2 is built from commit `2c79b0e` (tag `release-1.2`); the
 commits after it add records, documents and the picture's generator. Its
 figures come from one `make signoff` of that commit in a fresh clone with an
 empty HOME, whose build folder held release 1.1's slice and top layouts
-(runs/16-release-1.2.rst). The slice, the release 1.1 top and the ECO's top give SIGNOFF PASS, recorded with `--record` (slice sign-off run 31, top sign-off run 16, ECO sign-off run 3), and the project's checks pass on the same layouts. The release bars were run on the slice (slice sign-off run 32) and on the ECO's top (ECO sign-off run 4). Nothing is open in signoff/pending. The memories have a typical-only timing view, so every memory timing figure is an estimate.
+(runs/16-release-1.2.rst). The slice, the release 1.1 top and the ECO's top give SIGNOFF PASS, recorded with `--record` (slice sign-off run 31, top sign-off run 16, ECO sign-off run 3), and the project's checks pass on the same layouts. The release bars were run on the slice (slice sign-off run 32) and on the ECO's top (ECO sign-off run 4).
+
+The layouts were built again from an empty build folder on a new machine by one `make signoff` of commit `cf2d3d8`, which adds the check of the paths that the ECO does not touch (`make check-untouched`) and the counter proof's mutants to release 1.2's sources. The slice, the release 1.1 top and the ECO's top give SIGNOFF PASS with release 1.2's figures (slice sign-off run 34, top sign-off run 18, ECO sign-off run 5), and `make checks` and `make check-faults` pass; the figures below are from those runs. Two further attempts at the untouched-path target were made on the ECO and not taken into the release (runs/17-untouched-paths.rst), so signoff/pending lists that target, read path by path, as the one open item. The memories have a typical-only timing view, so every memory timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +27.2 ps, hold +7.2 ps; top after the ECO: setup +41.6 ps, hold +0.1 ps (release 1.1: +50.6 ps, +6.6 ps) | slice sign-off run 31, ECO sign-off run 3 |
 | ECO: start cells moved or removed | none | 0 moved, 0 removed, 0 resized; ports, pins, pin order, outline and placement kept | ECO sign-off run 3, frozen |
 | ECO: cells added | 350 to 700, the plan's estimate | 553 (68 registers, 327 gates, 3 clock leaf buffers, 155 of repair); 2,996 nets rerouted | ECO sign-off run 3, frozen |
-| ECO: paths that the change does not touch | no worse than release 1.1 | not met: worst setup path 9.0 ps worse, worst hold +0.1 ps against +6.6 ps (see Status) | ECO sign-off run 3 |
+| ECO: paths that the change does not touch | no worse than release 1.1 | worst slack kept: setup +22.9 to +23.2 ps, hold +8.6 to +8.9 ps over 7,583 untouched endpoints; path by path not met: 2,314 lose over 0.5 ps, up to 30.1 ps, `u_egress.b_data[74]` 9.0 ps (open in signoff/pending) | make check-untouched on the parasitics of ECO sign-off run 5 and top sign-off run 18 |
 | ECO: event path, three segments | a plain buffered wire each, no stage added | worst segment (tap A to counter) +317.8 ps at SS on the sign-off's parasitics; +302.5 ps routed, +198.5 ps at global route | make check-event-paths, ECO run 5 |
 | ECO: scan chains | longest at most 3,499 flops, new flops only between two core_clk flops | 16 chains of 3,496 to 3,499 flops shift exactly; shift mode signed off | make check-scan, ECO sign-off run 3 |
 | bench, counters against the model | every run reads both counters | 12 runs, 13 scenarios, all pass; lines 100%, branches 98.7% | ECO sign-off run 3 |
-| mutants of the new and changed code | caught | 28 of 30 and 18 of 20 (control) in the sign-off's draw, 1 survivor in the new code (see Status) | ECO sign-off run 3 |
+| mutants of the new and changed code | caught | 28 of 30 and 18 of 20 (control) in the sign-off's draw; its 1 survivor in the new code, and all 161 stuck and inverted bits of the counter's increment and register and its lost reset, are caught by the counter proof | ECO sign-off run 5, make check-counter |
 | equivalence and RTL check of the ECO | proved | both proved register by register against the patched copy's synthesis and RTL | ECO sign-off run 3 |
 | flat timing of the routed levels, both modes, SS and FF | no miss | setup +12.4 ps at SS, hold +8.1 ps at FF | make check-flat-timing, release build |
 | timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.68 ps (slice SS), 0.65 ps (slice FF), 0.48 ps (top SS), 0.54 ps (top FF) | make check-models, release build |
@@ -77,15 +79,23 @@ check-models` passes on the ECO's top.
 
 What the ECO leaves short of its targets, each with its reason:
 
-- The paths that the change does not touch do not all keep release 1.1's
-  slack. The sign-off's worst setup path (`u_egress.a_data[74]` to
-  `u_egress.b_data[74]`, no cell or net of it changed) lost 9.0 ps (+50.6 to
-  +41.6 ps), and the worst hold slack went from +6.6 to +0.1 ps in mode shift
-  (`held_address[5]` to `command_address[5]`). The incremental global route
-  rerouted untouched nets around the congestion of the new wires in the
-  spine, and the clock leaves that took new flops were routed again whole.
-  One attempt was made, so the target is not yet listed in signoff/pending,
-  which takes a target after three (runs/15-counters-eco.rst).
+- The paths that the change does not touch keep release 1.1's worst slack
+  in each mode and corner (`make check-untouched`), but not each path's:
+  2,314 untouched setup endpoints lose over 0.5 ps, up to 30.1 ps, and the
+  sign-off's worst setup path (`u_egress.a_data[74]` to
+  `u_egress.b_data[74]`) lost 9.0 ps (+50.6 to +41.6 ps). The ECO's routes
+  moved 2,346 nets whose pins it kept. Holding every untouched wire (ECO runs
+  6 to 13) and then routing the changed clock nets first with the held trunks'
+  spacing kept (ECO runs 14 and 15) both left the layout far worse (setup
+  -37.3 and -45.3 ps on the router's extraction), because the clock leaves
+  routed among held wires came late and the port budgets follow the latest
+  flop's clock. After three attempts the target stands in signoff/pending
+  (runs/17-untouched-paths.rst).
+- The worst hold slack of the ECO's top is +0.1 ps in mode shift at FF
+  (`held_address[5]` to `command_address[5]`, release 1.1: +6.6 ps), and
+  the router's timer reads -0.03 ps there on the same parasitics. The
+  sign-off passes, but the margin is below the difference between the two
+  timers.
 - The clock skew at the top's registers doubled, from 37.3 to 73.5 ps at SS
   and from 39.5 to 59.3 ps at FF, since the new leaf buffers hang one level
   up the tree. The sign-off's clock checks pass.
@@ -99,8 +109,9 @@ What the ECO leaves short of its targets, each with its reason:
   the RTL simulation. Its check at the write's last possible cycle is exact,
   and the counter proof (`make check-counter`) covers the same-cycle case.
 - One mutant of the new code survives the sign-off's draws (bit 15 of the
-  erased counter's increment stuck at 0), which needs 32,768 erased bins. The
-  counter proof proves every bit of the counter's next state.
+  erased counter's increment stuck at 0), which needs 32,768 erased bins in
+  the bench. The counter proof's mutant run catches it with the other 160
+  stuck and inverted bits of the counter (`make check-counter`).
 
 What release 1.1 left short stands as before:
 
@@ -170,7 +181,7 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 | `make eco-copy`, `make synth-eco`, `make layout-eco` | the patched copy of the sources with its test cases, its synthesis, and the ECO on the routed release 1.1 top, to GDS |
 | `make eco-image` | draws the top with the ECO's cells and wires marked, into runs/img |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off of the slice, the release 1.1 top and the ECO's top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make checks` | the project's own checks on the slice and the ECO's top: scan shift with the chain bound, reset X check of the patched RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof and the event paths on the ECO sign-off's parasitics |
+| `make checks` | the project's own checks on the slice and the ECO's top: scan shift with the chain bound, reset X check of the patched RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the untouched paths against release 1.1's top, and the event paths, the last two on the sign-offs' parasitics |
 | `make level-paths` | the flat timing's 20 worst setup and hold paths, each timed at its own level |
 | `make check-faults` | each own check on its bad inputs in tests/faults, which it must fail |
 | `make handoff` | the hand-off views of the slice and the ECO's top and their manifest |
