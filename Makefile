@@ -73,7 +73,7 @@ include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
         early early-slice early-top signoff-slice signoff-top signoff-eco signoff test clean FORCE \
-        eco-copy synth-eco layout-eco eco-image
+        eco-copy synth-eco layout-eco eco-image rerouted-image
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
 
@@ -160,6 +160,14 @@ $(ECO_ADDED): $(TOP_FINAL) $(ECO_FINAL) scripts/eco_cells.py
 eco-image: $(ECO_ADDED) $(ECO_FINAL)
 	$${PYTHON_EXE:-$(PYTHON)} scripts/eco_image.py --def $(ECO_FINAL) --added $(ECO_ADDED) \
 	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-counters.png
+
+# Picture of the top with the nets that the ECO routed again although it kept their pins
+rerouted-image: $(TOP_FINAL) $(ECO_FINAL)
+	@mkdir -p $(ECO_DIR)
+	$(PYTHON) scripts/untouched_paths.py changed --start $(TOP_FINAL) --final $(ECO_FINAL) \
+	  --out $(ECO_DIR)/changed_nets.txt --rerouted $(ECO_DIR)/rerouted_nets.txt
+	$${PYTHON_EXE:-$(PYTHON)} scripts/eco_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/rerouted_nets.txt \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-rerouted.png
 
 synth-eco: $(ECO_SYNTH)
 layout-eco: $(ECO_FINAL) $(ECO_GDS)

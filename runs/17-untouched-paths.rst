@@ -51,6 +51,16 @@ in the spine, and the detailed route moved their wires. The clock leaves with
 new flops were routed again whole. Both move the slack of paths outside the
 change, by coupling and by the length of their wires.
 
+.. image:: img/eco-rerouted.png
+   :width: 640
+   :alt: routed top with the nets that the ECO routed again marked
+
+The picture (``make rerouted-image``) marks in yellow the 2,346 nets of the
+released layout that kept their release 1.1 pins but were routed again. They
+lie along the spine, in the west strip, and in two clusters that reach about
+60 um from the spine over the first and the third column of slices, where
+the new wires crossed the spine's congestion.
+
 Attempt 2: hold every untouched wire (ECO runs 6 to 13)
 ========================================================
 

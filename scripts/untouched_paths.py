@@ -51,6 +51,10 @@ def changed(arguments):
     rewired = sum(1 for name in final if name in start and final[name] != start[name] and name not in names)
     with open(arguments.out, "w") as handle:
         handle.write("".join(f"{name}\n" for name in names))
+    if arguments.rerouted:
+        with open(arguments.rerouted, "w") as handle:
+            handle.write("".join(f"net {name}\n" for name in sorted(final)
+                                 if name in start and final[name] != start[name] and name not in names))
     print(f"untouched paths: {len(final)} nets, {len(names)} changed ({new} new, {len(names) - new} with other pins), "
           f"{rewired} more with the start's pins routed again, written to {arguments.out}")
     return 0
@@ -127,6 +131,7 @@ def main():
     listing.add_argument("--start", required=True, help="DEF before the ECO")
     listing.add_argument("--final", required=True, help="DEF after the ECO")
     listing.add_argument("--out", required=True)
+    listing.add_argument("--rerouted", help="file for the nets with the start's pins that were routed again, as 'net NAME'")
     checking = commands.add_parser("compare", help="compare the endpoint slack of the untouched paths")
     checking.add_argument("--release", required=True, help="folder of the start's endpoint reports")
     checking.add_argument("--eco", required=True, help="folder of the ECO's endpoint reports")

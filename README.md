@@ -179,7 +179,7 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 | `make synth-top`, `make place-top`, `make layout-top` | the top, from the slice's views to GDS |
 | `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
 | `make eco-copy`, `make synth-eco`, `make layout-eco` | the patched copy of the sources with its test cases, its synthesis, and the ECO on the routed release 1.1 top, to GDS |
-| `make eco-image` | draws the top with the ECO's cells and wires marked, into runs/img |
+| `make eco-image`, `make rerouted-image` | draw the top with the ECO's cells and wires marked, or with the nets that it routed again although it kept their pins, into runs/img |
 | `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off of the slice, the release 1.1 top and the ECO's top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make checks` | the project's own checks on the slice and the ECO's top: scan shift with the chain bound, reset X check of the patched RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the untouched paths against release 1.1's top, and the event paths, the last two on the sign-offs' parasitics |
 | `make level-paths` | the flat timing's 20 worst setup and hold paths, each timed at its own level |
