@@ -247,7 +247,9 @@ where the sign-off's worst setup path is +50.6 ps in release 1.1. On its
 reading, ``u_egress.b_data[74]``, which is untouched, goes from +50.3 to +41.3
 ps, as at sign-off. ``make check-faults`` passes, the new slack and mutant
 faults included. CI was rehearsed on ``cf2d3d8`` in a fresh clone with an
-empty ``HOME`` beside the sign-off run: 8 passed, 0 failed, in 23 minutes.
+empty ``HOME`` beside the sign-off run (8 passed, 0 failed, in 23 minutes),
+and again on ``269bffe`` on an idle machine (8 passed, 0 failed, in 19
+minutes 41 seconds).
 
 The sign-off's mutant draw still leaves bit 15 of the erased counter's
 increment alive, since the bench would need 32,768 erased bins. The counter
