@@ -23,10 +23,12 @@
     "rtl/irc_ahb_slave.sv",
     "rtl/irc_cfg_bridge_core.sv",
     "rtl/irc_cfg_bridge_fabric.sv",
+    "rtl/irc_event_counter.sv",
     "rtl/irc_cfg_regs.sv",
     "rtl/irc_egress.sv",
     "rtl/irc_ingress.sv",
     "rtl/irc_spine_tap.sv",
+    "rtl/irc_event_stage.sv",
     "rtl/irc_sync2.sv",
     "rtl/irc_top.sv"
   ],
@@ -71,7 +73,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=short_symbol",
+      "+test=short_symbol,activity_counters",
       "+test=overrun_overlap",
       "+test=window_rewrite",
       "+test=config_writes",

@@ -1,5 +1,6 @@
 # Jizera-IRC block model
 
+import heapq
 import math
 import random
 
@@ -37,12 +38,16 @@ QUEUE_DEPTH = 6
 # A queue place is held from the deal through one edge past the bin's slice output capture
 QUEUE_HOLD_CYCLES = SLICE_LATENCY + 1
 
+# Edges from the output register's capture to the nulled or erased count (taps B and A, then the counter)
+COUNT_DELAY = 3
+
 # Registers
 BLOCK_ID = 0x49524301
 ADDRESS = {
     "ID": 0x000, "CLEAR": 0x004, "FLAG_RATIO": 0x008, "ERASE_RATIO": 0x00C, "LOADING": 0x010,
     "PIVOT_MIN": 0x014, "SHIFTS": 0x018, "STATUS": 0x020, "IRQ_ENABLE": 0x024, "OVERRUN_COUNT": 0x028,
-    "ORDER_COUNT": 0x02C, "REDIRECT_COUNT": 0x030, "CANDIDATE_COUNT": 0x034,
+    "ORDER_COUNT": 0x02C, "REDIRECT_COUNT": 0x030, "CANDIDATE_COUNT": 0x034, "NULLED_COUNT": 0x038,
+    "ERASED_COUNT": 0x03C,
 }
 WINDOW_BASE = 0x100
 FIELD_MASK = {
@@ -58,6 +63,7 @@ STATUS_OVERRUN = 1
 STATUS_ORDER = 2
 STATUS_REDIRECT = 4
 COUNTERS = ("OVERRUN_COUNT", "ORDER_COUNT", "REDIRECT_COUNT")
+ACTIVITY_COUNTERS = {STATUS_NULLED: "NULLED_COUNT", STATUS_ERASED: "ERASED_COUNT"}
 
 # Operation kinds of the vector files
 OP_END = 0
@@ -71,8 +77,10 @@ OP_FIRST_WRITE = 7
 OP_FIRST_READ = 8
 OP_WAIT = 9
 OP_READ_ANY = 10
+OP_IDLE = 11
 OP_ARG_BACK_TO_BACK = 1
 OP_ARG_BACKGROUND = 2
+OP_ARG_BUSY = 4
 ACCESS_KINDS = (OP_WRITE, OP_READ, OP_WRITE_ERROR, OP_READ_ERROR, OP_FIRST_WRITE, OP_FIRST_READ, OP_READ_ANY)
 WRITE_KINDS = (OP_WRITE, OP_WRITE_ERROR, OP_FIRST_WRITE)
 ERROR_KINDS = (OP_WRITE_ERROR, OP_READ_ERROR)
@@ -126,6 +134,7 @@ class Registers:
         self.status = 0
         self.counter = {name: 0 for name in COUNTERS}
         self.candidate_count = 0
+        self.activity = {name: 0 for name in ACTIVITY_COUNTERS.values()}
         self.window = [0] * WINDOWS
 
     def slice_config(self):
@@ -145,6 +154,8 @@ class Registers:
             return self.counter[name]
         if name == "CANDIDATE_COUNT":
             return self.candidate_count
+        if name in self.activity:
+            return self.activity[name]
         if name == "WINDOW":
             return self.window[(address - WINDOW_BASE) >> 2]
         return self.value[name]
@@ -164,6 +175,8 @@ class Registers:
             self.counter[name] = 0
         elif name == "CANDIDATE_COUNT":
             self.candidate_count = 0
+        elif name in self.activity:
+            self.activity[name] = 0
         elif name == "WINDOW":
             index = (address - WINDOW_BASE) >> 2
             self.window[index] = data & WINDOW_MASK
@@ -175,6 +188,10 @@ class Registers:
     def count(self, name, status_bit):
         self.counter[name] = min(self.counter[name] + 1, 0xFFFF)
         self.status |= status_bit
+
+    def count_activity(self, status):
+        name = ACTIVITY_COUNTERS[status]
+        self.activity[name] = (self.activity[name] + 1) & 0xFFFFFFFF
 
     def match(self, carrier, bin_index):
         """Return the slot of the lowest-numbered matching window, or None."""
@@ -216,6 +233,8 @@ class Core:
         self.totals = {"order": 0, "redirect": 0, "candidate": 0}
         self.irq_level = 0
         self.irq_changes = []
+        self.resets = 0
+        self.counted = {name: [] for name in ACTIVITY_COUNTERS.values()}
         self.reset_pipeline()
 
     def note_irq(self, cycle):
@@ -233,6 +252,7 @@ class Core:
 
     def reset_assert(self, cycle):
         self.in_reset = True
+        self.resets += 1
         kept = [out for out in self.outputs if out.cycle + LATENCY < cycle]
         self.dropped_reset += len(self.outputs) - len(kept)
         self.outputs = kept
@@ -259,6 +279,13 @@ class Core:
         if self.in_reset:
             raise ModelError(f"read of 0x{address:03x} lands in the core reset at cycle {cycle}")
         return self.registers.read(address)
+
+    def count(self, cycle, output, resets):
+        """Count a nulled or erased bin unless a core reset has started since it entered."""
+        if self.in_reset or resets != self.resets:
+            return
+        self.registers.count_activity(output.status)
+        self.counted[ACTIVITY_COUNTERS[output.status]].append(cycle)
 
     def bin(self, cycle, tag, data):
         registers = self.registers
@@ -427,6 +454,8 @@ class Schedule:
                         self.finish[earlier] = low
             elif op.kind == OP_WAIT:
                 finish = start + hclk_to_core(op.data) + timing.pick(0, 2)
+            elif op.kind == OP_IDLE:
+                finish = start + hclk_to_core(3)
             else:
                 raise ModelError(f"operation {index}: unknown kind {op.kind}")
             self.start[index] = start
@@ -505,12 +534,20 @@ def run(bins, ops, timing):
     events = schedule.events()
     for order, (cycle, tag, data) in enumerate(bins):
         events.append((cycle, 3, "bin", (tag, data, order)))
-    events.sort(key=lambda event: (event[0], event[1], event[3][-1] if event[3] else 0))
+
+    # Order by cycle, then resets, accesses, bins and counts, so that a write clears before a count of its cycle
+    queue = [(cycle, order, arguments[-1] if arguments else 0, index, action, arguments)
+             for index, (cycle, order, action, arguments) in enumerate(events)]
+    heapq.heapify(queue)
+    serial = len(queue)
 
     core = Core()
     reads = {}
-    for cycle, _, action, arguments in events:
-        if action == "reset_assert":
+    while queue:
+        cycle, _, _, _, action, arguments = heapq.heappop(queue)
+        if action == "count":
+            core.count(cycle, *arguments)
+        elif action == "reset_assert":
             core.reset_assert(cycle)
         elif action == "reset_release":
             core.reset_release(cycle)
@@ -521,7 +558,11 @@ def run(bins, ops, timing):
             op = ops[arguments[0]]
             reads[arguments[0]] = core.read(cycle, op.address)
         else:
-            core.bin(cycle, arguments[0], arguments[1])
+            output = core.bin(cycle, arguments[0], arguments[1])
+            if output is not None and output.status in ACTIVITY_COUNTERS:
+                counted = cycle + LATENCY + COUNT_DELAY
+                heapq.heappush(queue, (counted, 4, 0, serial, "count", (output, core.resets)))
+                serial += 1
     return Result(core.outputs, reads, schedule.response, core, schedule)
 
 

@@ -15,6 +15,8 @@ package irc_cfg_pkg;
   localparam logic [9:0] ADDRESS_ORDER_COUNT = 10'd11;
   localparam logic [9:0] ADDRESS_REDIRECT_COUNT = 10'd12;
   localparam logic [9:0] ADDRESS_CANDIDATE_COUNT = 10'd13;
+  localparam logic [9:0] ADDRESS_NULLED_COUNT = 10'd14;
+  localparam logic [9:0] ADDRESS_ERASED_COUNT = 10'd15;
 
   // Place the window table at words 64 to 127
   localparam logic [3:0] WINDOW_PAGE = 4'd1;
@@ -30,7 +32,7 @@ package irc_cfg_pkg;
   function automatic logic address_mapped(input logic [9:0] address);
     return (address[9:6] == WINDOW_PAGE)
         || (address <= ADDRESS_SHIFTS)
-        || (address >= ADDRESS_STATUS && address <= ADDRESS_CANDIDATE_COUNT);
+        || (address >= ADDRESS_STATUS && address <= ADDRESS_ERASED_COUNT);
   endfunction
 
 endpackage

@@ -19,6 +19,8 @@ module irc_cfg_regs
   input  logic                     event_order,
   input  logic                     event_redirect,
   input  logic                     event_candidate,
+  input  logic                     event_nulled,
+  input  logic                     event_erased,
   output logic [WINDOWS-1:0]       window_enable,
   output logic [WINDOWS-1:0][3:0]  window_carrier,
   output logic [WINDOWS-1:0][10:0] window_first,
@@ -49,6 +51,8 @@ module irc_cfg_regs
   logic write_order_count;
   logic write_redirect_count;
   logic write_candidate_count;
+  logic write_nulled_count;
+  logic write_erased_count;
   logic write_window;
   logic [WINDOWS-1:0] window_strobe;
   logic clear_request;
@@ -66,6 +70,8 @@ module irc_cfg_regs
   logic [15:0] order_count;
   logic [15:0] redirect_count;
   logic [31:0] candidate_count;
+  logic [31:0] nulled_count;
+  logic [31:0] erased_count;
 
   logic [27:0] window_update;
   logic [11:0] new_last;
@@ -91,6 +97,8 @@ module irc_cfg_regs
   assign write_order_count = write && (command_address == ADDRESS_ORDER_COUNT);
   assign write_redirect_count = write && (command_address == ADDRESS_REDIRECT_COUNT);
   assign write_candidate_count = write && (command_address == ADDRESS_CANDIDATE_COUNT);
+  assign write_nulled_count = write && (command_address == ADDRESS_NULLED_COUNT);
+  assign write_erased_count = write && (command_address == ADDRESS_ERASED_COUNT);
   assign write_window = write && (command_address[9:6] == WINDOW_PAGE);
 
   always_comb begin
@@ -284,6 +292,23 @@ module irc_cfg_regs
     end
   end
 
+  // Count the bins that leave nulled or erased
+  irc_event_counter u_nulled_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(write_nulled_count),
+    .step(event_nulled),
+    .count(nulled_count)
+  );
+
+  irc_event_counter u_erased_counter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(write_erased_count),
+    .step(event_erased),
+    .count(erased_count)
+  );
+
   // Select the read word
   assign read_index = command_address[5:0];
 
@@ -305,6 +330,8 @@ module irc_cfg_regs
         ADDRESS_ORDER_COUNT: read_select = {16'd0, order_count};
         ADDRESS_REDIRECT_COUNT: read_select = {16'd0, redirect_count};
         ADDRESS_CANDIDATE_COUNT: read_select = candidate_count;
+        ADDRESS_NULLED_COUNT: read_select = nulled_count;
+        ADDRESS_ERASED_COUNT: read_select = erased_count;
         default: read_select = '0;
       endcase
     end

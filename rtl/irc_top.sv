@@ -74,6 +74,9 @@ module irc_top
   logic                                 event_order;
   logic                                 event_redirect;
   logic                                 event_candidate;
+  logic [1:0]                           egress_event;
+  logic [1:0]                           tap_b_event;
+  logic [1:0]                           tap_a_event;
   logic [11:0]                          cfg_flag_ratio;
   logic [11:0]                          cfg_erase_ratio;
   logic [15:0]                          cfg_sigma2;
@@ -219,6 +222,8 @@ module irc_top
     .event_order(event_order),
     .event_redirect(event_redirect),
     .event_candidate(event_candidate),
+    .event_nulled(tap_a_event[0]),
+    .event_erased(tap_a_event[1]),
     .window_enable(window_enable),
     .window_carrier(window_carrier),
     .window_first(window_first),
@@ -573,6 +578,23 @@ module irc_top
     .out_data(bin_out_data),
     .out_tag(bin_out_tag),
     .out_status(bin_out_status)
+  );
+
+  // Carry the nulled and erased events west to the counters, registered at taps B and A
+  assign egress_event = {bin_out_valid && (bin_out_status == 2'd2), bin_out_valid && (bin_out_status == 2'd1)};
+
+  irc_event_stage u_tap_b_event (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .in_event(egress_event),
+    .out_event(tap_b_event)
+  );
+
+  irc_event_stage u_tap_a_event (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .in_event(tap_b_event),
+    .out_event(tap_a_event)
   );
 
   assign scan_out = '0;

@@ -43,3 +43,20 @@ Coverage joined the landing checks at the freeze (``make test`` runs the
 sign-off's lock, design, bench, coverage and mutants checks on the top). The
 figures at the freeze: lines 100%, branches 98.2%, mutants 90% caught in the
 slice's sign-off run.
+
+Changes after the freeze
+------------------------
+
+Release 1.3 folds release 1.2's function into rtl/. Release 1.2 added the
+NULLED_COUNT and ERASED_COUNT counters (Jizera-IRC interface, section
+Registers) as a functional ECO, whose RTL, model and testbench changes were
+patches applied to a copy of the frozen sources. Release 1.3 lays both levels
+out again with spare cells, so the counters have to stand in the sources that
+the layout is built from. The patches are applied as they were, but for the
+testbench's folder of test cases, which is ``tests/cases`` again: the RTL gains
+``irc_event_counter`` and ``irc_event_stage`` and the changes to
+``irc_cfg_pkg``, ``irc_cfg_regs`` and ``irc_top``, the model and the
+testbench gain the counters and the ``activity_counters`` test, and the test
+cases are written again by the model. They are equal to those that the
+patched copy of release 1.2 wrote. The count delay that the interface states
+does not change.
