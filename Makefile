@@ -38,32 +38,16 @@ TOP_FINAL := build/irc_top/7_eco.def
 TOP_GDS := build/irc_top/7_eco.gds
 FLOW_COMMON := $(wildcard flow/common/*.tcl tools/hooks/*.tcl)
 SLICE_FLOW := $(FLOW_COMMON) $(wildcard flow/slice/*.tcl)
-TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/top/eco_% tools/hooks/top/eco_%,$(wildcard flow/top/*.tcl tools/hooks/top/*.tcl))
+TOP_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
 
-# Release 1.2: the activity counter ECO on the routed release 1.1 top
-# The patches in eco/ apply to a copy of the frozen sources, whose test cases the patched model
-# writes again. The copy is synthesized as the ECO's reference and never laid out. The ECO's
-# stages add the difference to the routed release 1.1 top and write a layout of their own,
-# which is the released top.
-ECO_DESIGN := eco/design.json
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py))
-ECO_COPY := build/eco/copy
-ECO_RTL := $(call design_field,$(ECO_DESIGN),files)
-ECO_SYNTH := build/eco/synth/synth.v
-ECO_DIR := build/irc_top_eco
-ECO_NETLIST := $(ECO_DIR)/eco_netlist.tcl
-ECO_PLACED := $(ECO_DIR)/8_1_counters.odb
-ECO_FINAL := $(ECO_DIR)/8_2_counters.def
-ECO_GDS := $(ECO_DIR)/8_2_counters.gds
-ECO_ADDED := $(ECO_DIR)/eco_added.txt
-ECO_FLOW := $(FLOW_COMMON) $(wildcard flow/top/*.tcl tools/hooks/top/*.tcl)
+# Modules kept whole in the top's netlist, whose gates a region of the floorplan names
+TOP_KEEP := irc_event_decode
 
 # The released top, whose views the hand-off gives and the checks read
-RELEASED_TOP_DIR := $(ECO_DIR)
-RELEASED_TOP_FINAL := $(ECO_FINAL)
-RELEASED_TOP_GDS := $(ECO_GDS)
-RELEASED_TOP_STAGE := $(basename $(notdir $(ECO_FINAL)))
+RELEASED_TOP_DIR := build/irc_top
+RELEASED_TOP_FINAL := $(TOP_FINAL)
+RELEASED_TOP_GDS := $(TOP_GDS)
+RELEASED_TOP_STAGE := $(basename $(notdir $(TOP_FINAL)))
 
 # Library set
 -include build/kit/kit.mk
@@ -72,8 +56,7 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
-        early early-slice early-top signoff-slice signoff-top signoff-eco signoff test clean FORCE \
-        eco-copy synth-eco layout-eco eco-image rerouted-image
+        early early-slice early-top signoff-slice signoff-top signoff test clean FORCE eco-copy spare-images
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
 
@@ -92,7 +75,7 @@ $(STAMPS)/kit.sum: FORCE
 $(STAMPS)/synth-slice.sum: build/kit/kit.mk FORCE
 	$(call refresh_stamp,$(SLICE_DESIGN) $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum,$(TOOL_VERSIONS) $(THREADS))
 $(STAMPS)/synth-top.sum: build/kit/kit.mk $(SLICE_VIEWS) FORCE
-	$(call refresh_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(SLICE_VIEW_SS),$(TOOL_VERSIONS) $(THREADS))
+	$(call refresh_stamp,$(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(SLICE_VIEW_SS),$(TOOL_VERSIONS) $(THREADS) $(TOP_KEEP))
 $(STAMPS)/place-slice.sum: build/irc_slice/synth.v FORCE
 	$(call refresh_stamp,build/irc_slice/synth.v $(SLICE_SDC_FILES) $(SLICE_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-slice.sum: $(SLICE_PLACED) FORCE
@@ -103,14 +86,6 @@ $(STAMPS)/place-top.sum: build/irc_top/synth.v $(SLICE_VIEWS) FORCE
 	$(call refresh_stamp,build/irc_top/synth.v $(SLICE_VIEWS) $(TOP_SDC_FILES) $(TOP_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-top.sum: $(TOP_PLACED) FORCE
 	$(call refresh_stamp,$(TOP_PLACED) $(TOP_SDC_FILES) $(TOP_FLOW),$(TOOL_VERSIONS))
-$(STAMPS)/eco-copy.sum: FORCE
-	$(call refresh_stamp,$(ECO_PATCHES) $(ECO_BASE) $(ECO_DESIGN),)
-$(STAMPS)/synth-eco.sum: build/kit/kit.mk $(SLICE_VIEWS) $(ECO_COPY)/.copied FORCE
-	$(call refresh_stamp,$(ECO_DESIGN) $(ECO_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(SLICE_VIEW_SS),$(TOOL_VERSIONS) $(THREADS))
-$(STAMPS)/eco-place.sum: $(TOP_FINAL) $(ECO_NETLIST) FORCE
-	$(call refresh_stamp,$(TOP_FINAL:.def=.odb) $(ECO_NETLIST) $(TOP_SDC_FILES) $(ECO_FLOW),$(TOOL_VERSIONS))
-$(STAMPS)/eco-route.sum: $(ECO_PLACED) FORCE
-	$(call refresh_stamp,$(ECO_PLACED) $(TOP_SDC_FILES) $(ECO_FLOW),$(TOOL_VERSIONS))
 $(STAMPS)/equiv-slice.sum: $(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v FORCE
 	$(call refresh_stamp,$(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v $(SLICE_DESIGN) $(SLICE_RTL) tools/drop_ports.py tools/equiv_job.py $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 
@@ -130,47 +105,22 @@ layout-slice: $(SLICE_FINAL) $(SLICE_GDS)
 views-slice: $(SLICE_VIEWS)
 layout-top: $(TOP_FINAL) $(TOP_GDS)
 
-# Patched copy of the sources
-# Each patch applies with patch -p1 in the copy, and the patched generator writes the cases.
-eco-copy: $(ECO_COPY)/.copied
-$(ECO_COPY)/.copied: $(STAMPS)/eco-copy.sum
-	@echo "eco: copy of the sources with $(words $(ECO_PATCHES)) patches"
-	@rm -rf $(ECO_COPY) && mkdir -p $(ECO_COPY)
-	@cp -r rtl tb model $(ECO_COPY)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -p1 --forward --no-backup-if-mismatch -s -d $(ECO_COPY) < $$patch || exit 1; \
-	done
-	@echo "eco: writing the test cases from the patched model"
-	@$(PYTHON) $(ECO_COPY)/model/gen_cases.py > build/eco/gen_cases.log 2>&1 || { tail -20 build/eco/gen_cases.log; exit 1; }
-	@touch $@
-$(filter $(ECO_COPY)/%,$(ECO_RTL)): $(ECO_COPY)/.copied ;
+# Patched copy of the sources for a functional change
+# The patches apply to a copy of the sources in build/eco/copy, whose test cases the patched
+# model writes again, beside a design file of the copy's paths. The copy is synthesized as the
+# change's reference, and scripts/eco_netlist.py gives the cells and pins that it adds or
+# re-drives against the released netlist.
+ECO_PATCHES ?=
+eco-copy:
+	$(PYTHON) scripts/eco_copy.py --design $(TOP_DESIGN) --out build/eco/copy $(ECO_PATCHES)
 
-# Cells and pins that the ECO adds or re-drives, from the two synthesized netlists
-$(ECO_NETLIST): build/irc_top/synth.v $(ECO_SYNTH) scripts/eco_netlist.py
-	@mkdir -p $(ECO_DIR)
-	$(PYTHON) scripts/eco_netlist.py --old build/irc_top/synth.v --new $(ECO_SYNTH) --out $@
-
-# Cells and nets that the ECO added, for its clock figures and picture
-$(ECO_ADDED): $(TOP_FINAL) $(ECO_FINAL) scripts/eco_cells.py
-	$(PYTHON) scripts/eco_cells.py --start $(TOP_FINAL) --final $(ECO_FINAL) --out $@
-
-# Picture of the top with the ECO's cells and nets marked, for its run record
+# Pictures of both routed levels with the spare clusters marked, for the release record
 # The drawing needs the klayout module, which PYTHON_EXE points at where it is not in python3.
-eco-image: $(ECO_ADDED) $(ECO_FINAL)
-	$${PYTHON_EXE:-$(PYTHON)} scripts/eco_image.py --def $(ECO_FINAL) --added $(ECO_ADDED) \
-	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-counters.png
-
-# Picture of the top with the nets that the ECO routed again although it kept their pins
-rerouted-image: $(TOP_FINAL) $(ECO_FINAL)
-	@mkdir -p $(ECO_DIR)
-	$(PYTHON) scripts/untouched_paths.py changed --start $(TOP_FINAL) --final $(ECO_FINAL) \
-	  --out $(ECO_DIR)/changed_nets.txt --rerouted $(ECO_DIR)/rerouted_nets.txt
-	$${PYTHON_EXE:-$(PYTHON)} scripts/eco_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/rerouted_nets.txt \
-	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-rerouted.png
-
-synth-eco: $(ECO_SYNTH)
-layout-eco: $(ECO_FINAL) $(ECO_GDS)
+spare-images: $(CHECK_DIR)/spares/irc_slice_cells.txt $(CHECK_DIR)/spares/irc_top_cells.txt
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(SLICE_FINAL) --added $(CHECK_DIR)/spares/irc_slice_cells.txt \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)) --out runs/img/spares-slice.png
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(TOP_FINAL) --added $(CHECK_DIR)/spares/irc_top_cells.txt \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/spares-top.png
 
 # Supply feed points of the top for the drop analysis, written into the sign-off configuration
 power-sources: $(TOP_FINAL)
@@ -197,24 +147,17 @@ signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
 	signoff run signoff/irc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_slice
 signoff-top: signoff-slice $(TOP_FINAL) $(TOP_GDS)
 	signoff run signoff/irc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top
-signoff-eco: $(ECO_FINAL) $(ECO_GDS) $(ECO_SYNTH)
-	signoff run signoff/irc_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top_eco
-signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(ECO_FINAL) $(ECO_GDS) $(ECO_SYNTH) \
-         $(TOP_HANDOFF_VIEWS)
+signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(TOP_HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory checks
 
 # Tests run on every landing
 # Each step runs even when an earlier one fails, but for the steps that need the placed slice,
 # and the last line counts them. The mutants take about 13 of the 20 minutes.
-TEST_STEPS := top-bench eco-bench counter-proof place-slice equiv-slice early-slice early-top floorplan-check
+TEST_STEPS := top-bench counter-proof place-slice equiv-slice early-slice early-top floorplan-check
 BENCH_CHECKS := lock,design,bench,coverage,mutants
-ECO_BENCH_CHECKS := lock,design,bench,mutants
 test-top-bench:
 	signoff run signoff/irc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/irc_top.bench
-test-eco-bench: $(ECO_COPY)/.copied
-	signoff run signoff/irc_top_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff/irc_top_eco.bench
 test-counter-proof: check-counter
 test-place-slice: place-slice
 test-equiv-slice: equiv-slice
@@ -237,6 +180,6 @@ test:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/irc_slice build/irc_top build/irc_top_eco build/eco build/signoff $(STAMPS)
+	rm -rf build/irc_slice build/irc_top build/eco build/signoff $(STAMPS)
 
 FORCE:

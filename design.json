@@ -29,6 +29,7 @@
     "rtl/irc_ingress.sv",
     "rtl/irc_spine_tap.sv",
     "rtl/irc_event_stage.sv",
+    "rtl/irc_event_decode.sv",
     "rtl/irc_sync2.sv",
     "rtl/irc_top.sv"
   ],

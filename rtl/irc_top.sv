@@ -581,7 +581,13 @@ module irc_top
   );
 
   // Carry the nulled and erased events west to the counters, registered at taps B and A
-  assign egress_event = {bin_out_valid && (bin_out_status == 2'd2), bin_out_valid && (bin_out_status == 2'd1)};
+  // The decode is kept as a module of its own, so that its gates stand by name beside the
+  // output registers rather than on the output ports' long wires.
+  irc_event_decode u_egress_event (
+    .valid(bin_out_valid),
+    .status(bin_out_status),
+    .out_event(egress_event)
+  );
 
   irc_event_stage u_tap_b_event (
     .clk(core_clk),

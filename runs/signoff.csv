@@ -28,18 +28,3 @@ irc_top,setup_slack_ns,0.050625
 irc_top,synth_cells,12165
 irc_top,timed_endpoints,20978
 irc_top,wire_length_um,578300
-irc_top_eco,bench_cycles_per_bin,4
-irc_top_eco,bench_latency_cycles,128
-irc_top_eco,cell_area_um2,3031.12
-irc_top_eco,core_area_um2,124931
-irc_top_eco,die_area_um2,125308
-irc_top_eco,excepted_endpoints,142
-irc_top_eco,exceptions,10
-irc_top_eco,hold_slack_ns,9.9e-05
-irc_top_eco,max_delays_ns,11.143
-irc_top_eco,period_ns,1.143
-irc_top_eco,power_mw,138.273
-irc_top_eco,setup_slack_ns,0.041588
-irc_top_eco,synth_cells,12521
-irc_top_eco,timed_endpoints,21250
-irc_top_eco,wire_length_um,591568

@@ -35,7 +35,9 @@ set SLICE_HALO 1.0
 # west strip to the east strip within one cycle. The input register, window table and compare
 # have no region: they gather where the west strip meets the spine, whereas a region of the
 # whole strip spreads them along its height and lengthens their paths. The gates between the
-# fabric reset pin and the three outputs that it forces join the fabric region.
+# fabric reset pin and the three outputs that it forces join the fabric region. The event
+# registers of the activity counters stand in their taps' regions, and the event decode beside
+# the output register, off the output ports' long wires.
 set FABRIC_END_HEIGHT 40.0
 set SPINE_CENTRE_WIDTH 40.0
 set FORCED_OUTPUTS {ahb_hreadyout ahb_hresp stat_irq}
@@ -43,9 +45,9 @@ set FORCED_OUTPUTS_REGION fabric
 set REGIONS {
   {fabric fabric_end {u_ahb_slave.* u_bridge_fabric.* u_fabric_reset_sync.* u_irq_sync.*}}
   {core_reset spine_centre {u_core_reset_sync.*}}
-  {tap_a spine_a {u_tap_a.* u_egress.a_*}}
-  {tap_b spine_b {u_tap_b.* u_egress.b_*}}
-  {output east_strip {u_egress.out_*}}
+  {tap_a spine_a {u_tap_a.* u_tap_a_event.* u_egress.a_*}}
+  {tap_b spine_b {u_tap_b.* u_tap_b_event.* u_egress.b_*}}
+  {output east_strip {u_egress.out_* u_egress_event.*}}
 }
 
 # Taps

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Layout picture of an ECO
+# Layout picture with marked cells and their nets
 
 import argparse
 import os
@@ -79,12 +79,12 @@ def read_def(path, added_cells, added_nets):
                         for start, end in zip(points, points[1:]):
                             wires.append((start, end))
     if die is None:
-        sys.exit(f"eco_image: no DIEAREA in {path}")
+        sys.exit(f"layout_image: no DIEAREA in {path}")
     return die, components, regions, wires
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Draw a DEF with the cells and nets that an ECO added marked.")
+    parser = argparse.ArgumentParser(description="Draw a DEF with listed cells and nets marked.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--added", required=True, help="list of 'cell NAME' and 'net NAME' lines")
     parser.add_argument("--lef", action="append", default=[])
@@ -100,7 +100,7 @@ def main():
             (added_cells if kind == "cell" else added_nets).add(name)
     sizes = macro_sizes(arguments.lef)
     die, components, regions, wires = read_def(arguments.def_file, added_cells, added_nets)
-    print(f"eco_image: {len(components)} components, {sum(c[5] for c in components)} added, "
+    print(f"layout_image: {len(components)} components, {sum(c[5] for c in components)} added, "
           f"{len(wires)} wire segments of added nets")
 
     # Build a layout of boxes
@@ -115,7 +115,7 @@ def main():
         if master.startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
         if master not in sizes:
-            sys.exit(f"eco_image: no size for {master}")
+            sys.exit(f"layout_image: no size for {master}")
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
@@ -130,7 +130,7 @@ def main():
     # Draw it
     # The view reads the layout from a file, which is removed once drawn
     view = klay.LayoutView()
-    folder = tempfile.mkdtemp(prefix="eco_image_")
+    folder = tempfile.mkdtemp(prefix="layout_image_")
     path = os.path.join(folder, "eco.gds")
     layout.write(path)
     view.load_layout(path)
@@ -148,7 +148,7 @@ def main():
     view.save_image(arguments.out, arguments.width, height)
     os.remove(path)
     os.rmdir(folder)
-    print(f"eco_image: wrote {arguments.out}")
+    print(f"layout_image: wrote {arguments.out}")
 
 
 if __name__ == "__main__":

@@ -1,122 +1,0 @@
-{
-  "top": "irc_top",
-  "files": [
-    "build/eco/copy/rtl/irc_pkg.sv",
-    "build/eco/copy/rtl/irc_slice_pkg.sv",
-    "build/eco/copy/rtl/irc_cfg_pkg.sv",
-    "build/eco/copy/rtl/irc_engine_pkg.sv",
-    "build/eco/copy/rtl/irc_clock_gate.sv",
-    "build/eco/copy/rtl/irc_cov_updater.sv",
-    "build/eco/copy/rtl/irc_delay_queue.sv",
-    "build/eco/copy/rtl/irc_engine.sv",
-    "build/eco/copy/rtl/irc_engine_f1.sv",
-    "build/eco/copy/rtl/irc_engine_f2.sv",
-    "build/eco/copy/rtl/irc_engine_s.sv",
-    "build/eco/copy/rtl/irc_engine_sums.sv",
-    "build/eco/copy/rtl/irc_mult18.sv",
-    "build/eco/copy/rtl/irc_power_tracker.sv",
-    "build/eco/copy/rtl/irc_recip_seed.sv",
-    "build/eco/copy/rtl/irc_slot_valid.sv",
-    "build/eco/copy/rtl/irc_sram_256x128.sv",
-    "build/eco/copy/rtl/irc_sram_256x32.sv",
-    "build/eco/copy/rtl/irc_slice.sv",
-    "build/eco/copy/rtl/irc_ahb_slave.sv",
-    "build/eco/copy/rtl/irc_cfg_bridge_core.sv",
-    "build/eco/copy/rtl/irc_cfg_bridge_fabric.sv",
-    "build/eco/copy/rtl/irc_event_counter.sv",
-    "build/eco/copy/rtl/irc_cfg_regs.sv",
-    "build/eco/copy/rtl/irc_egress.sv",
-    "build/eco/copy/rtl/irc_ingress.sv",
-    "build/eco/copy/rtl/irc_spine_tap.sv",
-    "build/eco/copy/rtl/irc_event_stage.sv",
-    "build/eco/copy/rtl/irc_sync2.sv",
-    "build/eco/copy/rtl/irc_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.143,
-      "target_ns": 1.143
-    },
-    {
-      "port": "hclk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "irc_top_tb",
-    "files": [
-      "build/eco/copy/tb/models/ICGx1_ASAP7_75t_R.v",
-      "build/eco/copy/tb/irc_top_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/copy/tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=short_symbol,activity_counters",
-      "+test=overrun_overlap",
-      "+test=window_rewrite",
-      "+test=config_writes",
-      "+test=ahb_errors",
-      "+test=reset_first_access",
-      "+test=short_fabric_reset",
-      "+test=window_sweep",
-      "+test=quiet_floor"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/copy/model/irc_model.py",
-  "macros": [
-    {
-      "name": "irc_slice"
-    },
-    {
-      "name": "fakeram_256x128",
-      "model": [
-        "build/eco/copy/tb/models/fakeram_256x128.v"
-      ]
-    },
-    {
-      "name": "fakeram7_256x32",
-      "model": [
-        "build/eco/copy/tb/models/fakeram7_256x32.v"
-      ]
-    }
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": null,
-    "sdc": [
-      "constraints/irc_top_func.sdc",
-      "constraints/irc_top_shift.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_cycles_per_bin",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
