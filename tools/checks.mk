@@ -24,26 +24,25 @@ CHECK_SLICE_SPEF ?= build/irc_slice/7_eco.spef
 CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
 CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
 CHECK_MODES := func shift
-# Release 1.1's longest chain held 3,498 flops, and the ECO may lengthen it by one
-CHECK_CHAIN_LIMIT := 3499
+# The spare flops lengthen every top chain by about 19 flops over release 1.2's 3,499
+CHECK_CHAIN_LIMIT := 3518
 CHECK_CORNERS := SS FF
 
 # Timing models against their layouts
 # The slice's model is the one that its layout wrote for the top, the top's the hand-off's.
 # {corner} in a path stands for SS or FF.
 CHECK_SLICE_DB ?= build/irc_slice/7_eco.odb
-CHECK_TOP_GROUP ?= $(ECO_ADDED)
-CHECK_EVENT_SPEF ?= build/signoff/irc_top_eco/parasitics/SS.spef
+CHECK_EVENT_SPEF ?= build/signoff/irc_top/parasitics/SS.spef
 CHECK_TOP_DB ?= $(RELEASED_TOP_DIR)/$(RELEASED_TOP_STAGE).odb
 CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
 CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
 CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
 
 .PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
-  check-models check-counter check-event-paths check-untouched level-paths
+  check-models check-counter check-event-paths check-untouched check-spares level-paths
 
-checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter check-untouched \
-  check-event-paths
+checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter \
+  check-event-paths check-spares
 
 # Scan shift through every chain of the netlists
 check-scan:
@@ -52,35 +51,52 @@ check-scan:
 	  --simulator '$(CHECK_SIMULATOR)' --max-length $(CHECK_CHAIN_LIMIT)
 
 # Proof of the activity counters' next state, the wrap included
-check-counter: $(ECO_COPY)/.copied
-	$(PYTHON) scripts/counter_proof.py --rtl $(ECO_COPY)/rtl/irc_event_counter.sv
-	$(PYTHON) scripts/counter_proof.py --rtl $(ECO_COPY)/rtl/irc_event_counter.sv --mutants --jobs 4
+check-counter:
+	$(PYTHON) scripts/counter_proof.py --rtl rtl/irc_event_counter.sv
+	$(PYTHON) scripts/counter_proof.py --rtl rtl/irc_event_counter.sv --mutants --jobs 4
 
-# Event paths of the activity counters on the ECO sign-off's slow parasitics
+# Event paths of the activity counters after placement, after routing with the router's
+# extraction, and on the sign-off's slow parasitics
+EVENT_SESSIONS := placement:build/irc_top/3_place.odb:placement \
+  routing:$(CHECK_TOP_DB):$(CHECK_TOP_SPEF) signoff:$(CHECK_TOP_DB):$(CHECK_EVENT_SPEF)
 check-event-paths:
-	@mkdir -p $(CHECK_DIR)
-	EVENT_DB=$(CHECK_TOP_DB) EVENT_SPEF=$(CHECK_EVENT_SPEF) EVENT_REPORT=$(CHECK_DIR)/event_paths.rpt \
-	  RESULTS_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_SDC) $(CHECK_TIMER) scripts/event_paths.tcl
+	@mkdir -p $(CHECK_DIR)/event_paths
+	@for session in $(EVENT_SESSIONS); do \
+	  IFS=: read stage db parasitics <<< "$$session"; \
+	  env EVENT_STAGE=$$stage EVENT_DB=$$db EVENT_PARASITICS=$$parasitics \
+	    EVENT_REPORT=$(CHECK_DIR)/event_paths/$$stage.rpt RESULTS_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_SDC) \
+	    $(CHECK_TIMER) scripts/event_paths.tcl > $(CHECK_DIR)/event_paths/$$stage.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/event_paths/$$stage.log; exit 1; }; \
+	  grep '^event_paths:' $(CHECK_DIR)/event_paths/$$stage.log; \
+	done
 
-# Endpoint slack of the paths that the ECO did not touch, against release 1.1's top
-# Each layout is timed on its own sign-off's parasitics, one session a corner. {corner} in a
-# path stands for SS or FF.
+# Endpoint slack of the paths that a functional ECO does not touch, against the layout it
+# started from
+# It runs for an ECO on the routed top, whose layout, database and sign-off parasitics the
+# CHECK_ECO_* variables name, and is not one of the release checks. Each layout is timed on
+# its own sign-off's parasitics, one session a corner. {corner} in a path stands for SS or FF.
+CHECK_START_DEF ?= $(TOP_FINAL)
 CHECK_START_DB ?= $(TOP_FINAL:.def=.odb)
 CHECK_START_SPEF ?= build/signoff/irc_top/parasitics/{corner}.spef
-CHECK_ECO_SPEF ?= build/signoff/irc_top_eco/parasitics/{corner}.spef
+CHECK_ECO_DIR ?=
+CHECK_ECO_DEF ?=
+CHECK_ECO_DB ?=
+CHECK_ECO_SPEF ?=
 UNTOUCHED_DIR := $(CHECK_DIR)/untouched
 check-untouched:
+	@test -n "$(CHECK_ECO_DEF)" -a -n "$(CHECK_ECO_DB)" -a -n "$(CHECK_ECO_SPEF)" -a -n "$(CHECK_ECO_DIR)" \
+	  || { echo "untouched paths: CHECK_ECO_DIR, CHECK_ECO_DEF, CHECK_ECO_DB and CHECK_ECO_SPEF name no ECO layout"; exit 1; }
 	@rm -rf $(UNTOUCHED_DIR) && mkdir -p $(UNTOUCHED_DIR)
-	$(PYTHON) scripts/untouched_paths.py changed --start $(TOP_FINAL) --final $(RELEASED_TOP_FINAL) \
+	$(PYTHON) scripts/untouched_paths.py changed --start $(CHECK_START_DEF) --final $(CHECK_ECO_DEF) \
 	  --out $(UNTOUCHED_DIR)/changed.txt
 	@for corner in $(CHECK_CORNERS); do \
-	  echo "untouched paths: endpoints of release 1.1 and the ECO at $$corner"; \
+	  echo "untouched paths: endpoints of the start and the ECO at $$corner"; \
 	  env RESULTS_DIR=build/irc_top SDC_FILE=$(TOP_SDC) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
 	    ENDPOINT_DB=$(CHECK_START_DB) ENDPOINT_SPEF=$(subst {corner},$$corner,$(CHECK_START_SPEF)) \
 	    ENDPOINT_OUT=$(UNTOUCHED_DIR)/start $(CHECK_TIMER) scripts/endpoint_slack.tcl \
 	    > $(UNTOUCHED_DIR)/start_$$corner.log 2>&1 || { tail -20 $(UNTOUCHED_DIR)/start_$$corner.log; exit 1; }; \
-	  env RESULTS_DIR=$(RELEASED_TOP_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
-	    ENDPOINT_DB=$(CHECK_TOP_DB) ENDPOINT_SPEF=$(subst {corner},$$corner,$(CHECK_ECO_SPEF)) \
+	  env RESULTS_DIR=$(CHECK_ECO_DIR) SDC_FILE=$(TOP_SDC) NUM_CORES=$(CHECK_THREADS) CORNERS=$$corner \
+	    ENDPOINT_DB=$(CHECK_ECO_DB) ENDPOINT_SPEF=$(subst {corner},$$corner,$(CHECK_ECO_SPEF)) \
 	    ENDPOINT_CHANGED=$(UNTOUCHED_DIR)/changed.txt ENDPOINT_OUT=$(UNTOUCHED_DIR)/eco $(CHECK_TIMER) \
 	    scripts/endpoint_slack.tcl > $(UNTOUCHED_DIR)/eco_$$corner.log 2>&1 \
 	    || { tail -20 $(UNTOUCHED_DIR)/eco_$$corner.log; exit 1; }; \
@@ -88,9 +104,9 @@ check-untouched:
 	$(PYTHON) scripts/untouched_paths.py compare --release $(UNTOUCHED_DIR)/start --eco $(UNTOUCHED_DIR)/eco \
 	  --touched $(UNTOUCHED_DIR)/eco/touched.txt --out $(UNTOUCHED_DIR)/summary.txt
 
-# Four-state simulation of the patched RTL through both resets
-check-xcheck: $(ECO_COPY)/.copied
-	$(PYTHON) scripts/xcheck.py --design $(ECO_DESIGN) --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck --simulator '$(CHECK_SIMULATOR)'
+# Four-state simulation of the RTL through both resets
+check-xcheck:
+	$(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck --simulator '$(CHECK_SIMULATOR)'
 
 # Flat timing of the top with its slices, one session for each mode and corner
 # Every session runs even when an earlier one misses, and the summary lists them all.
@@ -117,14 +133,15 @@ check-flat-timing:
 	test $$failed -eq 0
 
 # Clock figures of both levels at SS and FF, and the outline of the top
-# The flops that the ECO added are given apart at the top.
-check-clocks: $(CHECK_TOP_GROUP)
+# The spare flops are given apart at each level.
+check-clocks: $(CHECK_DIR)/spares/irc_slice_cells.txt $(CHECK_DIR)/spares/irc_top_cells.txt
 	@mkdir -p $(CHECK_DIR)/clocks
 	@failed=0; \
 	for corner in $(CHECK_CORNERS); do \
 	  for level in irc_slice irc_top; do \
-	    if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); group=$(CHECK_TOP_GROUP); \
-	    else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); group=; fi; \
+	    if [ $$level = irc_top ]; then def=$(CHECK_TOP_DEF); spef=$(CHECK_TOP_SPEF); \
+	    else def=$(CHECK_SLICE_DEF); spef=$(CHECK_SLICE_SPEF); fi; \
+	    group=$(CHECK_DIR)/spares/$${level}_cells.txt; \
 	    log=$(CHECK_DIR)/clocks/$${level}_$$corner.log; \
 	    CLOCK_LEVEL=$$level CLOCK_CORNER=$$corner CLOCK_DEF=$$def CLOCK_SPEF=$$spef CLOCK_GROUP=$$group \
 	      $(CHECK_TIMER) scripts/clock_report.tcl > $$log 2>&1 || failed=$$((failed + 1)); \
@@ -177,6 +194,28 @@ level-paths:
 	  --work $(CHECK_DIR)/level_paths --out $(CHECK_DIR)/level_paths/level_paths.tsv \
 	  --source "the routed layouts at commit $$(git rev-parse --short=12 HEAD)"
 
+# Spare cells of both routed levels, against the plan and the lists of every stage
+# Both levels run even when the slice fails. The maps go with the hand-off, and the cell lists
+# give the spare flops apart in the clock report.
+CHECK_SLICE_RESULTS ?= build/irc_slice
+CHECK_TOP_RESULTS ?= $(RELEASED_TOP_DIR)
+CHECK_SPARE_LEF := build/kit/lef build/irc_slice/irc_slice.lef
+check-spares:
+	@mkdir -p $(CHECK_DIR)/spares
+	@failed=0; \
+	$(PYTHON) scripts/spare_check.py --level slice --def $(CHECK_SLICE_DEF) --lef $(CHECK_SPARE_LEF) \
+	  --results $(CHECK_SLICE_RESULTS) --map $(CHECK_DIR)/spares/irc_slice.csv \
+	  --report $(CHECK_DIR)/spares/irc_slice.txt || failed=$$((failed + 1)); \
+	$(PYTHON) scripts/spare_check.py --level top --def $(CHECK_TOP_DEF) --lef $(CHECK_SPARE_LEF) \
+	  --results $(CHECK_TOP_RESULTS) --slice-def $(CHECK_SLICE_DEF) --map $(CHECK_DIR)/spares/irc_top.csv \
+	  --report $(CHECK_DIR)/spares/irc_top.txt || failed=$$((failed + 1)); \
+	echo "spare_check: $$failed of 2 levels failed"; \
+	test $$failed -eq 0
+
+$(CHECK_DIR)/spares/%_cells.txt: build/%/7_eco.def
+	@mkdir -p $(dir $@)
+	awk '$$1 == "-" && $$2 ~ /^spare_c[0-9]+_/ {print "cell", $$2}' $< > $@.part && mv $@.part $@
+
 # Threshold-voltage mix of both levels: no SLVT cell, and RVT at least 30% of the placed cells
 check-vt:
 	$(PYTHON) scripts/vt_mix.py --min-rvt 30 $(CHECK_SLICE_DEF) $(CHECK_TOP_DEF)
@@ -205,7 +244,7 @@ FAULT_MODEL_CHECK = $(call model_timing,layout,irc_slice,SS,$(FAULT_DIR)/models/
   && $(call model_timing,model,irc_slice,SS,$(FAULT_DIR)/models/model.tsv,MODEL_LIB=$(FAULT_MODEL) MODEL_PORTS=$(FAULT_DIR)/models/layout.ports) \
   && $(PYTHON) scripts/model_check.py --layout $(FAULT_DIR)/models/layout.tsv --model $(FAULT_DIR)/models/model.tsv --name irc_slice_SS
 
-check-faults: $(ECO_COPY)/.copied
+check-faults:
 	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl_copy
 	awk -f tests/faults/scan_chain_cut.awk $(CHECK_TOP_NETLIST) > $(FAULT_DIR)/top_chain_cut.v
 	$(call expect_failure,scan_chain_cut,feeds nothing,$(PYTHON) scripts/scan_shift.py \
@@ -222,13 +261,7 @@ check-faults: $(ECO_COPY)/.copied
 	$(call expect_failure,counter_saturating,FAIL,$(PYTHON) scripts/counter_proof.py \
 	  --rtl tests/faults/event_counter_saturating.sv)
 	$(call expect_failure,counter_mutants_output_proof,mutants not caught,$(PYTHON) scripts/counter_proof.py \
-	  --rtl $(ECO_COPY)/rtl/irc_event_counter.sv --mutants --jobs 4 --proofs output)
-	mkdir -p $(FAULT_DIR)/slack_cut
-	for report in $(UNTOUCHED_DIR)/eco/*_SS_max.txt $(UNTOUCHED_DIR)/eco/*_FF_min.txt; do \
-	  awk -f tests/faults/slack_cut.awk $$report > $(FAULT_DIR)/slack_cut/$$(basename $$report) || exit 1; done
-	$(call expect_failure,slack_cut,MISSED,$(PYTHON) scripts/untouched_paths.py compare \
-	  --release $(UNTOUCHED_DIR)/start --eco $(FAULT_DIR)/slack_cut --touched $(UNTOUCHED_DIR)/eco/touched.txt \
-	  --out $(FAULT_DIR)/slack_cut/summary.txt)
+	  --rtl rtl/irc_event_counter.sv --mutants --jobs 4 --proofs output)
 	cp -r rtl $(FAULT_DIR)/rtl_copy/
 	patch -s -p1 -d $(FAULT_DIR)/rtl_copy < tests/faults/xcheck_slave_reset.patch
 	$(call expect_failure,xcheck_slave_reset,unknown control outputs,$(PYTHON) scripts/xcheck.py \
@@ -251,4 +284,10 @@ check-faults: $(ECO_COPY)/.copied
 	@mkdir -p $(FAULT_DIR)/models
 	awk -f tests/faults/model_arc_shortened.awk $(subst {corner},SS,$(CHECK_SLICE_MODEL)) > $(FAULT_MODEL)
 	$(call expect_failure,model_arc_shortened,ps optimistic,$(FAULT_MODEL_CHECK))
+	awk -f tests/faults/spare_removed.awk $(CHECK_SLICE_DEF) > $(FAULT_DIR)/slice_spare_removed.def
+	$(call expect_failure,spare_removed,is missing from the DEF,$(PYTHON) scripts/spare_check.py --level slice \
+	  --def $(FAULT_DIR)/slice_spare_removed.def --lef $(CHECK_SPARE_LEF) --results $(CHECK_SLICE_RESULTS))
+	awk -f tests/faults/region_without_spares.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_region_without_spares.def
+	$(call expect_failure,region_without_spares,holds no spare cluster,$(PYTHON) scripts/spare_check.py --level top \
+	  --def $(FAULT_DIR)/top_region_without_spares.def --lef $(CHECK_SPARE_LEF) --results $(CHECK_TOP_RESULTS))
 	@echo "faults: every bad input failed its check"

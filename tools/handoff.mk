@@ -18,7 +18,7 @@ handoff_files = $(HANDOFF_DIR)/$(1).gds $(HANDOFF_DIR)/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).lib) \
   $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)_$(corner).spef) \
-  $(call handoff_constraints_files,$(1)) $(HANDOFF_DIR)/$(1).odb
+  $(call handoff_constraints_files,$(1)) $(HANDOFF_DIR)/$(1).odb $(HANDOFF_DIR)/$(1)_spares.csv
 HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
 
 .PHONY: handoff
@@ -54,16 +54,17 @@ HANDOFF_NOTE_LEF = abstract with every layer in use blocked over the outline, bu
 HANDOFF_NOTE_SDC = committed constraints written out as read on the routed layout with its extraction at this corner, with the port budgets against the register nearest the mean clock arrival there
 HANDOFF_NOTE_NETLIST = netlist without fill, decap, tap and end cap cells and without supply connections
 HANDOFF_NOTE_PHYSICAL = netlist with every cell and the supply connections
+HANDOFF_NOTE_SPARES = spare cells, each with its kind, master, threshold, place, region and, for a flop, its clock net and scan chain position, from the spare check of the routed layout
 
 # Layouts and routed databases
 $(HANDOFF_DIR)/irc_slice.gds: $(SLICE_GDS)
 	$(call handoff_copy,$<,layout-slice,flow/common/merge_gds.py,$(HANDOFF_NOTE_GDS))
 $(HANDOFF_DIR)/irc_top.gds: $(RELEASED_TOP_GDS)
-	$(call handoff_copy,$<,layout-eco,flow/common/merge_gds.py,$(HANDOFF_NOTE_TOP_GDS))
+	$(call handoff_copy,$<,layout-top,flow/common/merge_gds.py,$(HANDOFF_NOTE_TOP_GDS))
 $(HANDOFF_DIR)/irc_slice.odb: $(SLICE_FINAL)
 	$(call handoff_copy,$(<:.def=.odb),layout-slice,flow/slice/eco.tcl,$(HANDOFF_NOTE_DATABASE))
 $(HANDOFF_DIR)/irc_top.odb: $(RELEASED_TOP_FINAL)
-	$(call handoff_copy,$(<:.def=.odb),layout-eco,flow/top/eco_counters_route.tcl,$(HANDOFF_NOTE_DATABASE))
+	$(call handoff_copy,$(<:.def=.odb),layout-top,flow/top/eco.tcl,$(HANDOFF_NOTE_DATABASE))
 
 # Parasitics
 # The kit has one set of extraction rules, so each corner's file is a copy of the routed layout's
@@ -71,7 +72,7 @@ $(HANDOFF_DIR)/irc_top.odb: $(RELEASED_TOP_FINAL)
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_slice_$(corner).spef): $(SLICE_FINAL)
 	$(call handoff_copy,$(<:.def=.spef),layout-slice,flow/slice/eco.tcl,$(HANDOFF_NOTE_SPEF))
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/irc_top_$(corner).spef): $(RELEASED_TOP_FINAL)
-	$(call handoff_copy,$(<:.def=.spef),layout-eco,flow/top/eco_counters_route.tcl,$(HANDOFF_NOTE_TOP_SPEF))
+	$(call handoff_copy,$(<:.def=.spef),layout-top,flow/top/eco.tcl,$(HANDOFF_NOTE_TOP_SPEF))
 
 # Slice views, as the slice layout wrote them for the top
 $(HANDOFF_DIR)/irc_slice.lef: $(SLICE_VIEWS)
@@ -131,6 +132,24 @@ $(HANDOFF_DIR)/irc_slice.v $(HANDOFF_DIR)/irc_slice_physical.v &: $(SLICE_FINAL)
 
 $(HANDOFF_DIR)/irc_top.v $(HANDOFF_DIR)/irc_top_physical.v &: $(RELEASED_TOP_FINAL) $(SLICE_VIEWS) flow/handoff/netlists.tcl tools/hooks/handoff/netlists.tcl
 	$(call handoff_netlists,irc_top,$(TOP_STAGE),RESULTS_DIR=$(RELEASED_TOP_DIR) VIEWS_SOURCE=$(TOP_STAGE) HANDOFF_BLOCKS=build/irc_slice/irc_slice)
+
+# Spare maps, written by the spare check of each routed level
+$(HANDOFF_DIR)/irc_slice_spares.csv: $(SLICE_FINAL) scripts/spare_check.py flow/common/spare_plan.txt
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: irc_slice spare map"
+	@$(PYTHON) scripts/spare_check.py --level slice --def $(SLICE_FINAL) --lef $(CHECK_SPARE_LEF) \
+	  --results build/irc_slice --map $@.part --report $(HANDOFF_WORK)/irc_slice_spares.txt \
+	  > $(HANDOFF_WORK)/irc_slice_spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/irc_slice_spares.log; exit 1; }
+	@mv $@.part $@
+	@$(call handoff_record,$@,handoff,scripts/spare_check.py,$(SLICE_FINAL),$(HANDOFF_NOTE_SPARES))
+$(HANDOFF_DIR)/irc_top_spares.csv: $(RELEASED_TOP_FINAL) $(SLICE_FINAL) scripts/spare_check.py flow/common/spare_plan.txt
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: irc_top spare map"
+	@$(PYTHON) scripts/spare_check.py --level top --def $(RELEASED_TOP_FINAL) --lef $(CHECK_SPARE_LEF) \
+	  --results $(RELEASED_TOP_DIR) --slice-def $(SLICE_FINAL) --map $@.part --report $(HANDOFF_WORK)/irc_top_spares.txt \
+	  > $(HANDOFF_WORK)/irc_top_spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/irc_top_spares.log; exit 1; }
+	@mv $@.part $@
+	@$(call handoff_record,$@,handoff,scripts/spare_check.py,$(RELEASED_TOP_FINAL),$(HANDOFF_NOTE_SPARES))
 
 # Manifest
 # It is written again on every call, since the commit and the state of the tree may change while

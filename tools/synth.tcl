@@ -1,11 +1,11 @@
 # Synthesis of one level
 
 # Read the options
-array set option {-blackbox {} -lib {} -include {} -kit build/kit/kit.tcl -threads 8}
+array set option {-blackbox {} -keep {} -lib {} -include {} -kit build/kit/kit.tcl -threads 8}
 foreach {name value} $argv {
   switch -- $name {
     -top - -files - -sdc - -out - -kit - -threads { set option($name) $value }
-    -blackbox - -lib - -include { lappend option($name) $value }
+    -blackbox - -keep - -lib - -include { lappend option($name) $value }
     default { error "synth.tcl: unknown option $name" }
   }
 }
@@ -60,6 +60,12 @@ foreach folder $option(-include) {
 }
 read_rtl {*}$rtl_options {*}$sources
 
+# Keep the modules whose gates the layout places by name
+# Their made-up cell names begin with the instance's path in the flat netlist.
+if {[llength $option(-keep)] > 0} {
+  set_keep_hierarchy {*}$option(-keep)
+}
+
 # Read the constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(-sdc)
 
@@ -67,7 +73,7 @@ read_sdc -read_dir /opt/signoff $option(-sdc)
 synthesize -stages $out/stages
 
 # Write the netlist and the reports
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
 write_register_record $out/synth_registers.tsv
 report_results > $out/synth_results.txt
 report_cell_usage > $out/synth_cells.txt
