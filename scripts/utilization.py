@@ -152,12 +152,18 @@ def core_box(design):
 
 
 def utilization(design, macros):
-    """Standard-cell area, taps included, over the core less the macros and their halos."""
+    """Standard-cell area, taps included, over the core less the macros and their halos.
+
+    Spare cells (instances named spare_*) are counted apart, so the utilization is that of
+    the functional cells alone.
+    """
     core_x1, core_y1, core_x2, core_y2 = core_box(design)
     cell_area = 0.0
+    spare_area = 0.0
+    spare_count = 0
     blocked_area = 0.0
     missing = set()
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = macros.get(component["master"])
         if master is None:
             missing.add(component["master"])
@@ -171,13 +177,18 @@ def utilization(design, macros):
             y2 = min(component["y"] + height + top, core_y2)
             if x2 > x1 and y2 > y1:
                 blocked_area += (x2 - x1) * (y2 - y1)
+        elif name.startswith("spare_"):
+            spare_area += master["size"][0] * master["size"][1]
+            spare_count += 1
         elif not FILL_OR_DECAP.match(component["master"]):
             cell_area += master["size"][0] * master["size"][1]
     if missing:
         raise ValueError("no LEF for " + ", ".join(sorted(missing)))
     free_area = (core_x2 - core_x1) * (core_y2 - core_y1) - blocked_area
     return {"cell_area_um2": cell_area, "free_area_um2": free_area,
-            "utilization_pct": 100.0 * cell_area / free_area}
+            "utilization_pct": 100.0 * cell_area / free_area,
+            "spare_count": spare_count, "spare_area_um2": spare_area,
+            "spare_pct": 100.0 * spare_area / free_area}
 
 
 def lef_files(arguments):
@@ -207,8 +218,12 @@ def main():
     except (OSError, ValueError, AttributeError) as error:
         print("utilization: FAIL, %s" % error)
         return 1
-    print("utilization: cell area %.1f um2, free core area %.1f um2, utilization %.2f%%"
-          % (figures["cell_area_um2"], figures["free_area_um2"], figures["utilization_pct"]))
+    spares = ""
+    if figures["spare_count"]:
+        spares = ", spares apart: %d cells, %.1f um2, %.2f%%" % (
+            figures["spare_count"], figures["spare_area_um2"], figures["spare_pct"])
+    print("utilization: cell area %.1f um2, free core area %.1f um2, utilization %.2f%%%s"
+          % (figures["cell_area_um2"], figures["free_area_um2"], figures["utilization_pct"], spares))
     if arguments.min is not None and figures["utilization_pct"] < arguments.min:
         print("utilization: FAIL, below %.2f%%" % arguments.min)
         return 1

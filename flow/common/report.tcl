@@ -18,7 +18,9 @@ proc placed_cell_count {block} {
 
 # Work out utilization as standard-cell area, taps included, over the core less the macros and
 # their halos
-proc partition_utilization {block} {
+# The spares count apart from the functional cells: cells named spare_* are left out, or only
+# they are counted when spares is 1.
+proc partition_utilization {block {spares 0}} {
   set core [$block getCoreArea]
   set cell_area 0.0
   set blocked_area 0.0
@@ -39,7 +41,8 @@ proc partition_utilization {block} {
       if {$dx > 0 && $dy > 0} {
         set blocked_area [expr {$blocked_area + double($dx) * $dy}]
       }
-    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]
+              && [string match spare_c* [$inst getName]] == $spares} {
       set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
@@ -54,6 +57,15 @@ proc report_stage {block stage} {
   puts [format "%s: die %.3f x %.3f um, core %.3f x %.3f um" $stage \
             [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \
             [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
-  puts [format "%s: %d placed cells, utilization %.2f%%" $stage [placed_cell_count $block] \
+  set spare_count 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]]} {
+      incr spare_count
+    }
+  }
+  puts [format "%s: %d placed cells, utilization %.2f%%" $stage [expr {[placed_cell_count $block] - $spare_count}] \
             [partition_utilization $block]]
+  if {$spare_count > 0} {
+    puts [format "%s: %d spare cells apart, utilization %.2f%%" $stage $spare_count [partition_utilization $block 1]]
+  }
 }

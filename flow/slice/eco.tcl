@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/slice/settings.tcl
@@ -52,6 +53,7 @@ check_threshold_voltages $block
 puts "eco: [expr {[placed_cell_count $block] - $cells_before}] placed cells added"
 
 # Save the database, layout and netlist ahead of extraction
+spare_record $block eco
 write_db $RESULTS_DIR/7_eco.odb
 write_def $RESULTS_DIR/7_eco.def
 write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/7_eco.v

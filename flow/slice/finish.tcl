@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/slice/settings.tcl
 source $flow_dir/slice/finish_settings.tcl
@@ -20,6 +21,7 @@ check_placement -verbose
 check_threshold_voltages $block
 
 # Save the final database, layout and netlist ahead of extraction
+spare_record $block finish
 write_db $RESULTS_DIR/6_final.odb
 write_def $RESULTS_DIR/6_final.def
 write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/6_final.v

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/slice/settings.tcl
 
 read_db $RESULTS_DIR/2_scan.odb
@@ -31,6 +32,7 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $RESULTS_DIR/3_place_limits.rpt
 report_checks -path_delay max -group_path_count 5 > $RESULTS_DIR/3_place_timing.rpt
 
+spare_record $block place
 write_db $RESULTS_DIR/3_place.odb
 write_def $RESULTS_DIR/3_place.def
 write_verilog $RESULTS_DIR/3_place.v

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/slice/settings.tcl
 
 read_db $RESULTS_DIR/1_floorplan.odb
@@ -19,6 +20,42 @@ global_connect
 # Place once to order the chains
 global_placement -density $SCAN_PLACE_DENSITY
 report_stage $block "scan placement"
+
+# Place the spare clusters on a grid over the standard-cell area
+# A grid point inside a memory or its halo takes no cluster. Clusters among the engine's
+# registers take LVT, because their threshold cannot change later without a base mask.
+set SPARE_LEVEL slice
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - round($MACRO_HALO_X * $dbu)}] [expr {[$box yMin] - round($MACRO_HALO_Y * $dbu)}] \
+                           [expr {[$box xMax] + round($MACRO_HALO_X * $dbu)}] [expr {[$box yMax] + round($MACRO_HALO_Y * $dbu)}]]
+  }
+}
+set clock_net [net_of_port $block $SPARE_CLOCK_PORT]
+set pitch [expr {round($SPARE_PITCH * $dbu)}]
+set reach [expr {$pitch / 2}]
+set points {}
+for {set y [expr {[$core yMin] + round([lindex $SPARE_ORIGIN 1] * $dbu)}]} {$y < [$core yMax]} {incr y $pitch} {
+  for {set x [expr {[$core xMin] + round([lindex $SPARE_ORIGIN 0] * $dbu)}]} {$x < [$core xMax]} {incr x $pitch} {
+    set blocked 0
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      continue
+    }
+    set share [spare_pattern_share $block [list $x $y] $reach $SPARE_LVT_PATTERN]
+    lappend points [list $x $y [expr {$share >= $SPARE_LVT_SHARE ? "L" : "R"}] $clock_net $share]
+  }
+}
+spare_create_clusters $block $points $scan_enable_net $RESULTS_DIR/spare_clusters.txt
 
 # Stitch the chains by location
 set flops {}
@@ -39,6 +76,7 @@ global_connect
 
 # Save the scan netlist and layout
 report_stage $block scan
+spare_record $block scan
 write_db $RESULTS_DIR/2_scan.odb
 write_def $RESULTS_DIR/2_scan.def
 write_verilog $RESULTS_DIR/2_scan.v

@@ -78,3 +78,12 @@ set SCAN_ENABLE_FANOUT 32
 set SCAN_PLACE_DENSITY 0.60
 set PLACE_DENSITY 0.62
 set MAX_PLACED_UTILIZATION 62.0
+
+# Spare cells
+# Clusters of the spare plan stand on a grid over the standard-cell area, so that every cell
+# has one within 30 um. Those among the engine's registers take LVT.
+set SPARE_PITCH 25.0
+set SPARE_ORIGIN {3.0 12.5}
+set SPARE_CLOCK_PORT core_clk
+set SPARE_LVT_PATTERN {u_engine.*}
+set SPARE_LVT_SHARE 0.5

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/top/settings.tcl
@@ -148,5 +149,6 @@ report_check_types -scenes [sta::scenes] -max_slew -max_capacitance -max_fanout 
 report_checks -scene SS -path_delay max -group_path_count 5 > $RESULTS_DIR/4_cts_setup.rpt
 report_checks -scene FF -path_delay min -group_path_count 5 > $RESULTS_DIR/4_cts_hold.rpt
 
+spare_record $block cts
 write_db $RESULTS_DIR/4_cts.odb
 write_def $RESULTS_DIR/4_cts.def

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/finish_settings.tcl
@@ -286,6 +287,7 @@ for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
 }
 
 # Save the database, layout and netlist ahead of extraction
+spare_record $block eco
 write_db $RESULTS_DIR/7_eco.odb
 write_def $RESULTS_DIR/7_eco.def
 write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/7_eco.v

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/top/settings.tcl
@@ -62,5 +63,6 @@ report_check_types -scenes [sta::scenes] -max_slew -max_capacitance -max_fanout 
 report_checks -scene SS -path_delay max -group_path_count 5 > $RESULTS_DIR/5_1_global_route_setup.rpt
 report_checks -scene FF -path_delay min -group_path_count 5 > $RESULTS_DIR/5_1_global_route_hold.rpt
 
+spare_record $block global_route
 write_db $RESULTS_DIR/5_1_global_route.odb
 write_def $RESULTS_DIR/5_1_global_route.def

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/repair.tcl
 source $flow_dir/top/settings.tcl
@@ -49,6 +50,9 @@ foreach inst [$block getInsts] {
   foreach edge_box $edge_boxes {
     lassign $edge_box x1 y1 x2 y2
     if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      if {[string match spare_c* [$inst getName]]} {
+        error "placement: spare [$inst getName] stands in a blocked edge row"
+      }
       odb::dbInst_destroy $inst
       incr cut_taps
       break
@@ -210,6 +214,7 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $RESULTS_DIR/3_place_limits.rpt
 report_checks -path_delay max -group_path_count 5 > $RESULTS_DIR/3_place_timing.rpt
 
+spare_record $block place
 write_db $RESULTS_DIR/3_place.odb
 write_def $RESULTS_DIR/3_place.def
 write_verilog $RESULTS_DIR/3_place.v

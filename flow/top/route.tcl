@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/scenes.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/timing.tcl
 source $flow_dir/top/settings.tcl
 source $flow_dir/top/finish_settings.tcl
@@ -25,6 +26,7 @@ detailed_route -output_drc $RESULTS_DIR/5_2_route_drc.rpt -bottom_routing_layer 
 check_antennas -report_file $RESULTS_DIR/5_2_route_antennas.rpt
 
 # Save the routes ahead of extraction, which drops the router's patches
+spare_record $block route
 write_db $RESULTS_DIR/5_2_route.odb
 write_def $RESULTS_DIR/5_2_route.def
 

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/common/kit.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/report.tcl
+source $flow_dir/common/spares.tcl
 source $flow_dir/top/settings.tcl
 
 read_lef $SLICE_LEF
@@ -21,6 +22,73 @@ global_connect
 # Place once to order the chains
 global_placement -density $SCAN_PLACE_DENSITY
 report_stage $block "scan placement"
+
+# Place the spare clusters along the strips and the spine
+# Points run up the middle of the west and east strips and along the spine's centre line at
+# SPARE_PITCH, one stands in the clock root's opening in the north margin, and each region
+# without a point gets one at its centre, in place of the points within half a pitch of it.
+# Flops in the fabric region take hclk, the others core_clk.
+set SPARE_LEVEL top
+set core [$block getCoreArea]
+set south_boxes {}
+set north_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $SLICE_MASTER} {
+    regexp {([0-9]+)$} [$inst getName] -> index
+    if {$index < $SLICE_COLUMNS} {
+      lappend south_boxes [$inst getBBox]
+    } else {
+      lappend north_boxes [$inst getBBox]
+    }
+  }
+}
+set west_end [tcl::mathfunc::min {*}[lmap box [concat $south_boxes $north_boxes] {$box xMin}]]
+set east_start [tcl::mathfunc::max {*}[lmap box [concat $south_boxes $north_boxes] {$box xMax}]]
+set spine_south [tcl::mathfunc::max {*}[lmap box $south_boxes {$box yMax}]]
+set spine_north [tcl::mathfunc::min {*}[lmap box $north_boxes {$box yMin}]]
+set north_start [tcl::mathfunc::max {*}[lmap box $north_boxes {$box yMax}]]
+set pitch [expr {round($SPARE_PITCH * $dbu)}]
+set west_x [expr {([$core xMin] + $west_end) / 2}]
+set east_x [expr {($east_start + [$core xMax]) / 2}]
+set spine_y [expr {($spine_south + $spine_north) / 2}]
+set grid {}
+set strip_points [expr {max(1, int(round(double([$core dy]) / $pitch)))}]
+for {set index 0} {$index < $strip_points} {incr index} {
+  set y [expr {[$core yMin] + round(($index + 0.5) * [$core dy] / $strip_points)}]
+  lappend grid [list $west_x $y] [list $east_x $y]
+}
+set spine_points [expr {max(1, int(round(double($east_start - $west_end) / $pitch)))}]
+for {set index 0} {$index < $spine_points} {incr index} {
+  lappend grid [list [expr {$west_end + round(($index + 0.5) * ($east_start - $west_end) / $spine_points)}] $spine_y]
+}
+lappend grid [list [$core xCenter] [expr {($north_start + [$core yMax]) / 2}]]
+foreach region [$block getRegions] {
+  set held 0
+  foreach point $grid {
+    if {[spare_region_at $block {*}$point] eq $region} {
+      set held 1
+    }
+  }
+  if {$held} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set centre [list [$box xCenter] [$box yCenter]]
+  set grid [lmap point $grid {
+    expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1]) < $pitch / 2.0
+          ? [continue] : $point}
+  }]
+  lappend grid $centre
+}
+set core_clock_net [net_of_port $block $SCAN_CORE_CLOCK]
+set fabric_clock_net [net_of_port $block $SCAN_FABRIC_CLOCK]
+set points {}
+foreach point [lsort -integer -index 0 [lsort -integer -index 1 $grid]] {
+  set region [spare_region_at $block {*}$point]
+  set clock_net [expr {$region ne "" && [$region getName] eq $SPARE_FABRIC_REGION ? $fabric_clock_net : $core_clock_net}]
+  lappend points [list {*}$point R $clock_net 0.0]
+}
+spare_create_clusters $block $points $scan_enable_net $RESULTS_DIR/spare_clusters.txt
 
 # Sort the flops by clock domain
 set flops {}
@@ -51,23 +119,32 @@ puts "scan: [llength $core_flops] $SCAN_CORE_CLOCK and [llength $fabric_flops] $
       [dict size $pairs] synchronizers keep their second stage next in the chain"
 
 # Share the core flops out by place, west to east, so that the chains come out even
-set total [expr {[llength $flops] - [llength $seconds]}]
+# The quotas count every flop, both stages of each synchronizer among them, and the fabric
+# chain's quota leaves out all of its hclk flops. A first stage takes its second stage's place
+# in the quota of its chain.
+set total [llength $flops]
+set fabric_count 0
+foreach inst $fabric_flops {
+  incr fabric_count [expr {[dict exists $pairs [$inst getName]] ? 2 : 1}]
+}
 set quotas {}
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set quota [expr {($chain + 1) * $total / $SCAN_CHAINS - $chain * $total / $SCAN_CHAINS}]
   if {$chain == $SCAN_FABRIC_CHAIN} {
-    set quota [expr {max(0, $quota - [llength $fabric_flops])}]
+    set quota [expr {max(0, $quota - $fabric_count)}]
   }
   lappend quotas $quota
 }
+puts "scan: quotas of [join $quotas { }] flops beside the slices' chains, $fabric_count hclk flops on chain $SCAN_FABRIC_CHAIN"
 set members [lrepeat $SCAN_CHAINS {}]
 set chain 0
 set items [lmap inst $core_flops {list $inst {*}[inst_centre $inst]}]
 foreach item [lsort -integer -index 1 $items] {
-  for {set tries 0} {[lindex $quotas $chain] == 0 && $tries < $SCAN_CHAINS} {incr tries} {
+  for {set tries 0} {[lindex $quotas $chain] <= 0 && $tries < $SCAN_CHAINS} {incr tries} {
     set chain [expr {($chain + 1) % $SCAN_CHAINS}]
   }
-  lset quotas $chain [expr {[lindex $quotas $chain] - 1}]
+  set weight [expr {[dict exists $pairs [[lindex $item 0] getName]] ? 2 : 1}]
+  lset quotas $chain [expr {[lindex $quotas $chain] - $weight}]
   lset members $chain [concat [lindex $members $chain] [list $item]]
   set chain [expr {($chain + 1) % $SCAN_CHAINS}]
 }
@@ -144,6 +221,7 @@ global_connect
 
 # Save the scan netlist and layout
 report_stage $block scan
+spare_record $block scan
 write_db $RESULTS_DIR/2_scan.odb
 write_def $RESULTS_DIR/2_scan.def
 write_verilog $RESULTS_DIR/2_scan.v

@@ -122,3 +122,10 @@ set SCAN_PLACE_DENSITY 0.55
 set PLACE_DENSITY 0.55
 set PLACE_SETUP_MARGIN 20
 set CLOCK_ROOT_OPENING 20.0
+
+# Spare cells
+# Clusters stand along the middle of the strips and the spine's centre line, in the clock
+# root's opening and in every region, so that every cell has one within 30 um. Flops in the
+# fabric region take hclk.
+set SPARE_PITCH 42.0
+set SPARE_FABRIC_REGION fabric
