@@ -60,3 +60,36 @@ proc repair_scan_outputs {block scan_out_port repair} {
   }
   puts "repair: [llength $buffers] scan output buffers sized with the repair"
 }
+
+# Buffer each input whose net still meets a cell other than a buffer
+# The clock tree stage lets a register take an input straight from its pin, and the repairs
+# mostly put a buffer there later. Sign-off wants a buffer at every port, so the last stage
+# buffers the inputs that are left bare.
+proc buffer_bare_inputs {block buffer_cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set name [regsub -all {[][]} [$bterm getName] _]
+    set box [$bterm getBBox]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell -buffer_name ${name}_input_buffer \
+                  -net_name ${name}_input_buffered \
+                  -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yMin]) / $dbu - 1.0}]]]
+    set_dont_touch $buffer
+    puts "eco: buffered input [$bterm getName], which met a cell other than a buffer"
+    incr buffered
+  }
+  return $buffered
+}

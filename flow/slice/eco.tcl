@@ -31,6 +31,7 @@ set cells_before [placed_cell_count $block]
 # again.
 remove_fillers
 global_route -start_incremental
+buffer_bare_inputs $block $PORT_BUFFER
 repair_scan_outputs $block $SCAN_OUT_PORT {
   repair_design_margins $block $SCAN_ENABLE_PORT $SLEW_MARGIN $CAP_MARGIN $TIMING_MODES
 }

@@ -39,6 +39,12 @@ set SETUP_MARGIN 15
 set HOLD_MARGIN 5
 set HOLD_BUFFERS {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Clock gates that repair may not size to
+# The DC gates need about 39 ps more setup at the enable at SS (ICGx8DC 88.7 ps, ICGx3 50.0 ps),
+# and the enable of the configuration gate from in_valid is the slice's worst path.
+set CLOCK_GATE_DONT_USE {ICGx*DC_ASAP7_75t_*}
+set_dont_use $CLOCK_GATE_DONT_USE
+
 # Routing
 # Detailed routing took up to 5 ps of hold from the ends that global routing left at its margin,
 # so global routing repairs hold with a wider one.
