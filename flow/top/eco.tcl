@@ -117,6 +117,112 @@ foreach leaf $slow_leaves {
   }
 }
 puts "eco: $mended_buffers clock leaf buffers moved and sized up, $split_buffers split"
+
+# Size up the parents of the mended leaf buffers
+# Each split hangs one more buffer on the parent's net and each sized leaf loads it more, and a
+# parent that took several of them slowed all of its leaves by about 30 ps at SS (top run 34).
+# A parent takes the next larger clock buffer for each leaf of its net that was mended.
+set split_parents [dict create]
+foreach leaf $slow_leaves {
+  lassign $leaf inst position worst_slew sinks
+  set parent [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$parent ne "NULL" && [lsearch -exact $leaf_masters [[[$parent getInst] getMaster] getName]] >= 0} {
+    dict incr split_parents [[$parent getInst] getName]
+  }
+}
+dict for {name splits} $split_parents {
+  set parent [$block findInst $name]
+  set old_master [[$parent getMaster] getName]
+  set position [expr {min([lsearch -exact $leaf_masters $old_master] + $splits, [llength $leaf_masters] - 1)}]
+  $parent swapMaster [[ord::get_db] findMaster [lindex $leaf_masters $position]]
+  puts "eco: $name sized from $old_master to [[$parent getMaster] getName] for $splits mended leaves"
+}
+
+# Speed up the late branches of the core clock tree
+# The tree builder balances the branches on its own estimate, and the routed tree reached the
+# tap A registers about 60 ps after the east strip's, through buffers of x4 and x6 that drive
+# 120 um of spine (top run 34). Going down from the root, a buffer whose registers arrive more
+# than CLOCK_LATE_BRANCH after the mean of all and that drives a wire longer than
+# CLOCK_LONG_WIRE takes the strongest clock buffer.
+proc clock_subtree_registers {inst registers_name} {
+  upvar $registers_name registers
+  set name [$inst getName]
+  if {[dict exists $registers $name]} {
+    return [dict get $registers $name]
+  }
+  set found {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {[[$sink getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend found $iterm
+    } elseif {[$sink findITerm Y] ne "NULL" && [regexp {^BUF} [[$sink getMaster] getName]]} {
+      lappend found {*}[clock_subtree_registers $sink registers]
+    }
+  }
+  dict set registers $name $found
+  return $found
+}
+proc clock_mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+proc clock_wire_length {net} {
+  set box [[$net getFirstOutput] getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x1 [expr {min($x1, [$box xMin])}]
+    set y1 [expr {min($y1, [$box yMin])}]
+    set x2 [expr {max($x2, [$box xMax])}]
+    set y2 [expr {max($y2, [$box yMax])}]
+  }
+  return [expr {double($x2 - $x1 + $y2 - $y1) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set root_net [[$block findBTerm core_clk] getNet]
+set root_buffers [lmap iterm [$root_net getITerms] {
+  expr {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}
+}]
+set registers [dict create]
+set all_registers {}
+foreach root $root_buffers {
+  lappend all_registers {*}[clock_subtree_registers $root registers]
+}
+set mean_arrival [clock_mean_arrival $all_registers]
+set strongest [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS end]]
+set sped_up 0
+set queue $root_buffers
+while {[llength $queue] > 0} {
+  set inst [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set below [dict get $registers [$inst getName]]
+  if {[llength $below] == 0} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set late [expr {[clock_mean_arrival $below] - $mean_arrival}]
+  if {$late > $CLOCK_LATE_BRANCH && [clock_wire_length $net] > $CLOCK_LONG_WIRE
+      && [[$inst getMaster] getName] ne [$strongest getName]} {
+    set old_master [[$inst getMaster] getName]
+    $inst swapMaster $strongest
+    $inst setPlacementStatus PLACED
+    puts [format "eco: %s sized from %s to %s, its %d registers %.1f ps late" [$inst getName] $old_master \
+            [$strongest getName] [llength $below] $late]
+    incr sped_up
+  }
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $registers [$sink getName]]} {
+      lappend queue $sink
+    }
+  }
+}
+puts "eco: $sped_up buffers of late clock branches sized up"
 # Size up the drivers of nets over their slew or load limit
 # The causes of the long nets are mended in the slice's port drivers and the scan enable's
 # trunk. The few nets left over a limit get the strongest cell of their driver's kind and

@@ -27,6 +27,10 @@ set CLOCK_DELAY_BUFFER BUFx2_ASAP7_75t_L
 set CLOCK_SLEW_TARGET 50
 set CLOCK_SPLIT_SLEW 54
 set CLOCK_MEND_BUFFER BUFx16f_ASAP7_75t_L
+# A clock branch whose registers arrive this much after the mean of all, in ps, and that drives
+# a wire this long, in um, takes the strongest clock buffer in the ECO.
+set CLOCK_LATE_BRANCH 15
+set CLOCK_LONG_WIRE 60.0
 
 # Slice insertion delay
 # The slice's clock pin reaches its registers this late at each corner, in ps. The figure is
