@@ -24,8 +24,9 @@ CHECK_SLICE_SPEF ?= build/irc_slice/7_eco.spef
 CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
 CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
 CHECK_MODES := func shift
-# The spare flops lengthen every top chain by about 19 flops over release 1.2's 3,499
-CHECK_CHAIN_LIMIT := 3518
+# The spare flops lengthen the top chains to 3,517 to 3,522 flops. The longest four thread the
+# slices' two chains of 814 flops, the others chains of 813.
+CHECK_CHAIN_LIMIT := 3522
 CHECK_CORNERS := SS FF
 
 # Timing models against their layouts
