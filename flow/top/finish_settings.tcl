@@ -69,9 +69,10 @@ set FILL_CELLS {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # ECO
 set ECO_SETUP_MARGIN 10
-# The sign-off read hold on the routed top up to 10 ps worse than the router's extraction did,
-# on slice outputs into the tap registers, so the ECO keeps a wider margin than the slice's.
-set ECO_HOLD_MARGIN 15
+# The sign-off read hold on the routed top up to 11 ps worse than the router's extraction did,
+# on slice outputs into the tap registers and on the fabric-to-core paths in mode shift (top
+# run 36: +15.0 ps against +4.0 ps), so the ECO keeps a wider margin than the slice's.
+set ECO_HOLD_MARGIN 20
 set HOLD_KEPT_PORT_NETS {hresetn}
 set ECO_SPLIT_BUFFER BUFx12f_ASAP7_75t_R
 # The sign-off's extraction read two edges of top run 23 up to 9.2 ps over the 320 ps limit,

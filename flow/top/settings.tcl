@@ -113,9 +113,10 @@ set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_R
 set SCAN_INVERTER INVx1_ASAP7_75t_R
 set SCAN_ENABLE_FANOUT 32
 # The trunk's hops stay under the longest wire that a strong buffer drives within the slew limit
-# at SS, about 200 um on the top's routes.
+# at SS. With the spare flops' scan enable branches on it, a hop of 196 um read 323.6 ps at the
+# next buffer in sign-off (top run 36), so the hops are at most 120 um.
 set SCAN_ENABLE_TRUNK_BUFFER BUFx12f_ASAP7_75t_R
-set SCAN_ENABLE_REPEATER_SPACING 150.0
+set SCAN_ENABLE_REPEATER_SPACING 120.0
 set SCAN_PLACE_DENSITY 0.55
 
 # Placement
