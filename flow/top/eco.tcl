@@ -135,6 +135,7 @@ dict for {name splits} $split_parents {
   set old_master [[$parent getMaster] getName]
   set position [expr {min([lsearch -exact $leaf_masters $old_master] + $splits, [llength $leaf_masters] - 1)}]
   $parent swapMaster [[ord::get_db] findMaster [lindex $leaf_masters $position]]
+  $parent setPlacementStatus PLACED
   puts "eco: $name sized from $old_master to [[$parent getMaster] getName] for $splits mended leaves"
 }
 
