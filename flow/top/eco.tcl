@@ -144,7 +144,7 @@ dict for {name splits} $split_parents {
 # tap A registers about 60 ps after the east strip's, through buffers of x4 and x6 that drive
 # 120 um of spine (top run 34). Going down from the root, a buffer whose registers arrive more
 # than CLOCK_LATE_BRANCH after the mean of all and that drives a wire longer than
-# CLOCK_LONG_WIRE takes the strongest clock buffer.
+# CLOCK_LONG_WIRE takes the strongest clock buffer, which the leaves are mended with.
 proc clock_subtree_registers {inst registers_name} {
   upvar $registers_name registers
   set name [$inst getName]
@@ -195,7 +195,7 @@ foreach root $root_buffers {
   lappend all_registers {*}[clock_subtree_registers $root registers]
 }
 set mean_arrival [clock_mean_arrival $all_registers]
-set strongest [[ord::get_db] findMaster [lindex $CLOCK_BUFFERS end]]
+set strongest [[ord::get_db] findMaster [lindex $leaf_masters end]]
 set sped_up 0
 set queue $root_buffers
 while {[llength $queue] > 0} {
@@ -207,8 +207,9 @@ while {[llength $queue] > 0} {
   }
   set net [[$inst findITerm Y] getNet]
   set late [expr {[clock_mean_arrival $below] - $mean_arrival}]
+  set position [lsearch -exact $leaf_masters [[$inst getMaster] getName]]
   if {$late > $CLOCK_LATE_BRANCH && [clock_wire_length $net] > $CLOCK_LONG_WIRE
-      && [[$inst getMaster] getName] ne [$strongest getName]} {
+      && $position >= 0 && $position < [llength $leaf_masters] - 1} {
     set old_master [[$inst getMaster] getName]
     $inst swapMaster $strongest
     $inst setPlacementStatus PLACED
