@@ -56,7 +56,7 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
-        early early-slice early-top signoff-slice signoff-top signoff test clean FORCE eco-copy spare-images
+        early early-slice early-top signoff-slice signoff-top signoff test clean FORCE eco-copy spare-images spine-usage
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
 
@@ -121,6 +121,12 @@ spare-images: $(CHECK_DIR)/spares/irc_slice_cells.txt $(CHECK_DIR)/spares/irc_to
 	  $(addprefix --lef ,$(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)) --out runs/img/spares-slice.png
 	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(TOP_FINAL) --added $(CHECK_DIR)/spares/irc_top_cells.txt \
 	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/spares-top.png
+
+# Routed track usage of the top's spine, layer by layer, for the release record
+spine-usage: $(TOP_FINAL)
+	@mkdir -p build/checks
+	$(PYTHON) scripts/spine_usage.py --def $(TOP_FINAL) --tech $(KIT_TECH_LEF) --block-lef build/irc_slice/irc_slice.lef \
+	  --name "routed top" | tee build/checks/spine_usage.txt
 
 # Supply feed points of the top for the drop analysis, written into the sign-off configuration
 power-sources: $(TOP_FINAL)

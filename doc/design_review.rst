@@ -10,7 +10,9 @@ the requirements alone, of the move of the scan pins to the south edge under
 the strips and of the scan enable's trunk along the spine. R18 to R28 come from
 a review, against the requirements and the plan alone, of the release 1.2 change
 that adds the two activity counters as a functional ECO on the routed release 1.1
-top. Each fix is part of the Jizera-IRC
+top. R30 to R38 come from a review, against the requirements and the plan alone,
+of release 1.3, which folds the counters into the sources and lays both levels
+out again with spare cells. Each fix is part of the Jizera-IRC
 specification, and each row names the testbench run (``+test=NAME``) or the
 run record that covers it.
 
@@ -272,3 +274,75 @@ run record that covers it.
      - None needed. The interface defines RC as read normally and cleared by
        any write, as for the release 1.1 counters, so a read has no effect.
      - ``+test=activity_counters``, reads during a stream and around resets
+   * - R30
+     - With the counter and event flops folded in, the top's chain quotas,
+       counted without the synchronizers' second stages and with only the 90
+       ``hclk`` first stages taken off chain 8, would give chain 8 four more
+       ``core_clk`` flops and 3,502 flops in all, over the scan check's bound.
+     - serious
+     - The quotas count every synchronizer stage, a first stage taking its
+       second stage's place in its chain's quota, and chain 8's quota leaves
+       out all of its ``hclk`` flops.
+     - scan shift check and the shift-mode sign-off on the re-laid top
+   * - R31
+     - Spare flops outside the chains would break full scan, and the room left
+       under the bound (four flops) could not take a fix that uses one slice
+       spare flop, which stands in all eight slices. The floorplan check fails
+       on a scan flop on no chain.
+     - serious
+     - Spare flops are full scan flops with ``scan_en`` on SE, stitched into
+       the chains with only D tied. The scan check's bound is set from the new
+       lengths.
+     - scan shift check, which shifts through the spare flops, and the
+       floorplan check in CI
+   * - R32
+     - Spare flops kept from optimization stop the clock tree builder at both
+       levels, since the spares are created before the tree.
+     - serious
+     - Only the spare gates and ties are kept from optimization. The spare
+       flops are fixed in place with their clock pins on the root net, and
+       every stage checks by name that each spare is still there.
+     - spare check on both routed levels, and the clock report
+   * - R33
+     - The event registers match neither tap region's pattern and, since the
+       main flow joins no cell to a region, would stand outside the tap regions
+       and lengthen the tap A segment to about 290 um.
+     - minor
+     - The tap regions name ``u_tap_a_event.*`` and ``u_tap_b_event.*``.
+     - event path report after placement, routing and sign-off
+   * - R34
+     - The event decode reads ``bin_out_valid`` and ``bin_out_status``, belongs
+       to no group and could not stand in the output region, so the output
+       arcs would stay partly moved.
+     - minor
+     - The decode is the module ``irc_event_decode``, kept whole by synthesis,
+       and the output region names its gates (``u_egress_event.*``).
+     - model check, and the arcs compared with release 1.1 and 1.2
+   * - R35
+     - x1 and x2 spares cannot drive the top's nets, which carry 40 to 55 fF
+       of slice pins before the wire from the cluster.
+     - minor
+     - Top clusters take a BUFx6f and x2 to x4 gates, and the kit's largest
+       AOI22 and OAI22 (x1).
+     - spare check, count by kind and drive
+   * - R36
+     - The planned cluster counted 16 kinds where it lists 14 cells and two
+       ties, and named an x1 buffer and a 2:1 multiplexer, which the kit does
+       not have.
+     - minor
+     - The cluster holds 14 cells and two ties, with two BUFx2 in the slice
+       and an AO22 in place of the multiplexer.
+     - spare check, count by kind
+   * - R37
+     - The clock root buffers stand in the north margin's opening, about 120
+       um from the spine, out of reach of a grid over the strips and spine.
+     - minor
+     - A cluster stands in the opening.
+     - spare check, distance from every standard cell
+   * - R38
+     - A spare flop hung on the nearest leaf would sit behind a clock gate in
+       the engine, and get a clock only while that stage is enabled.
+     - minor
+     - Spare flops join the root net before the tree is built, so they hang
+       ahead of every clock gate.
+     - spare check and the clock report of the spare flops
