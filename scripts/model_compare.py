@@ -208,9 +208,11 @@ def read_table(path, group, templates, units):
 
     # Bring the time and load axes to ps and fF, so that grids in other units still match
     grid = []
+    kinds = []
     for key in sorted(indexes):
-        factor = axis_scale(variables.get(key.replace("index_", "variable_"), ""), units)
-        grid.append([value * factor for value in indexes[key]])
+        variable = variables.get(key.replace("index_", "variable_"), "")
+        grid.append([value * axis_scale(variable, units) for value in indexes[key]])
+        kinds.append("load" if "capacitance" in variable else "transition" if "transition" in variable else "other")
 
     entries = group.complex.get("values")
     if not entries or len(entries) != 1:
@@ -228,7 +230,27 @@ def read_table(path, group, templates, units):
         fail(f"{path}:{line}: {group.kind} has {len(rows)} rows of "
              f"{sorted({len(row) for row in rows})} values, its index asks for {expected_rows} of {expected_columns}")
     values = [value * units["time"] for row in rows for value in row]
-    return {"grid": grid, "values": values}
+    return {"grid": grid, "kinds": kinds, "values": values}
+
+
+def interpolate(table, reference):
+    """Value of a table at the reference transition and load, linear along each axis."""
+    grid = table["grid"]
+    if not grid:
+        return table["values"][0]
+    weights = [(0, 1.0)]
+    for axis, kind in zip(grid, table["kinds"]):
+        target = reference.get(kind, axis[0])
+        if len(axis) == 1:
+            spots = [(0, 1.0)]
+        else:
+            upper = next((index for index, value in enumerate(axis) if value >= target), len(axis) - 1)
+            upper = min(max(upper, 1), len(axis) - 1)
+            low, high = axis[upper - 1], axis[upper]
+            share = 0.0 if high == low else (target - low) / (high - low)
+            spots = [(upper - 1, 1.0 - share), (upper, share)]
+        weights = [(position * len(axis) + spot, weight * part) for position, weight in weights for spot, part in spots]
+    return sum(table["values"][position] * weight for position, weight in weights)
 
 
 def library_units(path, library):
@@ -385,15 +407,21 @@ def row(port, arc, table, figure, index, old, new, status):
             "old_ps": old, "new_ps": new, "change_ps": change, "status": status}
 
 
-def compare_tables(port, arc, name, old, new):
+def compare_tables(port, arc, name, old, new, reference):
     if new is None:
         return [row(port, arc, name, "worst", "-", max(old["values"]), None, "table_old_only")]
     if old is None:
         return [row(port, arc, name, "worst", "-", None, max(new["values"]), "table_new_only")]
-    rows = [row(port, arc, name, "worst", "-", max(old["values"]), max(new["values"]), "compared")]
+
+    # Compare at the reference point always, and over the table only where the grids agree
+    # Grids that differ reach other loads and transitions, so their largest values differ by more
+    # than the arcs do.
+    label = f"t={reference['transition']:g},c={reference['load']:g}"
+    rows = [row(port, arc, name, "at", label, interpolate(old, reference), interpolate(new, reference), "compared")]
     if not same_grid(old["grid"], new["grid"]):
-        rows.append(row(port, arc, name, "point", "-", None, None, "grids_differ"))
+        rows.append(row(port, arc, name, "worst", "-", max(old["values"]), max(new["values"]), "grids_differ"))
         return rows
+    rows.append(row(port, arc, name, "worst", "-", max(old["values"]), max(new["values"]), "compared"))
 
     # Report the grid point that moved the most
     changes = [b - a for a, b in zip(old["values"], new["values"])]
@@ -403,7 +431,7 @@ def compare_tables(port, arc, name, old, new):
     return rows
 
 
-def compare(old, new, untimed):
+def compare(old, new, untimed, reference):
     rows = []
     missing = []
     used = set()
@@ -437,7 +465,7 @@ def compare(old, new, untimed):
             else:
                 for name in TABLES:
                     if name in old_tables or name in new_tables:
-                        rows += compare_tables(port, arc, name, old_tables.get(name), new_tables.get(name))
+                        rows += compare_tables(port, arc, name, old_tables.get(name), new_tables.get(name), reference)
 
     for pattern in untimed:
         if pattern not in used:
@@ -495,10 +523,11 @@ def summary(name, old, new, rows, largest):
              f"old only: {counts.get('port_old_only', 0)}, new only: {counts.get('port_new_only', 0)}",
              f"Arcs compared: {len(arcs)}, old only: {len(old_only_arcs)}, new only: {len(new_only_arcs)}",
              f"Tables in one model only: {counts.get('table_old_only', 0) + counts.get('table_new_only', 0)}, "
-             f"point figures skipped for differing grids: {counts.get('grids_differ', 0)}"]
+             f"tables whose grids differ, compared at the reference point only: {counts.get('grids_differ', 0)}"]
 
     # Spread of the changes
-    for figure, title in (("worst", "worst value of each table"), ("point", "grid point that moved most")):
+    for figure, title in (("at", "value at the reference point"), ("worst", "worst value of each table"),
+                          ("point", "grid point that moved most")):
         changes = [abs(entry["change_ps"]) for entry in compared if entry["figure"] == figure]
         if changes:
             lines.append(f"Change of the {title}: {len(changes)} tables, median |change| "
@@ -560,6 +589,8 @@ def main():
     parser.add_argument("--untimed", action="append", default=[],
                         help="port that may have no timing in either model, '*' matches anything (repeatable)")
     parser.add_argument("--largest", type=int, default=15, help="number of largest changes to list")
+    parser.add_argument("--at-transition", type=float, default=40.0, help="transition of the reference point, in ps")
+    parser.add_argument("--at-load", type=float, default=5.0, help="load of the reference point, in fF")
     args = parser.parse_args()
 
     old = read_model(args.old, args.cell)
@@ -568,7 +599,7 @@ def main():
         fail(f"the models describe different cells: {old['cell']} in {args.old}, {new['cell']} in {args.new}")
 
     print(f"model_compare: comparing {old['cell']} port by port", flush=True)
-    rows = compare(old, new, untimed_patterns(args.untimed))
+    rows = compare(old, new, untimed_patterns(args.untimed), {"transition": args.at_transition, "load": args.at_load})
     if not any(entry["status"] == "compared" for entry in rows):
         fail("the models have no arc in common")
     write_rows(args.out, args.name, old, new, rows)
