@@ -215,7 +215,8 @@ check-spares:
 
 $(CHECK_DIR)/spares/%_cells.txt: build/%/7_eco.def
 	@mkdir -p $(dir $@)
-	awk '$$1 == "-" && $$2 ~ /^spare_c[0-9]+_/ {print "cell", $$2}' $< > $@.part && mv $@.part $@
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && $$1 == "-" && $$2 ~ /^spare_c[0-9]+_/ {print "cell", $$2}' $< > $@.part && mv $@.part $@
 
 # Threshold-voltage mix of both levels: no SLVT cell, and RVT at least 30% of the placed cells
 check-vt:
