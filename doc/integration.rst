@@ -12,14 +12,13 @@ the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
 clocking.
 
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The slice's figures come from slice run 28 and slice sign-off
-run 29 (release 1.1, the same layout in release 1.2). The top's clock and
-slack figures are those of release 1.2, after the ECO that added the activity
-counters (ECO run 5, ECO sign-off run 3); its other figures are release 1.1's
-(top run 32, top sign-off run 14), from which ECO sign-off run 3 differs by
-under 1% (power 138.27 against 138.15 mW, IR drop 1.01% against 1.00%). Every level passes sign-off (SIGNOFF PASS). The memories have a
-typical-only timing view, so every figure of the slice's timing is an estimate
-(section Memories).
+counts them. The figures are those of release 1.3, from one ``make signoff``
+of its commit from an empty build folder (slice sign-off run 39, top sign-off
+run 21, and the project's checks on the same layouts), but where a table names
+another run. Release 1.3 lays both levels out again with spare cells, so its
+clock, timing and model figures differ from release 1.2's. Every level passes
+sign-off (SIGNOFF PASS). The memories have a typical-only timing view, so
+every figure of the slice's timing is an estimate (section Memories).
 
 
 Pins
@@ -167,7 +166,7 @@ clock arrival at the registers from the clock pin, and the skew is the spread
 of the arrivals. The slice's figures are from its ``core_clk`` pin to its own
 registers, which the top's tree balances against.
 
-.. list-table:: Clock insertion delay and skew
+.. list-table:: Clock insertion delay and skew, release 1.3 build (make check-clocks)
    :header-rows: 1
    :widths: 18 16 8 18 14 26
 
@@ -176,46 +175,48 @@ registers, which the top's tree balances against.
      - corner
      - insertion delay (ps)
      - skew (ps)
-     - run
+     - registers
    * - ``core_clk``
-     - top, 4,110 registers
+     - top
      - SS
-     - 426.9
-     - 73.5
-     - make check-clocks, release 1.2 build
+     - 483.8
+     - 53.7
+     - 4,156
    * - ``core_clk``
      - top
      - FF
-     - 256.0
-     - 59.3
-     - make check-clocks, release 1.2 build
+     - 287.3
+     - 54.3
+     - 4,156
    * - ``hclk``
-     - top, 94 flops
+     - top
      - SS
-     - 446.3
-     - 3.8
-     - top sign-off run 14
+     - 509.2
+     - 2.5
+     - 96
    * - ``hclk``
      - top
      - FF
-     - 248.0
-     - 2.7
-     - top sign-off run 14
+     - 280.0
+     - 1.7
+     - 96
    * - ``core_clk``
-     - slice, 6,472 registers
+     - slice
      - SS
-     - 262.9
-     - 13.3
-     - slice sign-off run 29
+     - 266.6
+     - 15.3
+     - 6,506
    * - ``core_clk``
      - slice
      - FF
-     - 153.6
-     - 10.9
-     - slice sign-off run 29
+     - 155.3
+     - 10.7
+     - 6,506
 
-The lockup latch of scan chain 8 is clocked by ``hclk`` 490.0 ps after the
-pin at SS and 252.3 ps at FF (top sign-off run 14), later than the flops, and
+The top's register skew is larger than release 1.1's (37.3 ps at SS), and
+the Jizera-IRC sign-off lists it as open. The sign-off's clock checks pass.
+
+The lockup latch of scan chain 8 is clocked by ``hclk`` after the flops and
 serves only mode shift.
 
 .. list-table:: Worst slack over both modes
@@ -227,14 +228,13 @@ serves only mode shift.
      - hold at FF (ps)
      - run
    * - top
-     - +41.6
-     - +0.1
-     - ECO sign-off run 3 (release 1.2)
+     - +72.3
+     - +9.4
+     - top sign-off run 21
    * - slice
-     - +27.2
-     - +7.2
-     - slice sign-off run 29
-
+     - +46.5
+     - +7.6
+     - slice sign-off run 39
 
 Resets
 ======
@@ -420,11 +420,12 @@ the same driver and a load of 10 fF.
 The paths from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and
 ``stat_irq`` have 225 ps between the two budgets, less the ``hclk``
 uncertainty. The block's sign-off counts both budgets from one register near
-the mean arrival, as the budgets are defined, and reads +73.0 ps of
-slack on the worst of them at SS. The router and the flat timing count the
-input budget from that register's late arrival and the output budget from its
-early one, which takes about 60 ps more that no path through the block sees,
-and read +12.1 ps. Time these arcs by the model with your own clocks.
+the mean arrival, as the budgets are defined, and reads +72.3 ps of
+slack on the worst of them at SS (top sign-off run 21). The router and the
+flat timing count the input budget from that register's late arrival and the
+output budget from its early one, which takes about 70 ps more that no path
+through the block sees, and read +3.4 ps. Time these arcs by the model with
+your own clocks.
 
 
 Scan
@@ -439,27 +440,108 @@ phase, with a period of 10 ns. Chain 8 starts on the ``hclk`` flops, so its
 input is taken on ``hclk``, and a lockup latch holds its data for half a cycle
 before the first ``core_clk`` flop. No other chain crosses between the clocks.
 
-.. list-table:: Scan chains, top run 25
+.. list-table:: Scan chains, release 1.3 build
    :header-rows: 1
    :widths: 34 22 44
 
    * - chains
      - flops
      - data at ``scan_out``
-   * - 0 to 6, 9, 10, 12, 13
-     - 3,494
-     - as shifted in
-   * - 7, 11, 14, 15
-     - 3,495
+   * - 0, 4, 8 (``hclk`` flops, lockup latch), 12
+     - 3,517
      - inverted
-   * - 8 (``hclk`` flops, lockup latch)
-     - 3,498
+   * - 1, 2, 5, 6, 9, 10, 13, 14
+     - 3,518
+     - as shifted in
+   * - 3, 7, 11, 15
+     - 3,522
      - as shifted in
 
-A full load or unload therefore takes 3,498 shifts. The chain lengths and
-polarities are those that the scan shift check of the project found on the
-netlists of top run 25 and slice run 23, where every chain shifted a walking
-one through exactly.
+A full load or unload therefore takes 3,522 shifts, 35.2 us at 100 MHz. The
+chains include the spare flops (section Spare cells): 34 in each slice and 48
+in the top. The four longest chains each thread the slices' two chains of 814
+flops, the others chains of 813. The chain lengths and polarities are those
+that the scan shift check of the project found on the routed netlists of the
+release build, where every chain shifted a walking one through exactly.
+
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a fix found late,
+or in silicon, can be made by changing metal and via masks only. The spares
+stand in clusters of 16 cells, every cluster with its own tie cells. Each
+``irc_slice`` holds 17 clusters on a 25 um grid over its standard cells, and
+the top holds 24 along the middle of the west and east strips, along the
+spine, in the clock root's opening in the north margin and in every region of
+the floorplan. The block holds 160 clusters, 2,560 spare cells in all. No
+standard cell stands more than 30 um from a cluster.
+
+.. list-table:: Cells of a spare cluster
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - kind
+     - count
+     - slice
+     - top
+   * - inverter
+     - 2
+     - INVx1, INVx2
+     - INVx2, INVx4
+   * - buffer
+     - 2
+     - BUFx2, BUFx2
+     - BUFx6f, BUFx4
+   * - NAND2
+     - 2
+     - NAND2x1, NAND2x2
+     - NAND2x2, NAND2x2
+   * - NOR2
+     - 2
+     - NOR2x1, NOR2x2
+     - NOR2x2, NOR2x2
+   * - AOI22, OAI22
+     - 1 each
+     - x1
+     - x1, the kit's largest
+   * - XOR2, AO22
+     - 1 each
+     - x1
+     - x2
+   * - scan flop
+     - 2
+     - SDFHx1
+     - SDFHx2
+   * - tie-high, tie-low
+     - 1 each
+     - TIEHIx1, TIELOx1
+     - TIEHIx1, TIELOx1
+
+Spares are RVT, but for the slice clusters that stand among the engine's
+registers, which are LVT. A threshold cannot be changed without a base mask.
+A spare is named ``spare_<cluster>_<kind><n>`` (``spare_c07_nand1``), and its
+cluster's tie nets ``spare_<cluster>_tiehi_net`` and
+``spare_<cluster>_tielo_net``. The inputs of every spare gate are tied, the
+NAND2 inputs high and all others low, and its output is open. The gates and
+ties are fixed in place and kept from optimization.
+
+The spare flops are full scan flops. Their clock pins hang on their domain's
+tree ahead of every clock gate (``hclk`` in the top's fabric region,
+``core_clk`` elsewhere), their scan enable is ``scan_en``, and they are
+stitched into the scan chains with only D tied low. A fix that uses a spare
+flop therefore rewires D alone, and the flop stays scanned and clocked.
+
+The spare map of each level (``irc_slice_spares.csv``, ``irc_top_spares.csv``
+among the hand-off views) gives every spare's name, kind, cell, threshold,
+place, region and, for a flop, its clock net and chain position. To make a
+metal-only fix, take the spares nearest the logic to change from the map, take
+their inputs off the tie net and connect them, connect their outputs, and
+route only the nets that change. Every cell keeps its place. A fix in the
+slice changes all eight slices, since they are one layout. ``make
+check-spares`` checks both routed levels against the spare plan: the cells of
+every cluster by kind, drive and threshold, the ties and open outputs, the
+spares' presence after each layout stage, the 30 um reach, a cluster in every
+region, and the spare flops' clocks and chains.
 
 
 Power
@@ -506,19 +588,18 @@ testbench's workload at TT, with each memory taken as always active.
    * - each slice
      - 16.3
      - 23.3
-     - 0.17%, 0.16% of 1.0%
-     - slice sign-off run 29
+     - 0.16%, 0.15% of 1.0%
+     - slice sign-off run 39
    * - top's own cells
-     - 7.6
+     - 7.7
      - 10.9
      -
-     - top sign-off run 14
+     - top sign-off run 21
    * - block, slices included
-     - 138.1
-     - 197.4
-     - 1.00%, 0.81% of 1.5%
-     - top sign-off run 14
-
+     - 137.9
+     - 197.0
+     - 0.98%, 0.84% of 1.5%
+     - top sign-off run 21
 
 Memories
 ========
@@ -627,7 +708,7 @@ and by the model, from the same constraints, at SS and FF, at clock/data
 transitions of 0, 40, 25/25, 35/70, 70/35, 50/50 and 100/100 ps. It fails on
 an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
 
-.. list-table:: Model against layout over every port, release 1.1 (make check-models)
+.. list-table:: Model against layout over every port, release 1.3 build (make check-models)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -636,31 +717,11 @@ an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
      - slice FF
      - top SS
      - top FF
-   * - setup
-     - 0.68
-     - 0.65
-     - 0.47
-     - 0.50
-   * - hold
-     - 0.02
-     - 0.07
-     - 0.20
-     - 0.11
-   * - late clock to output
-     - 0.07
-     - 0.06
-     - 0.19
-     - 0.09
-   * - early clock to output
-     - -0.08
-     - -0.04
-     - -0.05
-     - -0.02
-   * - ``hresetn`` to the outputs, late and early
-     -
-     -
-     - 0.34
-     - 0.30
+   * - any arc
+     - 0.49
+     - 0.44
+     - 0.44
+     - 0.53
    * - arcs compared, result
      - 5,628, PASS
      - 5,628, PASS

@@ -1175,3 +1175,168 @@ runs/signoff.csv as it was committed with that record.
      - 20,692
      - 3,031.1
      - ECO runs 6 to 15: the paths the ECO does not touch
+   * - slice
+     - 35
+     - first layout with spare cells (17 clusters), router's extraction
+     - +19.8
+     - 0
+     - +8.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - slice
+     - 36
+     - sign-off of slice run 35 with slack, electrical, structure, equivalence and clocks only, SIGNOFF FAIL on two bare inputs
+     - +22.2
+     - 0
+     - +6.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - slice
+     - 37
+     - bare inputs buffered in the ECO stage, no DC clock gates, router's extraction
+     - +39.9
+     - 0
+     - +8.2
+     - n/a
+     - n/a
+     - 33,424
+     - n/a
+     - runs/18-release-1.3.rst
+   * - slice
+     - 38
+     - sign-off of slice run 37 with slack, electrical and structure only, passed
+     - +46.5
+     - 0
+     - +7.6
+     - 0
+     - n/a
+     - 33,424
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 33
+     - first top with spare cells (20 clusters), router's extraction
+     - +19.6
+     - 0
+     - +15.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 34
+     - 24 clusters; register skew 80.9 ps at SS after the ECO stage
+     - +4.4
+     - 0
+     - +15.1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 35
+     - skew bound of 15 ps for the tree builder, stopped after the clock tree, whose tree was that of run 34
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 36
+     - mended leaves' parents and late clock branches sized up in the ECO stage, skew 40.9 ps
+     - +4.4
+     - 0
+     - +15.0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 19
+     - sign-off of top run 36 with slack, electrical, clocks, structure, crossings, equivalence, RTL and placement only, SIGNOFF FAIL on one scan enable slew
+     - +63.7
+     - 0
+     - +4.0
+     - 0
+     - n/a
+     - n/a
+     - 3,031.8
+     - runs/18-release-1.3.rst
+   * - top
+     - 37
+     - scan enable trunk hops of 120 um and a hold margin of 20 ps, stopped in the ECO stage on a sized clock buffer over a tap
+     - +30.6
+     - 0
+     - -7.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 38
+     - the ECO stage of top run 37 run again with both mended, skew 52.6 ps
+     - +3.3
+     - 0
+     - +15.5
+     - n/a
+     - n/a
+     - 21,576
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 20
+     - sign-off of top run 38 with slack, electrical and clocks only, passed
+     - +72.3
+     - 0
+     - +9.4
+     - 0
+     - n/a
+     - 21,576
+     - n/a
+     - runs/18-release-1.3.rst
+   * - slice
+     - 39
+     - make signoff of f86a59c from an empty build folder, recorded, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 33,424
+     - 4,820.1
+     - runs/18-release-1.3.rst
+   * - top
+     - 39
+     - release build of f86a59c from an empty build folder, the layout of top run 38
+     - +3.3
+     - 0
+     - +15.5
+     - 0
+     - 0
+     - 21,576
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 21
+     - make signoff of f86a59c, the layout of top run 39, recorded, SIGNOFF PASS
+     - +72.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 21,576
+     - 3,060.5
+     - runs/18-release-1.3.rst
