@@ -98,6 +98,17 @@ north band next to the pins. The flops that drive the memory inputs are placed
 at the macros' pins, because the memories' timing view asks for 50 ps of hold
 at every corner. The engine stages F1, F2 and S fill the middle in that order.
 
+Spare cells
+-----------
+
+Spare clusters of 16 cells stand on a grid of 25 um from the point (3, 12.5)
+um of the core, at x = 3, 28, 53, 78 and 103 um and y = 12.5 to 112.5 um.
+Points inside a memory or its halo take no cluster, which leaves 17. A cell
+inside the grid is at most half a diagonal, 17.7 um, from a point, and the
+cells along the edges of the logic stay within 21 um, under the 30 um that a
+metal-only fix may reach. Clusters whose neighbourhood of 25 um holds mostly
+engine registers take LVT, which gives 8 of the 17.
+
 Pin budget
 ----------
 
@@ -225,6 +236,18 @@ blocked outside the strips, except for an opening under the clock pin for the
 root of its tree, because cells placed there stretch their nets along the
 whole die. The area of the top is the die less the eight slices, 125,308 -
 98,515 = 26,793 um².
+
+Spare cells at the top
+----------------------
+
+The top's spare clusters stand on lines rather than a grid, since its cells
+fill only the strips, the spine and the clock root's opening. Points run up
+the middle of the west strip (14.1 um from the west edge) and of the east
+strip, and along the spine's centre line, 42 um apart, which keeps every cell
+of a 28 um strip or the 18 um spine within sqrt(21² + 14²) = 25.2 um of a
+point. One more stands in the clock root's opening in the north margin, and
+each region gets a point at its centre if none falls inside it. This gives 6
+clusters in each strip, 11 along the spine and one in the opening, 24 in all.
 
 Spine
 -----

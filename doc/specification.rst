@@ -569,7 +569,10 @@ strip and carrying 64 bits of count west would have cost far more wire.
 
 The slices are not changed. Only the top gains the decode of the two
 addresses, the two 32-bit counters, the four event flops and the read
-multiplexer inputs.
+multiplexer inputs. Since release 1.3 the counters stand in the main sources, the
+event registers in the regions of their taps, and the event decode, a module
+of its own (``irc_event_decode``), in the output region beside the output
+register.
 
 
 Engine schedule
