@@ -1340,3 +1340,25 @@ runs/signoff.csv as it was committed with that record.
      - 21,576
      - 3,060.5
      - runs/18-release-1.3.rst
+   * - slice
+     - 40
+     - sign-off with the release bars on the layout of slice run 39, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 33,424
+     - 4,820.1
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 22
+     - sign-off with the release bars on the layout of top run 39, SIGNOFF PASS
+     - +72.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 21,576
+     - 3,060.5
+     - runs/18-release-1.3.rst

@@ -10,119 +10,124 @@ erased. Every bin leaves exactly 128 core cycles after it entered. The block is
 built on ASAP7 with RVT and LVT cells only, at 875 MHz, as eight hardened
 `irc_slice` partitions under `irc_top`, with three SRAM macros in each slice.
 
-<img src="runs/img/eco-counters.png" alt="routed top with the release 1.2 ECO marked" width="480">
+<img src="runs/img/spares-top.png" alt="routed top with the spare clusters marked" width="480">
 
-The routed top of release 1.2 (496.4 x 252.5 um): the eight slices in two
+The routed top of release 1.3 (496.4 x 252.5 um): the eight slices in two
 rows, the spine between them, the west strip with the configuration
-registers and the AHB slave, and the east strip. The cells and wires that the
-release 1.2 ECO added are marked in red and yellow, from the counters in the
-west strip along the spine to the egress register in the east strip.
+registers and the AHB slave, and the east strip. Its 24 spare clusters are
+marked in red, along the strips and the spine, in the clock root's opening in
+the north margin and in every region. Each slice holds 17 more
+(runs/img/spares-slice.png).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds two counters, NULLED_COUNT (0x038) and
-ERASED_COUNT (0x03C), of the bins that leave nulled and erased, so that
-software can tune the flag and erase ratios (Jizera-IRC interface, section
-Registers). The change is made as a functional ECO on the routed release 1.1
-top, and the slices do not change. The release 1.1 RTL, bench, constraints,
-scripts and sign-off configurations are unchanged, so `make` still builds and
-signs off release 1.1 (`signoff/irc_slice.toml`, `signoff/irc_top.toml`), and
-release 1.1 stays buildable from its tag as well. The change itself is three
-patches in eco/ (RTL, model, bench), which make applies to a copy of the
-sources in the build folder with its own design file (eco/design.json). The
-copy's synthesis is the ECO's reference, and the ECO's two stages
-(flow/top/eco_counters.tcl, flow/top/eco_counters_route.tcl) add only the
-difference to the routed release 1.1 database. The ECO has its own sign-off
-configuration, signoff/irc_top_eco.toml, with the same locked limits, a
-[frozen] table whose start is the routed release 1.1 top, and its own goals.
-runs/15-counters-eco.rst records the ECO and runs/16-release-1.2.rst the
-release.
+Release 1.3 is the block's revision B base layers. Release 1.2's activity
+counters, NULLED_COUNT (0x038) and ERASED_COUNT (0x03C), are folded into the
+RTL, model, testbench and test cases, and both levels are laid out again from
+these sources with spare cells, so that the next fix can be made in metal and
+via layers alone. The function, pins, outline, floorplan and locked limits do
+not change. runs/18-release-1.3.rst records the release.
 
-Release 1.2 is built from commit `2c79b0e` (tag `release-1.2`); the
-commits after it add records, documents and the picture's generator. Its
-figures come from one `make signoff` of that commit in a fresh clone with an
-empty HOME, whose build folder held release 1.1's slice and top layouts
-(runs/16-release-1.2.rst). The slice, the release 1.1 top and the ECO's top give SIGNOFF PASS, recorded with `--record` (slice sign-off run 31, top sign-off run 16, ECO sign-off run 3), and the project's checks pass on the same layouts. The release bars were run on the slice (slice sign-off run 32) and on the ECO's top (ECO sign-off run 4).
+- Spares. Each slice holds 17 clusters of 16 cells (inverters, buffers, NAND2,
+  NOR2, AOI22, OAI22, XOR2, AO22, two scan flops and a tie-high and a tie-low
+  cell), the top 24 with stronger cells, 2,560 spare cells in the block. Every
+  standard cell stands within 30 um of a cluster, the farthest 20.8 um away in
+  the slice and 23.7 um at the top. The spare flops are on their domain's
+  clock ahead of every clock gate and stitched into the scan chains, so the
+  16 top chains hold 3,517 to 3,522 flops. `make check-spares` checks both
+  levels, and the integration notes (section Spare cells) say how a
+  metal-only fix uses them.
+- The event registers stand in their taps' regions and the event decode in
+  the output region, which release 1.2's ECO could not do. The general ECO
+  steps stay as scripts: `make eco-copy ECO_PATCHES=...` for the patched copy
+  and its design file, scripts/eco_netlist.py for the netlist difference, and
+  `make check-untouched` for the paths that a change does not touch.
+- Release 1.2 stays buildable from its tag: `git checkout release-1.2` and
+  `make signoff`, which builds release 1.1's slice and top, the ECO on that
+  top, and signs off all three, as runs/16-release-1.2.rst records. It was
+  not built again for release 1.3.
 
-The layouts were built again from an empty build folder on a new machine by one `make signoff` of commit `cf2d3d8`, which adds the check of the paths that the ECO does not touch (`make check-untouched`) and the counter proof's mutants to release 1.2's sources. The slice, the release 1.1 top and the ECO's top give SIGNOFF PASS with release 1.2's figures (slice sign-off run 34, top sign-off run 18, ECO sign-off run 5), and `make checks` and `make check-faults` pass; the figures below are from those runs. Two further attempts at the untouched-path target were made on the ECO and not taken into the release (runs/17-untouched-paths.rst), so signoff/pending lists that target, read path by path, as the one open item. The memories have a typical-only timing view, so every memory timing figure is an estimate.
+Release 1.3 is built from commit `f86a59c`; the commits after it add records,
+documents, the comparison scripts and a fix to the spare list of the clock
+report and pictures. Its figures come from one `make signoff
+SIGNOFF_FLAGS=--record` of that commit in a fresh clone with an empty HOME and
+an empty build folder (runs/18-release-1.3.rst). The slice and the top give
+SIGNOFF PASS (slice sign-off run 39, top sign-off run 21), and the project's
+checks pass on the same layouts. The release bars were run on both levels
+(slice sign-off run 40, top sign-off run 22). The memories have a
+typical-only timing view, so every memory timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +27.2 ps, hold +7.2 ps; top after the ECO: setup +41.6 ps, hold +0.1 ps (release 1.1: +50.6 ps, +6.6 ps) | slice sign-off run 31, ECO sign-off run 3 |
-| ECO: start cells moved or removed | none | 0 moved, 0 removed, 0 resized; ports, pins, pin order, outline and placement kept | ECO sign-off run 3, frozen |
-| ECO: cells added | 350 to 700, the plan's estimate | 553 (68 registers, 327 gates, 3 clock leaf buffers, 155 of repair); 2,996 nets rerouted | ECO sign-off run 3, frozen |
-| ECO: paths that the change does not touch | no worse than release 1.1 | worst slack kept: setup +22.9 to +23.2 ps, hold +8.6 to +8.9 ps over 7,583 untouched endpoints; path by path not met: 2,314 lose over 0.5 ps, up to 30.1 ps, `u_egress.b_data[74]` 9.0 ps (open in signoff/pending) | make check-untouched on the parasitics of ECO sign-off run 5 and top sign-off run 18 |
-| ECO: event path, three segments | a plain buffered wire each, no stage added | worst segment (tap A to counter) +317.8 ps at SS on the sign-off's parasitics; +302.5 ps routed, +198.5 ps at global route | make check-event-paths, ECO run 5 |
-| ECO: scan chains | longest at most 3,499 flops, new flops only between two core_clk flops | 16 chains of 3,496 to 3,499 flops shift exactly; shift mode signed off | make check-scan, ECO sign-off run 3 |
-| bench, counters against the model | every run reads both counters | 12 runs, 13 scenarios, all pass; lines 100%, branches 98.7% | ECO sign-off run 3 |
-| mutants of the new and changed code | caught | 28 of 30 and 18 of 20 (control) in the sign-off's draw; its 1 survivor in the new code, and all 161 stuck and inverted bits of the counter's increment and register and its lost reset, are caught by the counter proof | ECO sign-off run 5, make check-counter |
-| equivalence and RTL check of the ECO | proved | both proved register by register against the patched copy's synthesis and RTL | ECO sign-off run 3 |
-| flat timing of the routed levels, both modes, SS and FF | no miss | setup +12.4 ps at SS, hold +8.1 ps at FF | make check-flat-timing, release build |
-| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.68 ps (slice SS), 0.65 ps (slice FF), 0.48 ps (top SS), 0.54 ps (top FF) | make check-models, release build |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +46.5 ps, hold +7.6 ps; top: setup +72.3 ps, hold +9.4 ps (release 1.1: slice +27.2, +7.2 ps; top +50.6, +6.6 ps; release 1.2's top +41.6, +0.1 ps) | slice sign-off run 39, top sign-off run 21 |
+| spare cells | clusters of 16 cells, about 25 um apart, every cell within 30 um, every top region with a cluster | slice 17 clusters, 272 cells (8 clusters LVT); top 24 clusters, 384 cells; block 2,560; farthest cell 20.8 um (slice), 23.7 um (top); every region holds a cluster; every spare present after every stage | make check-spares, release build |
+| spare flops | on their domain's tree ahead of every clock gate, in a chain | 34 a slice and 48 at the top, all on the root's tree and in the chains | make check-spares, make check-clocks |
+| scan chains | balanced, bound set from the new lengths | 16 chains of 3,517 to 3,522 flops shift exactly; bound 3,522, 35.2 us a load at 100 MHz | make check-scan, release build |
+| event path, three segments | a plain buffered wire each, no stage added | worst segment (tap A to the counters) +394.2 ps at SS on the sign-off's parasitics, +385.0 ps routed, +525.3 ps after placement (release 1.2: +317.8, +302.5, +198.5 ps at global route) | make check-event-paths, release build |
+| bench, counters against the model | every run reads both counters | 12 runs of 13 scenarios, all pass; lines 100%, branches 98.7% | top sign-off run 21 |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, every module drawn including the three new ones; slice 27 of 30 and 18 of 20; all 161 stuck and inverted bits of the counter caught by its proof | top sign-off run 21, slice sign-off run 39, make check-counter |
+| flat timing of the routed levels, both modes, SS and FF | no miss | setup +3.4 ps at SS (release 1.1: +12.1 ps), hold +8.2 ps at FF | make check-flat-timing, release build |
+| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.49 ps (slice SS), 0.44 ps (slice FF), 0.44 ps (top SS), 0.53 ps (top FF) | make check-models, release build |
 | sustained rate | at most 4 cycles a bin | 4.000 cycles a bin | bench, workload |
 | latency, input register to output register | 128 cycles, the same for every bin | 128 cycles for every bin | bench, all runs |
-| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice sign-off run 31, ECO sign-off run 3 |
-| clock slew at TT | at most 60 ps | slice 27.0 ps, top 42.2 ps | slice sign-off run 31, ECO sign-off run 3 |
-| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 75.3% (slice), 82.0% (top) | make check-vt, release build |
-| clock skew and insertion, core_clk | | SS: slice 14.7 ps; top 73.5 ps, 426.9 ps mean (release 1.1: 37.3 ps, 425.4 ps). FF: top 59.3 ps, 256.0 ps mean (39.5 ps, 255.1 ps) | make check-clocks, release build |
-| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.17%, top 1.01% on the worse rail | slice sign-off run 31, ECO sign-off run 3 |
-| sign-off | SIGNOFF PASS at every level | slice, release 1.1 top and ECO top: SIGNOFF PASS | slice sign-off runs 31 and 32, top sign-off run 16, ECO sign-off runs 3 and 4 |
+| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice sign-off run 39, top sign-off run 21 |
+| clock slew at TT | at most 60 ps | slice 31.5 ps, top 35.2 ps | slice sign-off run 39, top sign-off run 21 |
+| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 74.5% (slice), 85.6% (top) | make check-vt, release build |
+| clock skew and insertion, core_clk | no worse than release 1.1 | SS: slice 15.3 ps, 266.6 ps mean; top 53.7 ps, 483.8 ps mean (release 1.1: 37.3 ps, 425.4 ps). FF: top 54.3 ps, 287.3 ps mean (39.5 ps, 255.1 ps); open in signoff/pending | make check-clocks, release build |
+| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%, top 0.98% on the worse rail | slice sign-off run 39, top sign-off run 21 |
+| utilization of the slice | 54% at the floorplan | 54.64% functional at the scan placement, 57.03% at the end of placement, spares 0.44% apart | make check-utilization, release build |
+| sign-off | SIGNOFF PASS at every level | slice and top: SIGNOFF PASS, also under the release bars | slice sign-off runs 39 and 40, top sign-off runs 21 and 22 |
 
 ## Status
 
-Both levels and the release 1.2 ECO are closed and signed off. The RTL of
-release 1.1 is frozen (runs/09-rtl-freeze.rst), and release 1.2 changes it only
-through the patches in eco/. Release 1.1 (commit `fa23399`, tag
-`release-1.1`, runs/14-release-1.1.rst) mended the top's timing model, which
-bounds the layout at every port, and release 1.2 keeps that: `make
-check-models` passes on the ECO's top.
+Both levels are closed and signed off. The RTL is frozen (runs/09-rtl-freeze.rst)
+but for the fold of release 1.2's function, which its section Changes after
+the freeze gives.
 
-What the ECO leaves short of its targets, each with its reason:
+What release 1.3 leaves short of its targets, each with its reason:
 
-- The paths that the change does not touch keep release 1.1's worst slack
-  in each mode and corner (`make check-untouched`), but not each path's:
-  2,314 untouched setup endpoints lose over 0.5 ps, up to 30.1 ps, and the
-  sign-off's worst setup path (`u_egress.a_data[74]` to
-  `u_egress.b_data[74]`) lost 9.0 ps (+50.6 to +41.6 ps). The ECO's routes
-  moved 2,346 nets whose pins it kept. Holding every untouched wire (ECO runs
-  6 to 13) and then routing the changed clock nets first with the held trunks'
-  spacing kept (ECO runs 14 and 15) both left the layout far worse (setup
-  -37.3 and -45.3 ps on the router's extraction), because the clock leaves
-  routed among held wires came late and the port budgets follow the latest
-  flop's clock. After three attempts the target stands in signoff/pending
-  (runs/17-untouched-paths.rst).
-- The worst hold slack of the ECO's top is +0.1 ps in mode shift at FF
-  (`held_address[5]` to `command_address[5]`, release 1.1: +6.6 ps), and
-  the router's timer reads -0.03 ps there on the same parasitics. The
-  sign-off passes, but the margin is below the difference between the two
-  timers.
-- The clock skew at the top's registers doubled, from 37.3 to 73.5 ps at SS
-  and from 39.5 to 59.3 ps at FF, since the new leaf buffers hang one level
-  up the tree. The sign-off's clock checks pass.
-- The top's timing model moved where the change loads the ports' nets:
-  `ahb_hsize[1]` needs up to 85.6 ps more hold and `ahb_haddr[3]` 79.1 ps
-  more setup at SS, through the new decode of the two words, and
-  `bin_out_status[0]` leaves up to 45.6 ps later, since its register also
-  drives an event gate. Every other arc moved by under 1 ps at the median.
-  The LEF is unchanged. The sign-off's port budgets pass.
-- The bench cannot make a clearing write meet a count in the same cycle in
-  the RTL simulation. Its check at the write's last possible cycle is exact,
-  and the counter proof (`make check-counter`) covers the same-cycle case.
-- One mutant of the new code survives the sign-off's draws (bit 15 of the
-  erased counter's increment stuck at 0), which needs 32,768 erased bins in
-  the bench. The counter proof's mutant run catches it with the other 160
-  stuck and inverted bits of the counter (`make check-counter`).
+- Clock skew and insertion at the top. The top's register skew is 53.7 ps
+  at SS and 54.3 ps at FF and its mean insertion 483.8 ps at SS, against
+  release 1.1's 37.3 ps, 39.5 ps and 425.4 ps (make check-clocks). The tree
+  builder balances the branches on its own estimate, and the routed branches
+  to the tap regions arrive late, while the last stage's leaf mending loaded
+  their parents. Three attempts were made (top runs 34 to 38): sizing the
+  mended leaves' parents, a tighter skew bound for the tree builder, and the
+  strongest buffer on late branches. They brought the skew after the last
+  stage from 80.9 to 40.9 ps on one placement, but the release placement,
+  changed by the shorter scan enable hops, built a deeper tree. The sign-off's
+  clock checks pass, and signoff/pending lists the figure.
+- The timing model moved with the insertion delay: against release 1.1, the
+  top's clock-to-output arcs are a median 57 ps later and its setup and hold
+  arcs 30 ps smaller and 41 ps larger at SS (40 ps transition, 5 fF), and
+  against release 1.2 the AHB decode's setup arcs (`ahb_haddr[3]`) are up to
+  81 ps smaller and the event tap's output arcs (`bin_out_status[0]`) up to
+  33 ps earlier (scripts/model_compare.py). Use release 1.3's models.
+- Flat timing reads the feed-throughs from `hresetn` to the three forced
+  outputs at +3.4 ps (release 1.1: +12.1 ps). The last stage's hold repair,
+  with its margin raised to 20 ps, keeps a hold buffer on these paths (28.8 ps
+  on the path to `stat_irq`), whose hold the router reads about 30 ps short.
+  The sign-off reads these paths at +72.3 ps. The
+  fix lies in the flow (the feed-throughs' hold) and was not made in this
+  release; signoff/pending lists it.
+- The block holds 2,560 spare cells against the plan's estimate of about
+  2,430, since each slice needs 17 points of its 25 um grid to reach every
+  cell within 30 um.
+- One mutant of the slice's engine survives the top's draw
+  (`irc_engine_sums.sv:41`), as in release 1.1 (below).
+- Release 1.2's open row on the paths that its ECO did not touch left main
+  with the ECO; its record stands in runs/17-untouched-paths.rst.
 
 What release 1.1 left short stands as before:
 
-- Region joining. The ECO lets its new and moved cells join their region. Top
-  runs 26 to 31 put the joining into placement, the clock tree and global
-  routing: joining every ungrouped cell cost 41 ps of setup (top sign-off
-  run 13), and joining only each stage's new cells, together with a branch of
-  its own for the fabric reset's synchronizer, left detailed routing with
-  shorts in three runs, whose cause was not found. The release keeps the
-  joining in the ECO only. The leaf distance report gives each run's
-  distances from the clock leaf buffers to their registers (release: farthest register 94.7 um, mean of the farthest 11.2 um, 34 leaves with a register over 20 um after the ECO).
+- Region joining. The top's last stage, the ECO on the routed database, lets
+  its new and moved cells join their region. Top runs 26 to 31 put the
+  joining into placement, the clock tree and global routing: joining every
+  ungrouped cell cost 41 ps of setup (top sign-off run 13), and joining only
+  each stage's new cells, together with a branch of its own for the fabric
+  reset's synchronizer, left detailed routing with shorts in three runs,
+  whose cause was not found. The release keeps the joining in the last stage
+  only. The spares join their region when they are created.
 - The router and the flat timing read the feed-through 60 ps short at SS and
   about 30 ps short for hold at FF, so hold repair keeps a 35 ps buffer on the
   paths that the fabric reset shares with its synchronizer. The sign-off's
@@ -154,14 +159,14 @@ What release 1.1 left short stands as before:
 
 `make handoff` builds, into build/handoff, the GDS, LEF abstract, Liberty at
 SS, TT and FF, netlists with and without physical-only cells, SPEF at each
-corner, the SDC of each mode as the sign-off reads it, and the routed database
-of the slice and of the top after the release 1.2 ECO, with a manifest of each file's target, script,
-checksum and commit. The manifest fails where a view was written from a work
+corner, the SDC of each mode as the sign-off reads it, the routed database and
+the spare map of the slice and of the top, with a manifest of each file's
+target, script, checksum and commit. The manifest fails where a view was written from a work
 tree with changes. A release is therefore written in this order: `make
 signoff SIGNOFF_FLAGS=--record`, which writes every layout and view before
 its first run; a commit of runs/signoff.csv; `signoff run --release` at each
-level with its own `--out` (for release 1.2, the slice and the ECO's top);
-`make checks`, `make check-faults` and `make handoff`. The Jizera-IRC integration notes describe the pins,
+level with its own `--out`; `make checks`, `make check-faults` and `make
+handoff`. The Jizera-IRC integration notes describe the pins,
 supplies, clocks, resets, scan and routing rules for the chip.
 
 ## Using the repository
@@ -173,18 +178,19 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: lock, design, bench, coverage and mutants of the top, the bench and the new code's mutants of the patched copy, the counter proof, the slice through placement, its equivalence with the RTL, the early sign-off of both levels (the top's synthesis lays out the slice for its timing views first), the floorplan check |
+| `make test` | the landing checks: lock, design, bench (with the activity counters), coverage and mutants of the top, the counter proof with its mutants, the slice through placement, its equivalence with the RTL, the early sign-off of both levels (the top's synthesis lays out the slice for its timing views first), the floorplan check |
 | `make kit` | builds the RVT and LVT library set under build/kit |
 | `make synth-slice`, `make place-slice`, `make layout-slice`, `make views-slice` | the slice from RTL to GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make layout-top` | the top, from the slice's views to GDS |
 | `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
-| `make eco-copy`, `make synth-eco`, `make layout-eco` | the patched copy of the sources with its test cases, its synthesis, and the ECO on the routed release 1.1 top, to GDS |
-| `make eco-image`, `make rerouted-image` | draw the top with the ECO's cells and wires marked, or with the nets that it routed again although it kept their pins, into runs/img |
-| `make signoff` | every level from a clean checkout to GDS, the ECO included, then the sign-off of the slice, the release 1.1 top and the ECO's top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make checks` | the project's own checks on the slice and the ECO's top: scan shift with the chain bound, reset X check of the patched RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the untouched paths against release 1.1's top, and the event paths, the last two on the sign-offs' parasitics |
+| `make eco-copy ECO_PATCHES=...` | a copy of the sources in build/eco/copy with the patches of a functional change applied, its test cases written by the patched model, and its design file |
+| `make spare-images`, `make spine-usage` | draw both routed levels with the spare clusters marked into runs/img, and give the routed track usage of the top's spine |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off of the slice and the top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make checks` | the project's own checks on both routed levels: scan shift with the chain bound, reset X check of the RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the event paths after placement, routing and sign-off, and the spare cells |
+| `make check-untouched` | for a functional ECO on the routed top (the `CHECK_ECO_*` variables name its layout): the endpoint slack of the paths that it does not touch, against the layout it started from |
 | `make level-paths` | the flat timing's 20 worst setup and hold paths, each timed at its own level |
 | `make check-faults` | each own check on its bad inputs in tests/faults, which it must fail |
-| `make handoff` | the hand-off views of the slice and the ECO's top and their manifest |
+| `make handoff` | the hand-off views of the slice and the top, the spare maps among them, and their manifest |
 | `python3 model/gen_cases.py` | writes the scenario vectors in tests/cases from the reference model |
 
 Layout stages run with `THREADS=8`, which is part of their input hashes, so
@@ -197,10 +203,9 @@ packages it uses and then runs `make test`.
 | tb/ | the top-level testbench and the simulation models of the memories and the clock gate |
 | model/ | the bit-exact reference model, the vector generator and the engine schedule check |
 | tests/ | scenario vectors (cases/), benches of the own checks (checks/) and their bad inputs (faults/) |
-| eco/ | the release 1.2 patches of the RTL, model and bench, and the patched copy's design file |
 | constraints/ | SDC files of each level and mode |
-| flow/ | floorplan, power grid, scan, placement, clock tree, routing, finishing, ECO and hand-off stages |
-| scripts/ | the kit set-up, the project's own checks, the ECO's netlist, cell list and picture, the slew and cell counts and the hand-off manifest |
+| flow/ | floorplan, power grid, scan with the spare cells and their plan, placement, clock tree, routing, finishing, ECO and hand-off stages |
+| scripts/ | the kit set-up, the project's own checks, the general ECO steps (patched copy, netlist difference, untouched paths), the layout pictures, the model and spine comparisons, the slew and cell counts and the hand-off manifest |
 | signoff/ | sign-off configurations, the locked limits and the list of open items |
 | doc/ | specification, interface, floorplan and clocking, integration notes, design review |
 | runs/ | the table of runs, a record of each run that decided something, and run data |
