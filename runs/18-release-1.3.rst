@@ -355,6 +355,12 @@ figures with the committed runs/signoff.csv::
   SIGNOFF PASS irc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS irc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+``make handoff`` in the same clone after the release bars wrote 36 views,
+the two spare maps among them, with a manifest of 5 sources and 41 records at
+``73352aa`` with the work tree clean. A CI rehearsal of ``make test`` on
+``c5cb4b0`` in a fresh clone with an empty ``HOME`` gave 7 passed, 0 failed in
+19 min 41 s, beside the top's sign-off on the same machine.
+
 Not done
 ========
 
