@@ -77,6 +77,17 @@ the spares and stops if one is missing or changed.
      -
      -
 
+.. image:: img/spares-top.png
+   :width: 640
+   :alt: routed top of the release build with its 24 spare clusters marked
+
+.. image:: img/spares-slice.png
+   :width: 400
+   :alt: routed slice of the release build with its 17 spare clusters marked
+
+The routed top and slice of the release build, drawn by ``make
+spare-images``, with the spare cells in red.
+
 The block holds more spare cells than the plan's estimate of about 2,430,
 since each slice needs 17 points of a 25 um grid to reach every cell within
 30 um. Every spare flop's clock runs from its domain's pin through tree buffers

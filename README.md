@@ -80,9 +80,12 @@ typical-only timing view, so every memory timing figure is an estimate.
 
 ## Status
 
-Both levels are closed and signed off. The RTL is frozen (runs/09-rtl-freeze.rst)
-but for the fold of release 1.2's function, which its section Changes after
-the freeze gives.
+Both levels are closed and signed off. Release 1.3's fold, spare cells and
+re-laid levels are done, and its figures come from commit `f86a59c`. The RTL
+is frozen (runs/09-rtl-freeze.rst) but for the fold of release 1.2's function,
+which its section Changes after the freeze gives. Open are the two figures
+below that stay worse than release 1.1's, both in signoff/pending; no bench
+item is open, so tb/pending does not exist.
 
 What release 1.3 leaves short of its targets, each with its reason:
 
