@@ -336,16 +336,93 @@ puts "eco: $sized drivers of nets over their slew limit sized up, $split nets sp
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
 unset_dont_use $HOLD_BUFFERS
 
-# Keep hold buffers off the fabric reset's input net
-# Its paths from pin to pin to the three outputs that it forces have no time for a buffer
-# there (top run 20 lost 31 ps on one), so hold is mended on the synchronizer's own branch.
-foreach port $HOLD_KEPT_PORT_NETS {
-  set_dont_touch [get_nets -of_objects [get_ports $port]]
+# Keep hold buffers off the fabric reset's paths from pin to pin
+# The reset forces three outputs through gates alone. The router reads the hold of these paths
+# from the reference pin's clock arrival taken early at the input and late at the output, about
+# 35 ps at FF more than the sign-off, which reads one arrival for both (top run 46: +2.4 ps
+# against +37.3 ps on the path to ahb_hresp). A hold buffer there costs its whole delay in setup
+# (top run 20 lost 31 ps on one; release 1.3 kept 28.8 to 36.8 ps on each path). Every net on
+# these paths, the input's own net included, is kept from the hold repair at the ECO's margin,
+# which mends the synchronizer's branch as before. A second hold repair then pads only these
+# paths, to the smaller PORT_PATH_HOLD_MARGIN, so that a timer without the sign-off's reading,
+# such as the flat timing's, still finds them held (top run 46 left them at +2.4 ps there).
+# Then a setup repair that only sizes cells (the hook's ECO_SIZING_OPTIONS) gives back some of
+# the setup slack that the hold cells took on paths that the first setup repair had left at its
+# margin (top runs 47 and 48: the router's worst setup slack from +2.0 to +9.5 ps at SS, hold
+# +15.2 ps at FF).
+proc port_path_nets {ports} {
+  set block [ord::get_db_block]
+  # Nets that the ports reach through gates alone, stopping at registers and blocks
+  set reached [dict create]
+  set queue {}
+  foreach port $ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $reached [$net getName]]} {
+      continue
+    }
+    dict set reached [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  # Of these, the nets from which an output port is reached through gates alone
+  set kept [dict create]
+  set queue {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set name [$net getName]
+    if {![dict exists $reached $name] || [dict exists $kept $name]} {
+      continue
+    }
+    dict set kept $name $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach in [$inst getITerms] {
+      if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+        lappend queue [$in getNet]
+      }
+    }
+  }
+  foreach port $ports {
+    dict set kept [[[$block findBTerm $port] getNet] getName] 1
+  }
+  return [get_nets [dict keys $kept]]
 }
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
-foreach port $HOLD_KEPT_PORT_NETS {
-  unset_dont_touch [get_nets -of_objects [get_ports $port]]
+proc repair_eco_hold {ports} {
+  global ECO_HOLD_MARGIN PORT_PATH_HOLD_MARGIN HOLD_REPAIR_OPTIONS
+  set kept_nets [port_path_nets $ports]
+  puts "eco: [llength $kept_nets] nets on paths from pin to pin kept from hold repair"
+  set_dont_touch $kept_nets
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+  unset_dont_touch $kept_nets
+  repair_timing -hold -hold_margin $PORT_PATH_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 }
+repair_eco_hold $HOLD_KEPT_PORT_NETS
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp {*}$ECO_SIZING_OPTIONS
 puts "eco: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
@@ -372,13 +449,7 @@ for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
   global_route -start_incremental
   set sized_again [size_slew_drivers $RESULTS_DIR/7_eco_slew_round_$round.rpt]
   set split_again [split_slow_nets]
-  foreach port $HOLD_KEPT_PORT_NETS {
-    set_dont_touch [get_nets -of_objects [get_ports $port]]
-  }
-  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
-  foreach port $HOLD_KEPT_PORT_NETS {
-    unset_dont_touch [get_nets -of_objects [get_ports $port]]
-  }
+  repair_eco_hold $HOLD_KEPT_PORT_NETS
   puts "eco: round $round sized $sized_again drivers and split $split_again nets"
   puts "eco: [join_regions $block] cells join the region where they stand"
   detailed_placement

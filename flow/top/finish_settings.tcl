@@ -3,7 +3,8 @@
 # Router options
 # Options that only the router in use takes, such as a skew bound for its tree builder, come
 # from the stage's hook in the build, which sets these lists; the stages pass them on.
-foreach name {CLOCK_TREE_OPTIONS HOLD_REPAIR_OPTIONS} {
+# ECO_SIZING_OPTIONS keeps the ECO's last setup repair to sizing cells.
+foreach name {CLOCK_TREE_OPTIONS HOLD_REPAIR_OPTIONS ECO_SIZING_OPTIONS} {
   if {![info exists $name]} {
     set $name {}
   }
@@ -73,7 +74,11 @@ set ECO_SETUP_MARGIN 10
 # on slice outputs into the tap registers and on the fabric-to-core paths in mode shift (top
 # run 36: +15.0 ps against +4.0 ps), so the ECO keeps a wider margin than the slice's.
 set ECO_HOLD_MARGIN 20
+# Inputs whose paths from pin to pin, through gates alone, are padded for hold only up to
+# PORT_PATH_HOLD_MARGIN in the ECO, release 1.1's flat hold slack at FF (+8.1 ps) and a little
+# more
 set HOLD_KEPT_PORT_NETS {hresetn}
+set PORT_PATH_HOLD_MARGIN 10
 set ECO_SPLIT_BUFFER BUFx12f_ASAP7_75t_R
 # The sign-off's extraction read two edges of top run 23 up to 9.2 ps over the 320 ps limit,
 # which the router's extraction read under it, so the ECO mends every edge over 300 ps.
