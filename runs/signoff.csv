@@ -15,16 +15,16 @@ irc_slice,timed_endpoints,26944
 irc_slice,wire_length_um,222103
 irc_top,bench_cycles_per_bin,4
 irc_top,bench_latency_cycles,128
-irc_top,cell_area_um2,3060.5
+irc_top,cell_area_um2,3060.85
 irc_top,core_area_um2,124931
 irc_top,die_area_um2,125308
 irc_top,excepted_endpoints,142
 irc_top,exceptions,10
-irc_top,hold_slack_ns,0.009419
+irc_top,hold_slack_ns,0.009334
 irc_top,max_delays_ns,11.143
 irc_top,period_ns,1.143
-irc_top,power_mw,137.88
-irc_top,setup_slack_ns,0.072308
+irc_top,power_mw,137.884
+irc_top,setup_slack_ns,0.078142
 irc_top,synth_cells,12512
 irc_top,timed_endpoints,21346
-irc_top,wire_length_um,529325
+irc_top,wire_length_um,529106
