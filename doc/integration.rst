@@ -13,8 +13,8 @@ clocking.
 
 Each layout figure below names the run that measured it, as the table of runs
 counts them. The figures are those of release 1.3, from one ``make signoff``
-of its commit from an empty build folder (slice sign-off run 39, top sign-off
-run 21, and the project's checks on the same layouts), but where a table names
+of its commit from an empty build folder (slice sign-off run 41, top sign-off
+run 25, and the project's checks on the same layouts), but where a table names
 another run. Release 1.3 lays both levels out again with spare cells, so its
 clock, timing and model figures differ from release 1.2's. Every level passes
 sign-off (SIGNOFF PASS). The memories have a typical-only timing view, so
@@ -179,14 +179,14 @@ registers, which the top's tree balances against.
    * - ``core_clk``
      - top
      - SS
-     - 483.8
-     - 53.7
+     - 484.5
+     - 53.8
      - 4,156
    * - ``core_clk``
      - top
      - FF
-     - 287.3
-     - 54.3
+     - 287.6
+     - 57.6
      - 4,156
    * - ``hclk``
      - top
@@ -228,13 +228,13 @@ serves only mode shift.
      - hold at FF (ps)
      - run
    * - top
-     - +72.3
-     - +9.4
-     - top sign-off run 21
+     - +78.1
+     - +9.3
+     - top sign-off run 25
    * - slice
      - +46.5
      - +7.6
-     - slice sign-off run 39
+     - slice sign-off run 41
 
 Resets
 ======
@@ -420,11 +420,11 @@ the same driver and a load of 10 fF.
 The paths from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and
 ``stat_irq`` have 225 ps between the two budgets, less the ``hclk``
 uncertainty. The block's sign-off counts both budgets from one register near
-the mean arrival, as the budgets are defined, and reads +72.3 ps of
-slack on the worst of them at SS (top sign-off run 21). The router and the
+the mean arrival, as the budgets are defined, and reads +78.1 ps of
+slack on the worst of them at SS (top sign-off run 25). The router and the
 flat timing count the input budget from that register's late arrival and the
-output budget from its early one, which takes about 70 ps more that no path
-through the block sees, and read +3.4 ps. Time these arcs by the model with
+output budget from its early one, which takes about 68 ps more that no path
+through the block sees, and read +9.7 ps. Time these arcs by the model with
 your own clocks.
 
 
@@ -589,17 +589,17 @@ testbench's workload at TT, with each memory taken as always active.
      - 16.3
      - 23.3
      - 0.16%, 0.15% of 1.0%
-     - slice sign-off run 39
+     - slice sign-off run 41
    * - top's own cells
      - 7.7
      - 10.9
      -
-     - top sign-off run 21
+     - top sign-off run 25
    * - block, slices included
      - 137.9
      - 197.0
      - 0.98%, 0.84% of 1.5%
-     - top sign-off run 21
+     - top sign-off run 25
 
 Memories
 ========
@@ -720,8 +720,8 @@ an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
    * - any arc
      - 0.49
      - 0.44
-     - 0.44
-     - 0.53
+     - 0.45
+     - 0.52
    * - arcs compared, result
      - 5,628, PASS
      - 5,628, PASS
@@ -733,7 +733,7 @@ between measured points 40 to 80 ps apart, which left up to 1.1 ps on the
 longest bin inputs at 150 ps on the tables of the writer alone.
 
 The flat timing and the router read the paths from ``hresetn`` to the three
-outputs about 60 ps short of the sign-off (section Port timing). Use the
+outputs about 68 ps short of the sign-off at SS (section Port timing). Use the
 model's arcs with your own clocks: they give the sign-off's reading.
 
 

@@ -1362,3 +1362,179 @@ runs/signoff.csv as it was committed with that record.
      - 21,576
      - 3,060.5
      - runs/18-release-1.3.rst
+   * - top
+     - 40
+     - clock tree stage of top run 38's placement with the spare flops' clocks taken off, an experiment: mean insertion 463.2 ps at SS, spread 69.5 ps
+     - +40.8
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 19,449
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 41
+     - tree built without the data paths, to the ECO stage: insertion 428.2 ps at SS, skew 52.2 ps, 1,897 hold cells
+     - -11.4
+     - -11.4
+     - +20.0
+     - n/a
+     - 0
+     - 19,961
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 42
+     - clock tree stage with no skew on purpose, an experiment: insertion 415.6 ps, spread 84.5 ps, clock slew 191.6 ps at a register
+     - +45.2
+     - 0
+     - +5.0
+     - n/a
+     - n/a
+     - 19,546
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 43
+     - clock tree stage with no skew on purpose between registers: the tree of top run 38
+     - +21.9
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 19,671
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 44
+     - clock tree stage with no tree waiting for another: the tree of top run 38
+     - +21.9
+     - 0
+     - +5.2
+     - n/a
+     - n/a
+     - 19,671
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 45
+     - the router's tree evener on top run 38's routed layout, with and without the data paths: no cell changed
+     - +30.6
+     - 0
+     - -7.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 46
+     - ECO stage of top run 38 with the fabric reset's paths from pin to pin kept from hold repair
+     - +30.6
+     - 0
+     - +2.4
+     - n/a
+     - 0
+     - 21,178
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 23
+     - sign-off of top run 46 with slack, electrical and clocks only, passed
+     - +99.5
+     - 0
+     - +9.1
+     - 0
+     - n/a
+     - 21,178
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 47
+     - as top run 46, with these paths then padded to a hold margin of 10 ps
+     - +2.0
+     - 0
+     - +15.9
+     - n/a
+     - 0
+     - 21,184
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - 48
+     - as top run 47, with a last setup repair that only sizes cells
+     - +9.5
+     - 0
+     - +15.2
+     - n/a
+     - 0
+     - 21,183
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 24
+     - sign-off of top run 48 with slack, electrical and clocks only, passed
+     - +78.1
+     - 0
+     - +9.3
+     - 0
+     - n/a
+     - 21,183
+     - n/a
+     - runs/18-release-1.3.rst
+   * - slice
+     - 41
+     - make signoff of 78784ae from an empty build folder, the layout of slice run 39 again, recorded, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 33,424
+     - 4,820.1
+     - runs/18-release-1.3.rst
+   * - top
+     - 49
+     - release build of 78784ae from an empty build folder, the layout of top run 48
+     - +9.5
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 21,567
+     - n/a
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 25
+     - make signoff of 78784ae, the layout of top run 49, recorded, SIGNOFF PASS
+     - +78.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/18-release-1.3.rst
+   * - slice
+     - 42
+     - sign-off with the release bars on the layout of slice run 41, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 33,424
+     - 4,820.1
+     - runs/18-release-1.3.rst
+   * - top
+     - sign-off 26
+     - sign-off with the release bars on the layout of top run 49, SIGNOFF PASS
+     - +78.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/18-release-1.3.rst

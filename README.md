@@ -47,41 +47,43 @@ not change. runs/18-release-1.3.rst records the release.
   top, and signs off all three, as runs/16-release-1.2.rst records. It was
   not built again for release 1.3.
 
-Release 1.3 is built from commit `f86a59c`; the commits after it add records,
-documents, the comparison scripts and a fix to the spare list of the clock
-report and pictures. Its figures come from one `make signoff
-SIGNOFF_FLAGS=--record` of that commit in a fresh clone with an empty HOME and
-an empty build folder (runs/18-release-1.3.rst). The slice and the top give
-SIGNOFF PASS (slice sign-off run 39, top sign-off run 21), and the project's
-checks pass on the same layouts. The release bars were run on both levels
-(slice sign-off run 40, top sign-off run 22). The memories have a
+Release 1.3 is built from commit `78784ae` (tag `release-1.3`); the commits
+after it add records and documents only. Its figures come from one `make
+signoff SIGNOFF_FLAGS=--record` of that commit in a fresh clone with an empty
+HOME and an empty build folder (runs/18-release-1.3.rst). The slice and the
+top give SIGNOFF PASS (slice sign-off run 41, top sign-off run 25), and the
+project's checks pass on the same layouts. The release bars were run on both
+levels (slice sign-off run 42, top sign-off run 26). A first build, from
+`f86a59c` (tag `release-1.3-first-build`), also passed, but its top ECO stage
+put hold cells on the fabric reset's feed-throughs that the sign-off does not
+need; the stage was mended and the block built again. The memories have a
 typical-only timing view, so every memory timing figure is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +46.5 ps, hold +7.6 ps; top: setup +72.3 ps, hold +9.4 ps (release 1.1: slice +27.2, +7.2 ps; top +50.6, +6.6 ps; release 1.2's top +41.6, +0.1 ps) | slice sign-off run 39, top sign-off run 21 |
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +46.5 ps, hold +7.6 ps; top: setup +78.1 ps, hold +9.3 ps (release 1.1: slice +27.2, +7.2 ps; top +50.6, +6.6 ps; release 1.2's top +41.6, +0.1 ps) | slice sign-off run 41, top sign-off run 25 |
 | spare cells | clusters of 16 cells, about 25 um apart, every cell within 30 um, every top region with a cluster | slice 17 clusters, 272 cells (8 clusters LVT); top 24 clusters, 384 cells; block 2,560; farthest cell 20.8 um (slice), 23.7 um (top); every region holds a cluster; every spare present after every stage | make check-spares, release build |
 | spare flops | on their domain's tree ahead of every clock gate, in a chain | 34 a slice and 48 at the top, all on the root's tree and in the chains | make check-spares, make check-clocks |
 | scan chains | balanced, bound set from the new lengths | 16 chains of 3,517 to 3,522 flops shift exactly; bound 3,522, 35.2 us a load at 100 MHz | make check-scan, release build |
-| event path, three segments | a plain buffered wire each, no stage added | worst segment (tap A to the counters) +394.2 ps at SS on the sign-off's parasitics, +385.0 ps routed, +525.3 ps after placement (release 1.2: +317.8, +302.5, +198.5 ps at global route) | make check-event-paths, release build |
-| bench, counters against the model | every run reads both counters | 12 runs of 13 scenarios, all pass; lines 100%, branches 98.7% | top sign-off run 21 |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, every module drawn including the three new ones; slice 27 of 30 and 18 of 20; all 161 stuck and inverted bits of the counter caught by its proof | top sign-off run 21, slice sign-off run 39, make check-counter |
-| flat timing of the routed levels, both modes, SS and FF | no miss | setup +3.4 ps at SS (release 1.1: +12.1 ps), hold +8.2 ps at FF | make check-flat-timing, release build |
-| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.49 ps (slice SS), 0.44 ps (slice FF), 0.44 ps (top SS), 0.53 ps (top FF) | make check-models, release build |
+| event path, three segments | a plain buffered wire each, no stage added | worst segment (tap A to the counters) +388.8 ps at SS on the sign-off's parasitics, +378.5 ps routed, +525.3 ps after placement (release 1.2: +317.8, +302.5, +198.5 ps at global route) | make check-event-paths, release build |
+| bench, counters against the model | every run reads both counters | 12 runs of 13 scenarios, all pass; lines 100%, branches 98.7% | top sign-off run 25 |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20, every module drawn including the three new ones; slice 27 of 30 and 18 of 20; all 161 stuck and inverted bits of the counter caught by its proof | top sign-off run 25, slice sign-off run 41, make check-counter |
+| flat timing of the routed levels, both modes, SS and FF | no miss | setup +9.7 ps at SS (release 1.1: +12.1 ps; open in signoff/pending), hold +8.2 ps at FF | make check-flat-timing, release build |
+| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.49 ps (slice SS), 0.44 ps (slice FF), 0.45 ps (top SS), 0.52 ps (top FF) | make check-models, release build |
 | sustained rate | at most 4 cycles a bin | 4.000 cycles a bin | bench, workload |
 | latency, input register to output register | 128 cycles, the same for every bin | 128 cycles for every bin | bench, all runs |
-| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice sign-off run 39, top sign-off run 21 |
-| clock slew at TT | at most 60 ps | slice 31.5 ps, top 35.2 ps | slice sign-off run 39, top sign-off run 21 |
+| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice sign-off run 41, top sign-off run 25 |
+| clock slew at TT | at most 60 ps | slice 31.5 ps, top 35.8 ps | slice sign-off run 41, top sign-off run 25 |
 | no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 74.5% (slice), 85.6% (top) | make check-vt, release build |
-| clock skew and insertion, core_clk | no worse than release 1.1 | SS: slice 15.3 ps, 266.6 ps mean; top 53.7 ps, 483.8 ps mean (release 1.1: 37.3 ps, 425.4 ps). FF: top 54.3 ps, 287.3 ps mean (39.5 ps, 255.1 ps); open in signoff/pending | make check-clocks, release build |
-| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%, top 0.98% on the worse rail | slice sign-off run 39, top sign-off run 21 |
+| clock skew and insertion, core_clk | no worse than release 1.1 | SS: slice 15.3 ps, 266.6 ps mean; top 53.8 ps, 484.5 ps mean (release 1.1: 37.3 ps, 425.4 ps). FF: top 57.6 ps, 287.6 ps mean (39.5 ps, 255.1 ps); open in signoff/pending | make check-clocks, release build |
+| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.16%, top 0.98% on the worse rail | slice sign-off run 41, top sign-off run 25 |
 | utilization of the slice | 54% at the floorplan | 54.64% functional at the scan placement, 57.03% at the end of placement, spares 0.44% apart | make check-utilization, release build |
-| sign-off | SIGNOFF PASS at every level | slice and top: SIGNOFF PASS, also under the release bars | slice sign-off runs 39 and 40, top sign-off runs 21 and 22 |
+| sign-off | SIGNOFF PASS at every level | slice and top: SIGNOFF PASS, also under the release bars | slice sign-off runs 41 and 42, top sign-off runs 25 and 26 |
 
 ## Status
 
 Both levels are closed and signed off. Release 1.3's fold, spare cells and
-re-laid levels are done, and its figures come from commit `f86a59c`. The RTL
+re-laid levels are done, and its figures come from commit `78784ae`. The RTL
 is frozen (runs/09-rtl-freeze.rst) but for the fold of release 1.2's function,
 which its section Changes after the freeze gives. Open are the two figures
 below that stay worse than release 1.1's, both in signoff/pending; no bench
@@ -89,30 +91,32 @@ item is open, so tb/pending does not exist.
 
 What release 1.3 leaves short of its targets, each with its reason:
 
-- Clock skew and insertion at the top. The top's register skew is 53.7 ps
-  at SS and 54.3 ps at FF and its mean insertion 483.8 ps at SS, against
+- Clock skew and insertion at the top. The top's register skew is 53.8 ps
+  at SS and 57.6 ps at FF and its mean insertion 484.5 ps at SS, against
   release 1.1's 37.3 ps, 39.5 ps and 425.4 ps (make check-clocks). The tree
-  builder balances the branches on its own estimate, and the routed branches
-  to the tap regions arrive late, while the last stage's leaf mending loaded
-  their parents. Three attempts were made (top runs 34 to 38): sizing the
-  mended leaves' parents, a tighter skew bound for the tree builder, and the
-  strongest buffer on late branches. They brought the skew after the last
-  stage from 80.9 to 40.9 ps on one placement, but the release placement,
-  changed by the shorter scan enable hops, built a deeper tree. The sign-off's
-  clock checks pass, and signoff/pending lists the figure.
+  builder, which weighs the data paths, puts the whole tree about 42 ps
+  later than a tree built without them; the 48 spare flops on the tree cost
+  about 29 ps more; and the routed branches to the spine arrive late. Five
+  attempts were made (top runs 34 to 45): sizing the mended leaves' parents,
+  a tighter skew bound, the strongest buffer on late branches, a tree built
+  without the data paths (near release 1.1's insertion, but 2.4 times the
+  hold cells and a setup miss, so not taken), and the router's tree evener on
+  the routed tree (no change). The sign-off's clock checks pass, and
+  signoff/pending lists the figure.
 - The timing model moved with the insertion delay: against release 1.1, the
-  top's clock-to-output arcs are a median 57 ps later and its setup and hold
-  arcs 30 ps smaller and 41 ps larger at SS (40 ps transition, 5 fF), and
+  top's clock-to-output arcs are a median 55 ps later and its setup and hold
+  arcs 29 ps smaller and 40 ps larger at SS (40 ps transition, 5 fF), and
   against release 1.2 the AHB decode's setup arcs (`ahb_haddr[3]`) are up to
   81 ps smaller and the event tap's output arcs (`bin_out_status[0]`) up to
   33 ps earlier (scripts/model_compare.py). Use release 1.3's models.
 - Flat timing reads the feed-throughs from `hresetn` to the three forced
-  outputs at +3.4 ps (release 1.1: +12.1 ps). The last stage's hold repair,
-  with its margin raised to 20 ps, keeps a hold buffer on these paths (28.8 ps
-  on the path to `stat_irq`), whose hold the router reads about 30 ps short.
-  The sign-off reads these paths at +72.3 ps. The
-  fix lies in the flow (the feed-throughs' hold) and was not made in this
-  release; signoff/pending lists it.
+  outputs at +9.7 ps (release 1.1: +12.1 ps; the first build +3.4 ps). The
+  flow's part of the cause, hold cells that the top's ECO stage put on these
+  paths because the router reads their hold about 35 ps short of the
+  sign-off, is mended. The 2.4 ps left is the larger insertion's share of the
+  flat timing's reading, which takes a tenth of the fabric clock's insertion
+  as pessimism; signoff/pending lists it. The sign-off reads these paths at
+  +78.1 ps.
 - The block holds 2,560 spare cells against the plan's estimate of about
   2,430, since each slice needs 17 points of its 25 um grid to reach every
   cell within 30 um.
