@@ -533,15 +533,32 @@ flop therefore rewires D alone, and the flop stays scanned and clocked.
 
 The spare map of each level (``irc_slice_spares.csv``, ``irc_top_spares.csv``
 among the hand-off views) gives every spare's name, kind, cell, threshold,
-place, region and, for a flop, its clock net and chain position. To make a
-metal-only fix, take the spares nearest the logic to change from the map, take
-their inputs off the tie net and connect them, connect their outputs, and
-route only the nets that change. Every cell keeps its place. A fix in the
-slice changes all eight slices, since they are one layout. ``make
-check-spares`` checks both routed levels against the spare plan: the cells of
-every cluster by kind, drive and threshold, the ties and open outputs, the
-spares' presence after each layout stage, the 30 um reach, a cluster in every
-region, and the spare flops' clocks and chains.
+place, region, for a flop its clock net and chain position, and its use:
+``free``, or what the spare does after an ECO. To make a metal-only fix, take
+the spares nearest the logic to change from the map, take their inputs off the
+tie net and connect them, connect their outputs, and route only the nets that
+change. Every cell keeps its place. A fix in the slice changes all eight
+slices, since they are one layout. ``make check-spares`` checks both routed
+levels against the spare plan: the cells of every cluster by kind, drive and
+threshold, the ties and open outputs, the spares' presence after each layout
+stage, the 30 um reach, a cluster in every region, and the spare flops' clocks
+and chains.
+
+An ECO of the top on spares comes with a spare mapping, a tab-separated file
+with the header ``kind instance pin net function``. A ``spare`` line gives a
+pin of a used spare and its net after the ECO: every signal pin of a used
+gate, and D and QN of a used flop, whose CLK, SE and SI stay. A ``cell`` line
+gives an input of a cell of the release that the ECO moves to another net.
+Nets that the ECO creates are named ``eco_*``, and a used gate's input may
+stay on its own cluster's tie net where the mapping names that net. With
+``CHECK_SPARE_MAPPING`` set to the mapping, ``make check-spares`` checks that
+every listed pin is on its net in the top's layout, that the inputs of a used
+spare are driven and its output has one driver and a load, that every new net
+is driven by a used spare, and that a used flop keeps its clock, scan enable
+and chain. Every spare that the mapping leaves out must still be free: tied,
+with its output open. The report counts the free and used spares by kind,
+drive and threshold, and the top's spare map among the hand-off views is
+written with the mapping too.
 
 
 Power

@@ -21,6 +21,7 @@ BLOCK_MASTER = "irc_slice"
 DESIGNS = {"slice": "irc_slice", "top": "irc_top"}
 
 SPARE_NAME = re.compile(r"^spare_(c\d+)_([a-z]+)(\d+)$")
+TIE_NET = re.compile(r"^spare_(c\d+)_tie(hi|lo)_net$")
 VT_SUFFIX = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKBUF|CKINV)")
@@ -33,6 +34,9 @@ LOCKUP_LATCH = re.compile(r"^DLL")
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 PLACED = ("PLACED", "FIXED", "FIRM", "COVER")
+MAPPING_HEADER = ["kind", "instance", "pin", "net", "function"]
+ECO_NET_PREFIX = "eco_"
+FLOP_MAPPED_PINS = ("D", "QN")
 
 
 class CheckError(Exception):
@@ -65,6 +69,10 @@ class Findings:
             self.fail(f"{', '.join(names)} {many}")
         else:
             self.fail(f"{len(names)} spares {many}, such as {', '.join(names[:limit])}")
+
+
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
 
 
 def require_file(path, what):
@@ -390,6 +398,47 @@ def read_stage(path):
     return spares
 
 
+def read_mapping(path):
+    """Read an ECO's spare mapping: the pins of every used spare and the cell inputs it moves."""
+    require_file(path, "spare mapping")
+    mapping = {"path": path, "spares": {}, "cells": {}}
+    header = False
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            text = line.rstrip("\r\n")
+            if not text.strip() or text.lstrip().startswith("#"):
+                continue
+            fields = [field.strip() for field in text.split("\t")]
+
+            # Take the header first
+            if not header:
+                if fields != MAPPING_HEADER:
+                    raise CheckError(f"{path}:{number}: the header is '{text.strip()}', "
+                                     f"not '{' '.join(MAPPING_HEADER)}' separated by tabs")
+                header = True
+                continue
+
+            # Read one pin
+            if (len(fields) != len(MAPPING_HEADER) or fields[0] not in ("spare", "cell") or not fields[4]
+                    or not all(re.fullmatch(r"\S+", field) for field in fields[1:4])):
+                raise CheckError(f"{path}:{number}: cannot read the mapping line '{text.strip()}'")
+            kind, instance, pin, net, function = fields
+            if kind == "spare":
+                entry = mapping["spares"].setdefault(instance, {"pins": {}, "function": function, "line": number})
+                if function != entry["function"]:
+                    raise CheckError(f"{path}:{number}: {instance} does '{function}' here and "
+                                     f"'{entry['function']}' on line {entry['line']}")
+                pins = entry["pins"]
+            else:
+                pins = mapping["cells"].setdefault(instance, {})
+            if pin in pins:
+                raise CheckError(f"{path}:{number}: pin {pin} of {instance} is given twice")
+            pins[pin] = {"net": net, "line": number, "function": function}
+    if not header:
+        raise CheckError(f"{path}: no header line '{' '.join(MAPPING_HEADER)}'")
+    return mapping
+
+
 # Geometry
 def cell_box(component, macros):
     width, height = macros[component["master"]]["size"]
@@ -640,8 +689,12 @@ def is_tie(entry):
     return entry["master"].startswith("TIEHI") or entry["master"].startswith("TIELO")
 
 
-def check_ties(spares, plan, netlist, macros, findings):
-    """Check that spare inputs sit on their tie net and that spare gate outputs are open."""
+def check_ties(spares, plan, netlist, macros, findings, mapping=None, used=()):
+    """Check that spare inputs sit on their tie net and that spare gate outputs are open.
+
+    With an ECO's mapping the used spares are left to check_mapping, and every other spare is
+    free and must be tied and open as before the ECO.
+    """
     layout = netlist.layout
     bad_inputs = []
     driven_outputs = []
@@ -667,6 +720,8 @@ def check_ties(spares, plan, netlist, macros, findings):
                     findings.fail(f"tie net {wanted} reaches {instance} {pin}, which is no spare of "
                                   f"cluster {spare['cluster']}")
             continue
+        if name in used:
+            continue
 
         wanted = tie_net(spare["cluster"], entry["tie"])
         for pin, lef_pin in sorted(pins.items()):
@@ -678,20 +733,130 @@ def check_ties(spares, plan, netlist, macros, findings):
                     continue
                 others = [connection for connection in layout.nets.get(net, []) if connection != (name, pin)]
                 if others:
-                    driven_outputs.append(f"{name} {pin} (net {net} reaches {others[0][0]} {others[0][1]})")
+                    driven_outputs.append((name, pin, net, others[0]))
             elif is_flop(entry):
                 if pin == "D" and net != wanted:
-                    bad_inputs.append(f"{name} D (on {net or 'no net'})")
+                    bad_inputs.append((name, pin, net, wanted))
             elif net != wanted:
-                bad_inputs.append(f"{name} {pin} (on {net or 'no net'})")
-    for text in bad_inputs[:10]:
-        findings.fail(f"input {text} is not on its tie net")
+                bad_inputs.append((name, pin, net, wanted))
+
+    # Name the first ten of each
+    for name, pin, net, wanted in bad_inputs[:10]:
+        if mapping:
+            findings.fail(f"{name} is listed as free but input {pin} is on {net or 'no net'}, "
+                          f"not its tie net {wanted}")
+        else:
+            findings.fail(f"input {name} {pin} (on {net or 'no net'}) is not on its tie net")
     if len(bad_inputs) > 10:
         findings.fail(f"{len(bad_inputs)} spare inputs are off their tie nets")
-    for text in driven_outputs[:10]:
-        findings.fail(f"output {text} is not open")
+    for name, pin, net, other in driven_outputs[:10]:
+        if mapping:
+            findings.fail(f"{name} is listed as free but output {pin} drives net {net} to {other[0]} {other[1]}")
+        else:
+            findings.fail(f"output {name} {pin} (net {net} reaches {other[0]} {other[1]}) is not open")
     if len(driven_outputs) > 10:
         findings.fail(f"{len(driven_outputs)} spare outputs are not open")
+
+
+def signal_pins(master):
+    return {pin: lef_pin for pin, lef_pin in master["pins"].items()
+            if lef_pin["use"] not in ("POWER", "GROUND") and pin not in ("VDD", "VSS")}
+
+
+def check_mapping(mapping, spares, plan, netlist, macros, findings):
+    """Check the used spares and the moved cell inputs of an ECO's mapping against the DEF.
+
+    Return the function of every used spare.
+    """
+    layout = netlist.layout
+    path = mapping["path"]
+    used = {}
+    for name, entry in sorted(mapping["spares"].items()):
+        where = f"{path}:{entry['line']}"
+        spare = spares.get(name)
+        if spare is None:
+            state = "is no spare" if name in layout.components else "is not in the DEF"
+            findings.fail(f"{where}: {name} of kind spare {state}")
+            continue
+        slot = plan.get(spare["slot"])
+        if slot is not None and is_tie(slot):
+            findings.fail(f"{where}: {name} is a tie cell, which holds the constants and is no spare to use")
+            continue
+        used[name] = entry["function"]
+        if slot is None or spare["base"] != slot["master"]:
+            continue
+
+        # Compare the listed pins with those of the cell
+        pins = signal_pins(macros[spare["master"]])
+        wanted = set(FLOP_MAPPED_PINS) if is_flop(slot) else set(pins)
+        at = {pin: f"{path}:{listed['line']}" for pin, listed in entry["pins"].items()}
+        for pin in sorted(set(entry["pins"]) - wanted):
+            if pin in pins:
+                findings.fail(f"{at[pin]}: pin {pin} of spare flop {name} stays as it was and is not listed")
+            else:
+                findings.fail(f"{at[pin]}: {name} ({spare['master']}) has no pin {pin}")
+        for pin in sorted(wanted - set(entry["pins"])):
+            findings.fail(f"{where}: the mapping gives no net for pin {pin} of the used spare {name}")
+
+        # Check every listed pin on its net
+        for pin in sorted(set(entry["pins"]) & wanted):
+            net = entry["pins"][pin]["net"]
+            actual = netlist.net(name, pin)
+            if actual != net:
+                findings.fail(f"{at[pin]}: {name} {pin} is on {actual or 'no net'} in the DEF, not {net}")
+                continue
+            tie = TIE_NET.match(net)
+            drivers = netlist.drivers.get(net, [])
+            if pins[pin]["direction"].startswith("OUTPUT"):
+                loads = [connection for connection in layout.nets[net] if connection not in drivers]
+                if tie:
+                    findings.fail(f"{at[pin]}: output {name} {pin} drives the tie net {net}")
+                elif len(drivers) != 1:
+                    findings.fail(f"{at[pin]}: net {net} of output {name} {pin} has {len(drivers)} drivers")
+                elif not loads:
+                    findings.fail(f"{at[pin]}: output {name} {pin} drives net {net}, which has no load")
+            elif tie and tie.group(1) != spare["cluster"]:
+                findings.fail(f"{at[pin]}: input {name} {pin} is on the tie net {net} of another cluster")
+            elif not tie and len(drivers) != 1:
+                findings.fail(f"{at[pin]}: input {name} {pin} is on net {net}, which has {len(drivers)} drivers")
+
+    # Check the moved inputs of the release's cells
+    for instance, pins in sorted(mapping["cells"].items()):
+        component = layout.components.get(instance)
+        for pin, entry in sorted(pins.items()):
+            where = f"{path}:{entry['line']}"
+            if component is None:
+                findings.fail(f"{where}: cell {instance} is not in the DEF")
+                break
+            if instance.startswith("spare_"):
+                findings.fail(f"{where}: {instance} is a spare, whose pins take kind spare")
+                break
+            if component["master"] not in macros:
+                raise CheckError(f"no LEF for {component['master']} of {instance}")
+            lef_pin = signal_pins(macros[component["master"]]).get(pin)
+            actual = netlist.net(instance, pin)
+            if lef_pin is None or lef_pin["direction"] != "INPUT":
+                findings.fail(f"{where}: {instance} ({component['master']}) has no input pin {pin}")
+            elif actual != entry["net"]:
+                findings.fail(f"{where}: {instance} {pin} is on {actual or 'no net'} in the DEF, not {entry['net']}")
+
+    # Check that the ECO's new nets are driven by used spares
+    outputs = {(name, pin) for name, entry in mapping["spares"].items() if name in spares
+               for pin in entry["pins"]
+               if macros[spares[name]["master"]]["pins"].get(pin, {}).get("direction", "").startswith("OUTPUT")}
+    listed = [entry for spare in mapping["spares"].values() for entry in spare["pins"].values()]
+    listed += [entry for pins in mapping["cells"].values() for entry in pins.values()]
+    new_nets = {entry["net"] for entry in listed if entry["net"].startswith(ECO_NET_PREFIX)}
+    for net in sorted(new_nets):
+        drivers = netlist.drivers.get(net, [])
+        if net in layout.nets and not any(driver in outputs for driver in drivers):
+            source = " and ".join(f"{instance} {pin}" for instance, pin in drivers) or "nothing"
+            findings.fail(f"net {net} is new in the ECO but driven by {source}, "
+                          f"no used spare's output of the mapping")
+    cell_inputs = sum(len(pins) for pins in mapping["cells"].values())
+    progress(f"mapping: {plural(len(used), 'used spare')}, {plural(cell_inputs, 'cell input')} moved, "
+             f"{plural(len(new_nets), 'new net')}")
+    return used
 
 
 def check_stages(results_stages, spares, expected, findings):
@@ -952,10 +1117,10 @@ def block_chain_lengths(path, macros):
     return lengths
 
 
-def write_map(path, spares, flops):
+def write_map(path, spares, flops, used):
     with open(path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["name", "kind", "master", "vt", "x_um", "y_um", "region", "clock_net", "chain"])
+        writer.writerow(["name", "kind", "master", "vt", "x_um", "y_um", "region", "clock_net", "chain", "use"])
         for name, spare in sorted(spares.items()):
             flop = flops.get(name)
             chain = flop["chain"] if flop else None
@@ -963,12 +1128,51 @@ def write_map(path, spares, flops):
                              {"R": "RVT", "L": "LVT"}.get(spare["vt"], "-"),
                              f"{spare['component']['x']:.3f}", f"{spare['component']['y']:.3f}",
                              spare.get("region") or "-", (flop or {}).get("clock") or "-",
-                             f"{chain[0]}:{chain[1]}" if chain else "-"])
+                             f"{chain[0]}:{chain[1]}" if chain else "-", used.get(name, "free")])
 
 
-def write_report(path, level, arguments, summary, findings, clusters, boxes, present, flops, position_note):
+def usage_lines(usage):
+    """Give the free and used spares by kind, drive and threshold, and the mapping's pins."""
+    spares, used, mapping = usage["spares"], usage["used"], usage["mapping"]
+    counts = {}
+    for name, spare in spares.items():
+        cell, _, drive = spare["base"].rpartition("x")
+        key = (spare["kind"], cell or spare["base"], f"x{drive}" if cell else "-",
+               {"R": "RVT", "L": "LVT"}.get(spare["vt"], "-"))
+        count = counts.setdefault(key, [0, 0])
+        count[1 if name in used else 0] += 1
+    lines = ["spares by kind, drive and threshold", "kind  cell     drive  vt      free  used"]
+    for (kind, cell, drive, vt), (free, taken) in sorted(counts.items()):
+        lines.append(f"{kind:<5} {cell:<8} {drive:<6} {vt:<4} {free:7d} {taken:5d}")
+    free_total = sum(count[0] for count in counts.values())
+    used_total = sum(count[1] for count in counts.values())
+    lines.append(f"{'all':<25} {free_total:7d} {used_total:5d}")
+    lines.append("")
+
+    # List the used spares and moved inputs
+    if used:
+        lines.append("used spare                function, pins and nets")
+        for name, function in sorted(used.items()):
+            pins = mapping["spares"][name]["pins"]
+            lines.append(f"{name:<25} {function}")
+            lines.append(f"{'':<25} " + ", ".join(f"{pin} {pins[pin]['net']}" for pin in sorted(pins)))
+        lines.append("")
+    moved = [(instance, pin, entry) for instance, pins in sorted(mapping["cells"].items())
+             for pin, entry in sorted(pins.items())]
+    if moved:
+        lines.append("moved cell input          net                            function")
+        for instance, pin, entry in moved:
+            lines.append(f"{f'{instance} {pin}':<25} {entry['net']:<30} {entry['function']}")
+        lines.append("")
+    return lines
+
+
+def write_report(path, level, arguments, summary, findings, clusters, boxes, present, flops, position_note, usage):
     lines = [f"Spare cells of the {level}", "",
-             f"DEF: {arguments.def_file}", f"Plan: {arguments.plan}", f"Clusters: {arguments.clusters}", ""]
+             f"DEF: {arguments.def_file}", f"Plan: {arguments.plan}", f"Clusters: {arguments.clusters}"]
+    if arguments.mapping:
+        lines.append(f"Mapping: {arguments.mapping}")
+    lines.append("")
     lines.append(summary)
     lines.append("")
     if boxes:
@@ -986,6 +1190,8 @@ def write_report(path, level, arguments, summary, findings, clusters, boxes, pre
             chain = flop["chain"]
             lines.append(f"{name:<25} {flop['clock'] or '-':<30} {f'{chain[0]}:{chain[1]}' if chain else '-'}")
         lines.append("")
+    if usage:
+        lines += usage_lines(usage)
     lines.append(f"The distance of a cell is that of its centre to the nearest point of the bounding box of a "
                  f"cluster's cells, at most {DISTANCE_LIMIT_UM:.0f} um.")
     lines.append("")
@@ -1019,6 +1225,11 @@ def stage_paths(arguments):
 def run(arguments, findings):
     level = arguments.level
     plan = read_plan(arguments.plan, level)
+    mapping = read_mapping(arguments.mapping) if arguments.mapping else None
+    if mapping:
+        cell_inputs = sum(len(pins) for pins in mapping["cells"].values())
+        progress(f"mapping {arguments.mapping}: {plural(len(mapping['spares']), 'spare')} and "
+                 f"{plural(cell_inputs, 'cell input')} listed")
     clusters = read_clusters(arguments.clusters)
     macros = read_lef(lef_paths(arguments.lef))
     progress(f"{level}: {len(plan)} cells a cluster in the plan, {len(clusters)} clusters in {arguments.clusters}")
@@ -1054,8 +1265,14 @@ def run(arguments, findings):
     counts = f"{len(present)} clusters, {len(spares)} spares, {flop_count} flops, {len(lvt_clusters)} LVT clusters"
     progress(f"{level}: {counts}")
 
+    # Check the used spares of the mapping
+    used = {}
+    if mapping:
+        used = check_mapping(mapping, spares, plan, netlist, macros, findings)
+        counts += f", {len(used)} used"
+
     # Check ties and open outputs
-    check_ties(spares, plan, netlist, macros, findings)
+    check_ties(spares, plan, netlist, macros, findings, mapping, used)
 
     # Check the list of every stage
     assign_regions(layout, spares)
@@ -1090,9 +1307,10 @@ def run(arguments, findings):
                  f"{f'{chain[0]} position {chain[1]}' if chain else '-'}")
 
     if arguments.map:
-        write_map(arguments.map, spares, flops)
+        write_map(arguments.map, spares, flops, used)
         progress(f"spare map written to {arguments.map}")
-    return counts, clusters, boxes, present, flops, position_note
+    usage = {"spares": spares, "used": used, "mapping": mapping} if mapping else None
+    return counts, clusters, boxes, present, flops, position_note, usage
 
 
 def main():
@@ -1107,6 +1325,7 @@ def main():
     parser.add_argument("--stages", nargs="+", help="stage lists (default: spares_<stage>.txt in --results)")
     parser.add_argument("--slice-def", help="slice DEF, whose chain lengths count into the top's chain positions")
     parser.add_argument("--map", help="spare map to write (CSV)")
+    parser.add_argument("--mapping", help="spare mapping of an ECO (TSV), whose spares are used and all others free")
     parser.add_argument("--report", help="report to write")
     arguments = parser.parse_args()
     if arguments.clusters is None and arguments.results:
@@ -1128,7 +1347,7 @@ def main():
         verdict = f"FAIL, {count}"
     summary = f"spare_check: {arguments.level} {verdict}, {result[0] if result else 'not checked'} ({elapsed:.1f} s)"
     if arguments.report:
-        details = result[1:] if result else ({}, {}, {}, {}, "")
+        details = result[1:] if result else ({}, {}, {}, {}, "", None)
         write_report(arguments.report, arguments.level, arguments, summary, findings, *details)
     print(summary)
     return 1 if findings.failures else 0
