@@ -201,6 +201,10 @@ level-paths:
 CHECK_SLICE_RESULTS ?= build/irc_slice
 CHECK_TOP_RESULTS ?= $(RELEASED_TOP_DIR)
 CHECK_SPARE_LEF := build/kit/lef build/irc_slice/irc_slice.lef
+# An ECO on spares names its spare mapping here: the top is then checked with its used spares,
+# and every other spare must still be free.
+CHECK_SPARE_MAPPING ?=
+CHECK_SPARE_MAPPING_OPTION = $(if $(CHECK_SPARE_MAPPING),--mapping $(CHECK_SPARE_MAPPING))
 check-spares:
 	@mkdir -p $(CHECK_DIR)/spares
 	@failed=0; \
@@ -209,7 +213,7 @@ check-spares:
 	  --report $(CHECK_DIR)/spares/irc_slice.txt || failed=$$((failed + 1)); \
 	$(PYTHON) scripts/spare_check.py --level top --def $(CHECK_TOP_DEF) --lef $(CHECK_SPARE_LEF) \
 	  --results $(CHECK_TOP_RESULTS) --slice-def $(CHECK_SLICE_DEF) --map $(CHECK_DIR)/spares/irc_top.csv \
-	  --report $(CHECK_DIR)/spares/irc_top.txt || failed=$$((failed + 1)); \
+	  $(CHECK_SPARE_MAPPING_OPTION) --report $(CHECK_DIR)/spares/irc_top.txt || failed=$$((failed + 1)); \
 	echo "spare_check: $$failed of 2 levels failed"; \
 	test $$failed -eq 0
 
@@ -292,4 +296,13 @@ check-faults:
 	awk -f tests/faults/region_without_spares.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_region_without_spares.def
 	$(call expect_failure,region_without_spares,holds no spare cluster,$(PYTHON) scripts/spare_check.py --level top \
 	  --def $(FAULT_DIR)/top_region_without_spares.def --lef $(CHECK_SPARE_LEF) --results $(CHECK_TOP_RESULTS))
+# Drop a used spare from the ECO's mapping
+ifneq ($(CHECK_SPARE_MAPPING),)
+	awk -f tests/faults/used_spare_unlisted.awk $(CHECK_SPARE_MAPPING) > $(FAULT_DIR)/spares_used_unlisted.tsv
+	$(call expect_failure,used_spare_unlisted,listed as free but,$(PYTHON) scripts/spare_check.py --level top \
+	  --def $(CHECK_TOP_DEF) --lef $(CHECK_SPARE_LEF) --results $(CHECK_TOP_RESULTS) \
+	  --mapping $(FAULT_DIR)/spares_used_unlisted.tsv)
+else
+	@echo "faults: used_spare_unlisted left out, since CHECK_SPARE_MAPPING names no spare mapping"
+endif
 	@echo "faults: every bad input failed its check"

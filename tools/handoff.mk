@@ -54,7 +54,7 @@ HANDOFF_NOTE_LEF = abstract with every layer in use blocked over the outline, bu
 HANDOFF_NOTE_SDC = committed constraints written out as read on the routed layout with its extraction at this corner, with the port budgets against the register nearest the mean clock arrival there
 HANDOFF_NOTE_NETLIST = netlist without fill, decap, tap and end cap cells and without supply connections
 HANDOFF_NOTE_PHYSICAL = netlist with every cell and the supply connections
-HANDOFF_NOTE_SPARES = spare cells, each with its kind, master, threshold, place, region and, for a flop, its clock net and scan chain position, from the spare check of the routed layout
+HANDOFF_NOTE_SPARES = spare cells, each with its kind, master, threshold, place, region, for a flop its clock net and scan chain position, and its use, free or the function that the spare mapping of an ECO gives it, from the spare check of the routed layout
 
 # Layouts and routed databases
 $(HANDOFF_DIR)/irc_slice.gds: $(SLICE_GDS)
@@ -142,11 +142,13 @@ $(HANDOFF_DIR)/irc_slice_spares.csv: $(SLICE_FINAL) scripts/spare_check.py flow/
 	  > $(HANDOFF_WORK)/irc_slice_spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/irc_slice_spares.log; exit 1; }
 	@mv $@.part $@
 	@$(call handoff_record,$@,handoff,scripts/spare_check.py,$(SLICE_FINAL),$(HANDOFF_NOTE_SPARES))
-$(HANDOFF_DIR)/irc_top_spares.csv: $(RELEASED_TOP_FINAL) $(SLICE_FINAL) scripts/spare_check.py flow/common/spare_plan.txt
+$(HANDOFF_DIR)/irc_top_spares.csv: $(RELEASED_TOP_FINAL) $(SLICE_FINAL) scripts/spare_check.py flow/common/spare_plan.txt \
+  $(CHECK_SPARE_MAPPING)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: irc_top spare map"
 	@$(PYTHON) scripts/spare_check.py --level top --def $(RELEASED_TOP_FINAL) --lef $(CHECK_SPARE_LEF) \
 	  --results $(RELEASED_TOP_DIR) --slice-def $(SLICE_FINAL) --map $@.part --report $(HANDOFF_WORK)/irc_top_spares.txt \
+	  $(CHECK_SPARE_MAPPING_OPTION) \
 	  > $(HANDOFF_WORK)/irc_top_spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/irc_top_spares.log; exit 1; }
 	@mv $@.part $@
 	@$(call handoff_record,$@,handoff,scripts/spare_check.py,$(RELEASED_TOP_FINAL),$(HANDOFF_NOTE_SPARES))
