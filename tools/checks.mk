@@ -43,7 +43,7 @@ CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
   check-models check-counter check-event-paths check-untouched check-spares level-paths
 
 checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter \
-  check-event-paths check-spares
+  check-event-paths check-spares check-untouched
 
 # Scan shift through every chain of the netlists
 check-scan:
@@ -268,6 +268,12 @@ check-faults:
 	  --rtl tests/faults/event_counter_saturating.sv)
 	$(call expect_failure,counter_mutants_output_proof,mutants not caught,$(PYTHON) scripts/counter_proof.py \
 	  --rtl rtl/irc_event_counter.sv --mutants --jobs 4 --proofs output)
+	mkdir -p $(FAULT_DIR)/slack_cut
+	for report in $(UNTOUCHED_DIR)/eco/*_SS_max.txt $(UNTOUCHED_DIR)/eco/*_FF_min.txt; do \
+	  awk -f tests/faults/slack_cut.awk $$report > $(FAULT_DIR)/slack_cut/$$(basename $$report) || exit 1; done
+	$(call expect_failure,slack_cut,MISSED,$(PYTHON) scripts/untouched_paths.py compare \
+	  --release $(UNTOUCHED_DIR)/start --eco $(FAULT_DIR)/slack_cut --touched $(UNTOUCHED_DIR)/eco/touched.txt \
+	  --out $(FAULT_DIR)/slack_cut/summary.txt)
 	cp -r rtl $(FAULT_DIR)/rtl_copy/
 	patch -s -p1 -d $(FAULT_DIR)/rtl_copy < tests/faults/xcheck_slave_reset.patch
 	$(call expect_failure,xcheck_slave_reset,unknown control outputs,$(PYTHON) scripts/xcheck.py \

@@ -147,7 +147,7 @@ $(HANDOFF_DIR)/irc_top_spares.csv: $(RELEASED_TOP_FINAL) $(SLICE_FINAL) scripts/
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "handoff: irc_top spare map"
 	@$(PYTHON) scripts/spare_check.py --level top --def $(RELEASED_TOP_FINAL) --lef $(CHECK_SPARE_LEF) \
-	  --results $(RELEASED_TOP_DIR) --slice-def $(SLICE_FINAL) --map $@.part --report $(HANDOFF_WORK)/irc_top_spares.txt \
+	  --results $(CHECK_TOP_RESULTS) --slice-def $(SLICE_FINAL) --map $@.part --report $(HANDOFF_WORK)/irc_top_spares.txt \
 	  $(CHECK_SPARE_MAPPING_OPTION) \
 	  > $(HANDOFF_WORK)/irc_top_spares.log 2>&1 || { tail -20 $(HANDOFF_WORK)/irc_top_spares.log; exit 1; }
 	@mv $@.part $@
