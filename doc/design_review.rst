@@ -12,7 +12,10 @@ a review, against the requirements and the plan alone, of the release 1.2 change
 that adds the two activity counters as a functional ECO on the routed release 1.1
 top. R30 to R38 come from a review, against the requirements and the plan alone,
 of release 1.3, which folds the counters into the sources and lays both levels
-out again with spare cells. Each fix is part of the Jizera-IRC
+out again with spare cells. R39 to R42 come from a review, against the
+requirements, the plan and the released release 1.3 design with its ECO scripts
+and run records, of release 1.4, the erase alarm made as a metal-only ECO on
+the spares of the routed release 1.3 top. Each fix is part of the Jizera-IRC
 specification, and each row names the testbench run (``+test=NAME``) or the
 run record that covers it.
 
@@ -346,3 +349,45 @@ run record that covers it.
      - Spare flops join the root net before the tree is built, so they hang
        ahead of every clock gate.
      - spare check and the clock report of the spare flops
+   * - R39
+     - Keeping a joined net's old wires and adding a branch gave partial
+       parasitics (release 1.2, ECO run 4). Held as special wiring, a clock
+       trunk lost its rule's spacing and a new wire beside it doubled its load
+       (ECO run 14), and held wires on the lowest layers shut in new pins (ECO
+       run 6). Spare outputs left open by the release 1.3 route can be shut in
+       the same way.
+     - serious
+     - Each net whose pins change is routed again whole on M2 to M5. The clock
+       rules' extra spacing binds the new wires as blockages that only their
+       route sees, and no clock net changes. Spares whose pins have no access
+       are not chosen, and a held net given back is counted and named. The
+       untouched target is stated per report and per endpoint, with the count
+       over 0.5 ps.
+     - the ECO's sign-off with ``[frozen]``, the clock report against release
+       1.3, ``make check-untouched`` (runs/19-release-1.4.rst)
+   * - R40
+     - The plan named in ``[frozen] layers`` the layers that the ECO may
+       change, but the check holds unchanged what it names, so the first
+       rewired tie net fails and nothing holds M1, M6 and M7.
+     - serious
+     - ``layers`` names M1 and V5 with every layer above it. ``keep`` names
+       ``base_layers``, ``pins``, ``pin_order`` and ``outline``. A GDS XOR by
+       layer gives the changed masks.
+     - the ECO's sign-off (frozen) and the mask list from the GDS XOR
+   * - R41
+     - The release 1.2 netlist-difference script joins that ECO's counter
+       registers by name and writes cells that no top cluster holds.
+     - minor
+     - The ECO is driven by a committed spare mapping alone, and the changed
+       nets are counted after routing from the two DEFs.
+     - the equivalence of the ECO netlist with the patched copy's synthesis
+       and the changed-net count in the release record
+   * - R42
+     - A release build that signs off only the slice and the ECO top leaves
+       ``make check-untouched`` and the event path check without the base
+       top's sign-off parasitics.
+     - minor
+     - The release build signs off the slice, the release 1.3 top and the
+       ECO top, and the event path check reads the ECO sign-off's
+       parasitics.
+     - ``make signoff`` from an empty build folder with both checks passing

@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--window", help="part to draw, as x1,y1,x2,y2 in um (default: the die)")
     arguments = parser.parse_args()
 
     added_cells = set()
@@ -143,8 +144,15 @@ def main():
         properties.dither_pattern = 0 if key in (ADDED, WIRE, CELL) else 1
         view.insert_layer(view.end_layers(), properties)
     view.set_config("background-color", "#000000")
-    view.zoom_fit()
-    height = int(arguments.width * (die[3] - die[1]) / (die[2] - die[0]))
+    window = die
+    if arguments.window:
+        window = [float(value) for value in arguments.window.split(",")]
+        if len(window) != 4 or window[2] <= window[0] or window[3] <= window[1]:
+            sys.exit(f"layout_image: cannot read the window '{arguments.window}'")
+        view.zoom_box(kdb.DBox(*window))
+    else:
+        view.zoom_fit()
+    height = int(arguments.width * (window[3] - window[1]) / (window[2] - window[0]))
     view.save_image(arguments.out, arguments.width, height)
     os.remove(path)
     os.rmdir(folder)

@@ -195,6 +195,7 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off of the slice and the top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make checks` | the project's own checks on both routed levels: scan shift with the chain bound, reset X check of the RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the event paths after placement, routing and sign-off, and the spare cells |
 | `make check-untouched` | for a functional ECO on the routed top (the `CHECK_ECO_*` variables name its layout): the endpoint slack of the paths that it does not touch, against the layout it started from |
+| `make check-masks` | for a metal-only ECO of the routed top (`MASK_NEW_GDS` names its GDS): the mask list of a layer-by-layer XOR against the release's GDS, in build/checks/masks/mask_list.tsv; it fails where a layer outside V1 to M5 differs |
 | `make level-paths` | the flat timing's 20 worst setup and hold paths, each timed at its own level |
 | `make check-faults` | each own check on its bad inputs in tests/faults, which it must fail |
 | `make handoff` | the hand-off views of the slice and the top, the spare maps among them, and their manifest |
