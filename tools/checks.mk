@@ -230,6 +230,20 @@ check-vt:
 check-utilization:
 	$(PYTHON) scripts/utilization.py --lef build/kit/lef --min 50 --max 60 $(CHECK_SLICE_PLACED_DEF)
 
+# Mask list of the metal-only ECO against the release it changes
+# Only V1 to M5 may differ. The layer names come from the kit's layout technology, and the
+# comparison needs the klayout module, which PYTHON_EXE points at where it is not in python3.
+MASK_OLD_GDS ?= build/irc_top/7_eco.gds
+MASK_NEW_GDS ?= build/irc_top_eco/8_eco.gds
+MASK_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+MASK_ALLOWED := V1 M2 V2 M3 V3 M4 V4 M5
+MASK_DIFF = $${PYTHON_EXE:-$(PYTHON)} scripts/mask_diff.py --tech $(MASK_TECH) --allowed $(MASK_ALLOWED) \
+  --threads $(CHECK_THREADS)
+.PHONY: check-masks
+check-masks:
+	@mkdir -p $(CHECK_DIR)/masks
+	$(MASK_DIFF) --old $(MASK_OLD_GDS) --new $(MASK_NEW_GDS) --out $(CHECK_DIR)/masks/mask_list.tsv
+
 # Bad inputs, each of which must fail its check with the message named
 # $(call expect_failure,NAME,MESSAGE,COMMAND)
 FAULT_DIR := $(CHECK_DIR)/faults
@@ -311,4 +325,7 @@ ifneq ($(CHECK_SPARE_MAPPING),)
 else
 	@echo "faults: used_spare_unlisted left out, since CHECK_SPARE_MAPPING names no spare mapping"
 endif
+	$${PYTHON_EXE:-$(PYTHON)} tests/faults/gds_cell_moved.py --gds $(MASK_OLD_GDS) --out $(FAULT_DIR)/top_cell_moved.gds
+	$(call expect_failure,gds_cell_moved,outside the allowed set changed,$(MASK_DIFF) \
+	  --old $(MASK_OLD_GDS) --new $(FAULT_DIR)/top_cell_moved.gds --out $(FAULT_DIR)/gds_cell_moved.tsv)
 	@echo "faults: every bad input failed its check"
