@@ -156,9 +156,14 @@ eco-nets: $(ECO_FINAL)
 	@echo "eco: $$(grep -vc '^#' $(ECO_DIR)/changed_nets.txt) nets with changed pins, $$(grep -vc '^#' $(ECO_DIR)/rerouted_nets.txt) others routed again"
 
 # Picture of the routed top with the ECO's wires and spares marked, for its run record
+# The second picture draws the west strip, where the used spares stand.
+ECO_IMAGE_WINDOW := 0,90,100,200
 eco-image: $(ECO_FINAL)
-	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/8_eco_changed_nets.txt \
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/8_eco_marked.txt \
 	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-erase-alarm.png
+	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/8_eco_marked.txt \
+	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --window $(ECO_IMAGE_WINDOW) \
+	  --out runs/img/eco-erase-alarm-west.png
 
 # Pictures of both routed levels with the spare clusters marked, for the release record
 # The drawing needs the klayout module, which PYTHON_EXE points at where it is not in python3.

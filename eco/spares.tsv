@@ -3,8 +3,18 @@ kind	instance	pin	net	function
 spare	spare_c02_nand0	A	_11638_	erased bin event from the counters' step, inverted
 spare	spare_c02_nand0	B	spare_c02_tiehi_net	erased bin event from the counters' step, inverted
 spare	spare_c02_nand0	Y	eco_erased_event_n	erased bin event from the counters' step, inverted
-spare	spare_c03_buf1	A	_11632_	STATUS write, buffered
-spare	spare_c03_buf1	Y	eco_status_write	STATUS write, buffered
+spare	spare_c03_buf0	A	_06035_	low register page, buffered
+spare	spare_c03_buf0	Y	eco_page_select	low register page, buffered
+spare	spare_c03_buf1	A	_11450_	register write, buffered
+spare	spare_c03_buf1	Y	eco_write	register write, buffered
+spare	spare_c02_buf1	A	net2789	STATUS address outside the low page, buffered
+spare	spare_c02_buf1	Y	eco_status_page_n	STATUS address outside the low page, buffered
+spare	spare_c04_nand0	A	eco_page_select	register write to the low page, inverted
+spare	spare_c04_nand0	B	eco_write	register write to the low page, inverted
+spare	spare_c04_nand0	Y	eco_page_write_n	register write to the low page, inverted
+spare	spare_c04_nor1	A	eco_status_page_n	STATUS write
+spare	spare_c04_nor1	B	eco_page_write_n	STATUS write
+spare	spare_c04_nor1	Y	eco_status_write	STATUS write
 spare	spare_c04_flop1	D	eco_status3_next	STATUS bit 3
 spare	spare_c04_flop1	QN	spare_c04_flop1_QN_scan	STATUS bit 3
 spare	spare_c04_ao0	A1	eco_status_write	STATUS bit 3 kept unless cleared

@@ -177,6 +177,16 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
 }
 close $handle
 
+# Write the used spares and changed nets for the ECO's picture
+set handle [open $RESULTS_DIR/8_eco_marked.txt w]
+foreach name [lsort $used_spares] {
+  puts $handle "cell $name"
+}
+foreach net $changed {
+  puts $handle "net [$net getName]"
+}
+close $handle
+
 # Take the wires off the changed nets
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
