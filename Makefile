@@ -48,7 +48,7 @@ TOP_KEEP := irc_event_decode
 # reference and never laid out. The ECO itself rewires spares of the routed top as the spare
 # mapping says, and routes again only the nets whose pins change.
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*))
+ECO_BASE := $(sort $(shell find rtl tb model tests doc -type f -not -path 'tests/cases/*' -not -name '*.pyc' 2>/dev/null))
 ECO_COPY := build/eco/copy
 ECO_DESIGN := $(ECO_COPY)/design.json
 ECO_SYNTH := build/eco/synth/synth.v
@@ -222,11 +222,19 @@ signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(EC
 
 # Tests run on every landing
 # Each step runs even when an earlier one fails, but for the steps that need the placed slice,
-# and the last line counts them. The mutants take about 13 of the 20 minutes.
-TEST_STEPS := top-bench counter-proof place-slice equiv-slice early-slice early-top floorplan-check
-BENCH_CHECKS := lock,design,bench,coverage,mutants
+# and the last line counts them; each step's time is printed after it. With its mutants the main
+# bench takes 11.5 minutes, and the whole test with the patched copy's bench 21 to 22 minutes,
+# over the 20. So the mutants run on release 1.4's copy alone, whose bench is the main bench with
+# the erase alarm's tests added and whose mutants are drawn from the module that its patches
+# change (3 to 3.5 minutes with the copy), and the main bench runs without them (under 70 s):
+# 11 minutes in all.
+TEST_STEPS := top-bench eco-bench counter-proof place-slice equiv-slice early-slice early-top floorplan-check
+BENCH_CHECKS := lock,design,bench,coverage
+ECO_BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-top-bench:
 	signoff run signoff/irc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/irc_top.bench
+test-eco-bench: $(ECO_COPY)/.copied
+	signoff run signoff/irc_top_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff/irc_top_eco.bench
 test-counter-proof: check-counter
 test-place-slice: place-slice
 test-equiv-slice: equiv-slice
@@ -239,12 +247,15 @@ PLACED_STEPS := equiv-slice early-slice floorplan-check
 test:
 	@passed=0; failed=0; placed=yes; \
 	for step in $(TEST_STEPS); do \
-	  echo "test: $$step"; \
+	  echo "test: $$step"; started=$$SECONDS; \
 	  if [ $$placed = no ] && [[ " $(PLACED_STEPS) " == *" $$step "* ]]; then \
 	    failed=$$((failed + 1)); echo "test: $$step FAILED, as the slice was not placed"; continue; fi; \
 	  if $(MAKE) --no-print-directory test-$$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "test: $$step FAILED"; [ $$step != place-slice ] || placed=no; fi; \
+	    echo "test: $$step passed in $$((SECONDS - started)) s"; \
+	  else failed=$$((failed + 1)); echo "test: $$step FAILED in $$((SECONDS - started)) s"; \
+	    [ $$step != place-slice ] || placed=no; fi; \
 	done; \
+	echo "test: all steps in $$SECONDS s"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -476,6 +476,29 @@ normally, and any write clears them whatever its data. Any other address in
 NULLED_COUNT and ERASED_COUNT were added in release 1.2. In earlier releases
 0x038 and 0x03C are unmapped and answer ERROR.
 
+This document gives release 1.3. Release 1.4, a metal revision of the routed
+release 1.3 top, adds the erase alarm and its interrupt enable. Its copy of
+this document, which ``make eco-copy`` writes to
+``build/eco/copy/doc/interface.rst`` from the patches in ``eco/``, gives them
+in full.
+
+.. list-table:: Function by release
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - release
+     - ID
+     - STATUS and IRQ_ENABLE
+     - documented in
+   * - 1.3
+     - 0x49524301
+     - bits 2 to 0, bit 3 reserved
+     - this document
+   * - 1.4
+     - 0x49524302
+     - bits 3 to 0, bit 3 the erase alarm, set by every erased bin
+     - the patched copy
+
 NULLED_COUNT and ERASED_COUNT count the bins on ``bin_out_*`` by their status.
 A bin whose ``bin_out_valid`` is high in the cycle after ``core_clk`` edge N
 is counted at core edge N + 3. Its event is taken from the output register,

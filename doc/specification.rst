@@ -574,6 +574,14 @@ event registers in the regions of their taps, and the event decode, a module
 of its own (``irc_event_decode``), in the output region beside the output
 register.
 
+Release 1.4, a metal revision of the routed release 1.3 top, adds the erase
+alarm, STATUS bit 3, which every erased bin sets from the erased counter's
+event, and its interrupt enable, IRQ_ENABLE bit 3, and reads ID as 0x49524302.
+The main sources stay release 1.3's, because they build the base layers. The
+change stands as patches in ``eco/``, which ``make eco-copy`` applies to a copy
+in ``build/eco/copy``, and the copy's specification and interface give it in
+full.
+
 
 Engine schedule
 ===============

@@ -8,7 +8,8 @@ import shutil
 import subprocess
 import sys
 
-SOURCE_FOLDERS = ("rtl", "tb", "model", "tests")
+# The documents come along, so that a patch can give the change in the copy's specification and interface
+SOURCE_FOLDERS = ("rtl", "tb", "model", "tests", "doc")
 
 
 def fail(message):

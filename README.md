@@ -39,8 +39,8 @@ not change. runs/18-release-1.3.rst records the release.
   metal-only fix uses them.
 - The event registers stand in their taps' regions and the event decode in
   the output region, which release 1.2's ECO could not do. The general ECO
-  steps stay as scripts: `make eco-copy ECO_PATCHES=...` for the patched copy
-  and its design file, scripts/eco_netlist.py for the netlist difference, and
+  steps stay as scripts: `make eco-copy` for the patched copy and its design
+  file, scripts/eco_netlist.py for the netlist difference, and
   `make check-untouched` for the paths that a change does not touch.
 - Release 1.2 stays buildable from its tag: `git checkout release-1.2` and
   `make signoff`, which builds release 1.1's slice and top, the ECO on that
@@ -58,6 +58,14 @@ levels (slice sign-off run 42, top sign-off run 26). A first build, from
 put hold cells on the fabric reset's feed-throughs that the sign-off does not
 need; the stage was mended and the block built again. The memories have a
 typical-only timing view, so every memory timing figure is an estimate.
+
+Release 1.4 adds the erase alarm (STATUS bit 3, set by every erased bin, with
+its enable in IRQ_ENABLE bit 3, and ID 0x49524302) by a metal-only ECO on the
+routed release 1.3 top. Its function stands as patches in eco/, which `make
+eco-copy` applies to a copy of the sources in build/eco/copy; the main sources
+stay release 1.3's, since they build the base layers. The copy's bench,
+coverage and mutants run in `make test` on signoff/irc_top_eco.toml. The
+physical ECO and its sign-off are open.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -185,12 +193,12 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks: lock, design, bench (with the activity counters), coverage and mutants of the top, the counter proof with its mutants, the slice through placement, its equivalence with the RTL, the early sign-off of both levels (the top's synthesis lays out the slice for its timing views first), the floorplan check |
+| `make test` | the landing checks: lock, design, bench (with the activity counters) and coverage of the top; the same and the mutants on release 1.4's patched copy (signoff/irc_top_eco.toml, mutants drawn from irc_cfg_regs and the top's own logic); the counter proof with its mutants, the slice through placement, its equivalence with the RTL, the early sign-off of both levels (the top's synthesis lays out the slice for its timing views first), the floorplan check |
 | `make kit` | builds the RVT and LVT library set under build/kit |
 | `make synth-slice`, `make place-slice`, `make layout-slice`, `make views-slice` | the slice from RTL to GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make layout-top` | the top, from the slice's views to GDS |
 | `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
-| `make eco-copy ECO_PATCHES=...` | a copy of the sources in build/eco/copy with the patches of a functional change applied, its test cases written by the patched model, and its design file |
+| `make eco-copy` | a copy of the sources in build/eco/copy with the patches of a functional change applied (by default those in eco/, release 1.4's erase alarm; `ECO_PATCHES=...` names others), its test cases written by the patched model, and its design file; made again when a patch or a copied source changes |
 | `make spare-images`, `make spine-usage` | draw both routed levels with the spare clusters marked into runs/img, and give the routed track usage of the top's spine |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off of the slice and the top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make checks` | the project's own checks on both routed levels: scan shift with the chain bound, reset X check of the RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the event paths after placement, routing and sign-off, and the spare cells |
