@@ -288,6 +288,24 @@ foreach entry $held {
 }
 puts "eco: [llength $blockages] blockages keep the clock wires' spacing"
 
+# Keep the long new wires apart from the held ones
+# A new wire at the layer's spacing beside a held net adds to that net's coupling, and the
+# untouched paths through weak drivers nearby lost up to 14 ps in sign-off (ECO run 11). The
+# changed nets' wires on ECO_SPACED_LAYERS, where they run long, keep ECO_SPACING_FACTOR times
+# the layer's spacing. On every layer the changed nets' pins left the router hundreds of
+# violations around them (ECO run 12).
+set spacing {}
+set widths {}
+foreach layer $ECO_SPACED_LAYERS {
+  set tech_layer [$tech findLayer $layer]
+  lappend spacing $layer:[expr {$ECO_SPACING_FACTOR * [$tech_layer getSpacing] / double([$tech getDbUnitsPerMicron])}]
+  lappend widths $layer:[expr {[$tech_layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+}
+create_ndr -name eco_spacing -spacing $spacing -width $widths
+foreach net $changed {
+  assign_ndr -ndr eco_spacing -net [$net getName]
+}
+
 # Route the changed nets on the ECO's layers
 set_routing_layers -signal M$ECO_BOTTOM_LEVEL-M$ECO_TOP_LEVEL -clock $CLOCK_LAYERS
 proc route_changed {round} {
@@ -407,12 +425,13 @@ if {$added + $removed + $moved + $resized > 0} {
 }
 
 # Save the database, layout and netlist ahead of extraction
+# The database keeps the routing layers, so the release's are set again first.
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
 write_db $RESULTS_DIR/8_eco.odb
 write_def $RESULTS_DIR/8_eco.def
 write_verilog -remove_cells $FILL_CELLS $RESULTS_DIR/8_eco.v
 
 # Report the timing on extracted wires
-set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
 extract_and_read $platform_dir/rcx_patterns.rules $RESULTS_DIR/8_eco.spef
 report_stage $block "eco spares"
 report_clock_arrivals "eco spares" core_clk $RESULTS_DIR/8_eco_clock.rpt

@@ -11,6 +11,8 @@ set ECO_TOP_LEVEL 5
 
 # Route
 set ECO_ROUTE_ITERATIONS 30
+set ECO_SPACING_FACTOR 2
+set ECO_SPACED_LAYERS {M4 M5}
 
 # Clock spacing blockages within this reach of a changed net's cells, in um
 set ECO_BLOCKAGE_REACH 10.0
