@@ -43,7 +43,7 @@ CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
   check-models check-counter check-event-paths check-untouched check-spares level-paths
 
 checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter \
-  check-event-paths check-spares check-untouched
+  check-event-paths check-spares check-untouched check-masks
 
 # Scan shift through every chain of the netlists
 check-scan:
