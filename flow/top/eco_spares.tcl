@@ -235,8 +235,11 @@ puts "eco: [llength $held] routed nets held"
 # Keep the new wires at the clock nets' own spacing
 # A held clock wire keeps only the layer's spacing, so a new wire could run beside a trunk at
 # half its rule's spacing and add to its load. Each clock shape on the ECO's layers near the
-# changed nets is covered by a blockage widened by the rule's extra spacing, which only the
-# changed nets' route sees.
+# changed nets is covered by a blockage widened by the rule's extra spacing, or by
+# ECO_CLOCK_KEEPOUT where that is more, which only the changed nets' route sees. At the rule's
+# spacing alone, new wires still added up to 0.8 fF to 29 clock nets (ECO run 14). The gated
+# clock nets behind the configuration's clock gates have no rule and are held as they are,
+# since a keep-out round them too shut in the spares' pins (ECO run 16).
 set reach [expr {round($ECO_BLOCKAGE_REACH * [$block getDbUnitsPerMicron])}]
 set areas {}
 foreach net $changed {
@@ -259,6 +262,7 @@ proc in_areas {areas x1 y1 x2 y2} {
   }
   return 0
 }
+set clock_keepout [expr {round($ECO_CLOCK_KEEPOUT * [$block getDbUnitsPerMicron])}]
 set blockages {}
 foreach entry $held {
   lassign $entry net wire special
@@ -278,8 +282,8 @@ foreach entry $held {
     if {$layer_rule eq "NULL"} {
       continue
     }
-    set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
-    if {$extra <= 0 || ![in_areas $areas [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+    set extra [expr {max([$layer_rule getSpacing] - [$layer getSpacing], $clock_keepout)}]
+    if {![in_areas $areas [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
       continue
     }
     lappend blockages [odb::dbObstruction_create $block $layer [expr {[$box xMin] - $extra}] \
@@ -294,14 +298,8 @@ puts "eco: [llength $blockages] blockages keep the clock wires' spacing"
 # changed nets' wires on ECO_SPACED_LAYERS, where they run long, keep ECO_SPACING_FACTOR times
 # the layer's spacing. On every layer the changed nets' pins left the router hundreds of
 # violations around them (ECO run 12).
-set spacing {}
-set widths {}
-foreach layer $ECO_SPACED_LAYERS {
-  set tech_layer [$tech findLayer $layer]
-  lappend spacing $layer:[expr {$ECO_SPACING_FACTOR * [$tech_layer getSpacing] / double([$tech getDbUnitsPerMicron])}]
-  lappend widths $layer:[expr {[$tech_layer getWidth] / double([$tech getDbUnitsPerMicron])}]
-}
-create_ndr -name eco_spacing -spacing $spacing -width $widths
+create_ndr -name eco_spacing -spacing [list $ECO_UNSPACED_BELOW *1 $ECO_SPACED_LAYERS *$ECO_SPACING_FACTOR \
+  $ECO_UNSPACED_ABOVE *1] -width *1
 foreach net $changed {
   assign_ndr -ndr eco_spacing -net [$net getName]
 }

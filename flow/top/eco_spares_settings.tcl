@@ -12,10 +12,15 @@ set ECO_TOP_LEVEL 5
 # Route
 set ECO_ROUTE_ITERATIONS 30
 set ECO_SPACING_FACTOR 2
-set ECO_SPACED_LAYERS {M4 M5}
+set ECO_SPACED_LAYERS M4:M5
+set ECO_UNSPACED_BELOW M1:M3
+set ECO_UNSPACED_ABOVE M6:Pad
 
 # Clock spacing blockages within this reach of a changed net's cells, in um
 set ECO_BLOCKAGE_REACH 10.0
+
+# Least distance of a new wire from a clock wire, in um
+set ECO_CLOCK_KEEPOUT 0.15
 
 # Mend rounds, and the half width of the spot blocked around a violation, in um
 set ECO_MEND_ROUNDS 3
