@@ -289,8 +289,9 @@ bring-up after both resets are released is the following sequence.
      - purpose
    * - 1
      - ID (read)
-     - 0x49524301
+     - 0x49524302
      - Wait for the core side. Repeat the read while it ends with ERROR.
+       Release 1.3 and earlier read 0x49524301.
    * - 2
      - FLAG_RATIO
      - 0x040
@@ -317,7 +318,7 @@ bring-up after both resets are released is the following sequence.
      - enable, carrier 2, 32 bins (field 31), first bin 100
    * - 8
      - STATUS
-     - 0x7
+     - 0xF
      - clear the sticky bits
    * - 9
      - OVERRUN_COUNT to ERASED_COUNT
@@ -325,8 +326,8 @@ bring-up after both resets are released is the following sequence.
      - clear the counters
    * - 10
      - IRQ_ENABLE
-     - 0x7
-     - interrupt on overrun, order error and redirect
+     - 0xF
+     - interrupt on overrun, order error, redirect and erase alarm
 
 The values in steps 2 to 5 are the reset values and are shown only to make the
 sequence complete. A WINDOW value is
@@ -355,6 +356,33 @@ after the stream stops can miss the last bins of the stream for those cycles.
 A core reset clears both counters. In releases 1.0 and 1.1 both addresses are
 unmapped and answer ERROR, so software can tell the releases apart by a read
 of 0x038.
+
+Release 1.4 adds the erase alarm, STATUS bit 3. It is set in the core cycle in
+which ERASED_COUNT counts a bin that leaves with status 2, and it is cleared
+like bits 0 to 2 by writing 1 to it, an erased bin in the same cycle winning
+over the clear. IRQ_ENABLE bit 3 enables it, and ``stat_irq`` is the OR of
+``STATUS[3:0] & IRQ_ENABLE[3:0]`` after each core cycle. A core reset clears
+both bits. Release 1.4 is a metal revision of release 1.3, and its ID reads
+0x49524302, so software tells the two apart by the ID. In release 1.3 both
+bits read 0 and writes to them are ignored, so the bring-up values above also
+serve release 1.3.
+
+.. list-table:: Function by release
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - release
+     - ID
+     - registers
+   * - 1.1
+     - 0x49524301
+     - STATUS and IRQ_ENABLE bits 2 to 0
+   * - 1.2, 1.3
+     - 0x49524301
+     - as 1.1, with NULLED_COUNT and ERASED_COUNT
+   * - 1.4
+     - 0x49524302
+     - as 1.3, with STATUS bit 3 (erase alarm) and IRQ_ENABLE bit 3
 
 
 Port timing
