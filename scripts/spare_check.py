@@ -43,6 +43,11 @@ class CheckError(Exception):
     pass
 
 
+def def_escape(name):
+    """Give a name as the DEF writes it, with its bus brackets escaped."""
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
 def progress(message):
     print(f"spare_check: {message}", flush=True)
 
@@ -822,7 +827,7 @@ def check_mapping(mapping, spares, plan, netlist, macros, findings):
 
     # Check the moved inputs of the release's cells
     for instance, pins in sorted(mapping["cells"].items()):
-        component = layout.components.get(instance)
+        component = layout.components.get(def_escape(instance))
         for pin, entry in sorted(pins.items()):
             where = f"{path}:{entry['line']}"
             if component is None:
@@ -834,10 +839,10 @@ def check_mapping(mapping, spares, plan, netlist, macros, findings):
             if component["master"] not in macros:
                 raise CheckError(f"no LEF for {component['master']} of {instance}")
             lef_pin = signal_pins(macros[component["master"]]).get(pin)
-            actual = netlist.net(instance, pin)
+            actual = netlist.net(def_escape(instance), pin)
             if lef_pin is None or lef_pin["direction"] != "INPUT":
                 findings.fail(f"{where}: {instance} ({component['master']}) has no input pin {pin}")
-            elif actual != entry["net"]:
+            elif actual != def_escape(entry["net"]):
                 findings.fail(f"{where}: {instance} {pin} is on {actual or 'no net'} in the DEF, not {entry['net']}")
 
     # Check that the ECO's new nets are driven by used spares
