@@ -28,3 +28,18 @@ irc_top,setup_slack_ns,0.078142
 irc_top,synth_cells,12512
 irc_top,timed_endpoints,21346
 irc_top,wire_length_um,529106
+irc_top_eco,bench_cycles_per_bin,4
+irc_top_eco,bench_latency_cycles,128
+irc_top_eco,cell_area_um2,3060.85
+irc_top_eco,core_area_um2,124931
+irc_top_eco,die_area_um2,125308
+irc_top_eco,excepted_endpoints,142
+irc_top_eco,exceptions,10
+irc_top_eco,hold_slack_ns,0.009334
+irc_top_eco,max_delays_ns,11.143
+irc_top_eco,period_ns,1.143
+irc_top_eco,power_mw,137.885
+irc_top_eco,setup_slack_ns,0.078142
+irc_top_eco,synth_cells,12508
+irc_top_eco,timed_endpoints,21350
+irc_top_eco,wire_length_um,530263
