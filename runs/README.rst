@@ -7,7 +7,8 @@ slice (``irc_slice``) or on the top (``irc_top``). The slice's sign-off runs
 are counted with its layout runs. The top's sign-off runs have a count of
 their own, and each follows the top run whose layout it judged. The release
 1.2 ECO on the routed top (``top ECO``) has its own counts of runs and
-sign-off runs.
+sign-off runs, and so has the release 1.4 ECO on the routed release 1.3 top
+(``alarm ECO``).
 
 Slack is in ps, setup at SS and hold at FF, in both modes, on the stage's own
 parasitics (placement or global-route estimates, or extraction after detailed
@@ -1538,3 +1539,179 @@ runs/signoff.csv as it was committed with that record.
      - 21,567
      - 3,060.9
      - runs/18-release-1.3.rst
+   * - slice
+     - 43
+     - sign-off of the release 1.4 build, layout equal to slice run 41, SIGNOFF PASS
+     - +46.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 33,424
+     - 4,820.1
+     - runs/19-release-1.4.rst
+   * - top
+     - 50
+     - release 1.3 top of the release 1.4 build, DEF equal to top run 49
+     - +9.5
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - top
+     - sign-off 27
+     - sign-off of top run 50, SIGNOFF PASS
+     - +78.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 1 to 3
+     - first spare mappings, event buffered at tap A
+     - -181.2 to -23.6
+     - n/a
+     - +15.2
+     - n/a
+     - 3 to 7
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 4
+     - mend rounds round the faults; event net left open, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 5
+     - event from the counters' step gate
+     - -23.6
+     - -23.6
+     - +15.2
+     - n/a
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 6 to 10
+     - decodes from strong nets, bit 1 on its slack input
+     - +9.5
+     - 0
+     - +15.2
+     - n/a
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 11
+     - STATUS write from strong nets
+     - +9.5
+     - 0
+     - +15.2
+     - n/a
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 12
+     - twice the spacing on every layer; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 300 to 500
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 13, 14
+     - twice the spacing on M4 and M5 (run 13 without it by a wrong rule)
+     - +9.5
+     - 0
+     - +15.2
+     - n/a
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 15, 17, 18
+     - and a 0.15 um keep-out from the clock trunks; run 18 the release build
+     - +9.5
+     - 0
+     - +15.2
+     - n/a
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - 16
+     - keep-out round the gated clock leaves; stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,832
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - sign-off 1
+     - partial, ECO run 10: frozen M1 and two slews over 0.32 ns
+     - +78.1
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - sign-off 2 to 5
+     - partial, ECO runs 11, 13, 14 and 15: slack, electrical, clocks, parasitics
+     - +78.1
+     - 0
+     - +9.3
+     - n/a
+     - n/a
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - sign-off 6
+     - partial, ECO run 15: equiv, rtl, structure, crossings pass; frozen open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst
+   * - alarm ECO
+     - sign-off 7
+     - sign-off of ECO run 18, SIGNOFF OPEN (frozen M1, a tool row)
+     - +78.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 21,567
+     - 3,060.9
+     - runs/19-release-1.4.rst

@@ -10,16 +10,69 @@ erased. Every bin leaves exactly 128 core cycles after it entered. The block is
 built on ASAP7 with RVT and LVT cells only, at 875 MHz, as eight hardened
 `irc_slice` partitions under `irc_top`, with three SRAM macros in each slice.
 
-<img src="runs/img/spares-top.png" alt="routed top with the spare clusters marked" width="480">
+<img src="runs/img/eco-erase-alarm.png" alt="routed top with the spares and wires of the erase alarm ECO marked" width="480">
 
-The routed top of release 1.3 (496.4 x 252.5 um): the eight slices in two
+The routed top of release 1.4 (496.4 x 252.5 um): the eight slices in two
 rows, the spine between them, the west strip with the configuration
-registers and the AHB slave, and the east strip. Its 24 spare clusters are
-marked in red, along the strips and the spine, in the clock root's opening in
-the north margin and in every region. Each slice holds 17 more
-(runs/img/spares-slice.png).
+registers and the AHB slave, and the east strip. The 26 spares that the
+erase alarm uses, in three clusters of the west strip, and the 47 nets that
+it routed again are marked (runs/img/eco-erase-alarm-west.png draws the
+strip; runs/img/spares-top.png marks every spare cluster of release 1.3).
 
-## Release 1.3
+## Release 1.4
+
+Release 1.4 is the first metal revision (B1) of the release 1.3 base layers.
+It adds the erase alarm: STATUS bit 3, set by every bin that leaves with
+status 2 in the cycle in which ERASED_COUNT counts it, with its enable in
+IRQ_ENABLE bit 3, and the ID 0x49524302. Pins, clocks, budgets and every
+other register are release 1.3's. runs/19-release-1.4.rst records the
+release.
+
+- Function. The change is a set of patches in eco/ to a copy of the sources
+  (`make eco-copy`, into build/eco/copy), whose test cases the patched model
+  writes and whose design file names the patched RTL. The main sources stay
+  release 1.3's, since they build the base layers, and release 1.3 builds
+  from them and from its tag `release-1.3`. The interface, the
+  specification and the integration notes say which release has which
+  function.
+- Layout. A metal-only ECO on the routed release 1.3 top
+  (`flow/top/eco_spares.tcl`, `make layout-eco`), driven by the committed
+  spare mapping eco/spares.tsv alone: 26 spares (2 flops and 24 gates) in
+  clusters c02 to c04 are rewired, 47 nets whose pins change (24 new) are
+  routed again whole on M2 to M5, and every other net keeps its wires. No
+  cell is added, removed, moved or resized, and the mask list
+  (`make check-masks`) changes V1 to M5 alone.
+- Sign-off. signoff/irc_top_eco.toml signs off the ECO's top against the
+  patched copy's synthesis and RTL, with `[frozen]` holding release 1.3's
+  base layers, pins, pin order, outline, M1 and every layer from V5 up.
+
+Release 1.4 is built from commit `ec9509e` (runs/19-release-1.4.rst); the
+commits after it mend the spare check's lookup of escaped names (`800d63c`,
+with which `make checks` was run again on the same build) and add records and
+documents. Its figures come from one `make signoff SIGNOFF_FLAGS=--record` of
+that commit in a fresh clone with an empty HOME and build folder: the slice
+and the release 1.3 top give SIGNOFF PASS (slice sign-off run 43, top
+sign-off run 27, their routed DEFs equal to release 1.3's by sha256), and the
+ECO's top SIGNOFF OPEN (alarm ECO sign-off run 7), with the frozen check's
+M1 item open as a tool fault (section Status). `make checks`, `make
+check-faults` and `make handoff` (37 views, clean manifest at `182cefe`)
+pass on the same build. The release bars were not run. There is no tag
+release-1.4, since the ECO's top is not signed off.
+
+| target | release 1.3 | release 1.4 | run |
+|---|---|---|---|
+| cells added, removed, moved, resized | | 0, 0, 0, 0 | alarm ECO sign-off run 7 (goals, frozen base_layers) |
+| nets with changed pins | | 47 (24 new, 23 with other pins), each named in the record; every other net's wires unchanged | make eco-nets, alarm ECO run 18 |
+| masks changed | | V1 to M5 (8 of 43 GDS layers); M1 and V5 up identical | make check-masks |
+| top setup at SS, hold at FF, both modes | +78.1 ps, +9.3 ps | +78.1 ps, +9.3 ps; new paths +57.0 ps setup, +35.1 ps hold on the router's extraction | top sign-off run 27, alarm ECO sign-off run 7 |
+| untouched endpoints | | each report's worst slack kept; 870 over 0.5 ps at SS (up to 5.8 ps), 12 at FF (up to 1.1 ps); open | make check-untouched |
+| clock skew and mean insertion, core_clk | 53.8 ps, 484.5 ps (SS); 57.6 ps, 287.6 ps (FF) | the same | make check-clocks |
+| flat timing, model check, scan shift | +9.7 ps setup, +8.2 ps hold; 0.45 / 0.52 ps; 16 chains | +9.7 ps, +8.2 ps; 0.45 / 0.53 ps; 16 chains in the same order | make checks |
+| spares | 384 free at the top | 26 used, 358 free, all still tied and open | make check-spares |
+| bench, coverage, mutants of the copy | | 12 runs pass; lines 100%, branches 98.7%; 27 of 30 and 19 of 20 | alarm ECO sign-off run 7 |
+| equivalence with the patched copy, RTL | | pass | alarm ECO sign-off run 7 |
+
+### Release 1.3
 
 Release 1.3 is the block's revision B base layers. Release 1.2's activity
 counters, NULLED_COUNT (0x038) and ERASED_COUNT (0x03C), are folded into the
@@ -59,14 +112,6 @@ put hold cells on the fabric reset's feed-throughs that the sign-off does not
 need; the stage was mended and the block built again. The memories have a
 typical-only timing view, so every memory timing figure is an estimate.
 
-Release 1.4 adds the erase alarm (STATUS bit 3, set by every erased bin, with
-its enable in IRQ_ENABLE bit 3, and ID 0x49524302) by a metal-only ECO on the
-routed release 1.3 top. Its function stands as patches in eco/, which `make
-eco-copy` applies to a copy of the sources in build/eco/copy; the main sources
-stay release 1.3's, since they build the base layers. The copy's bench,
-coverage and mutants run in `make test` on signoff/irc_top_eco.toml. The
-physical ECO and its sign-off are open.
-
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +46.5 ps, hold +7.6 ps; top: setup +78.1 ps, hold +9.3 ps (release 1.1: slice +27.2, +7.2 ps; top +50.6, +6.6 ps; release 1.2's top +41.6, +0.1 ps) | slice sign-off run 41, top sign-off run 25 |
@@ -90,12 +135,28 @@ physical ECO and its sign-off are open.
 
 ## Status
 
-Both levels are closed and signed off. Release 1.3's fold, spare cells and
-re-laid levels are done, and its figures come from commit `78784ae`. The RTL
-is frozen (runs/09-rtl-freeze.rst) but for the fold of release 1.2's function,
-which its section Changes after the freeze gives. Open are the two figures
-below that stay worse than release 1.1's, both in signoff/pending; no bench
-item is open, so tb/pending does not exist.
+Release 1.4's function, ECO and sign-off configuration are done, and its
+figures come from commit `ec9509e` (runs/19-release-1.4.rst). The ECO's top is SIGNOFF OPEN, not PASS. Open, each
+in signoff/pending:
+
+- The sign-off's frozen check, item M1 (a `tool:` row). The check counts
+  each VIA12 of a changed net as a change of M1, by the via's bottom layer,
+  and reads 45 of them on the ECO's top, every one on a cell's M1 pin. No M1
+  wire changed, and the mask list from the GDS XOR (`make check-masks`),
+  which stands in for the item, finds M1 identical. Every new connection to
+  a cell pin of the kit needs a VIA12 on that pin, so the item can't be kept
+  by any wiring ECO. The ECO's top therefore ends SIGNOFF OPEN, not PASS,
+  and its release bars, which allow nothing open, were not run.
+- The untouched endpoints. Each report's worst slack is release 1.3's, but
+  870 of 9,915 untouched endpoints lose over 0.5 ps at SS (up to 5.8 ps) and
+  12 of 9,909 at FF (up to 1.1 ps), by the new wires' coupling into about 220
+  held nets, 22 of them gated clock leaves of the configuration registers.
+  Three attempts are recorded (alarm ECO runs 11 to 17).
+
+Noticed and left as it is: the main sources' mutants run in the sign-off of
+`make signoff` and no longer in `make test`, which runs the patched copy's,
+since both took over CI's 20 minutes; the exact cycle of a clear and an erased
+count landing together is reached by the model but not by the RTL bench.
 
 What release 1.3 leaves short of its targets, each with its reason:
 
@@ -175,7 +236,9 @@ What release 1.1 left short stands as before:
 `make handoff` builds, into build/handoff, the GDS, LEF abstract, Liberty at
 SS, TT and FF, netlists with and without physical-only cells, SPEF at each
 corner, the SDC of each mode as the sign-off reads it, the routed database and
-the spare map of the slice and of the top, with a manifest of each file's
+the spare map of the slice and of the top, the top's views being those of
+release 1.4's ECO top and its spare map marking each spare's use, and the mask
+list of that top against release 1.3's, with a manifest of each file's
 target, script, checksum and commit. The manifest fails where a view was written from a work
 tree with changes. A release is therefore written in this order: `make
 signoff SIGNOFF_FLAGS=--record`, which writes every layout and view before
@@ -197,10 +260,12 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 | `make kit` | builds the RVT and LVT library set under build/kit |
 | `make synth-slice`, `make place-slice`, `make layout-slice`, `make views-slice` | the slice from RTL to GDS and its views for the top |
 | `make synth-top`, `make place-top`, `make layout-top` | the top, from the slice's views to GDS |
+| `make synth-eco`, `make layout-eco` | the patched copy's synthesis, the equivalence reference, and the metal-only ECO on the routed release 1.3 top with its GDS, into build/irc_top_eco |
+| `make eco-nets`, `make eco-image` | the nets whose pins the ECO changed, counted from the two DEFs, and the pictures of the ECO's spares and wires in runs/img |
 | `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
 | `make eco-copy` | a copy of the sources in build/eco/copy with the patches of a functional change applied (by default those in eco/, release 1.4's erase alarm; `ECO_PATCHES=...` names others), its test cases written by the patched model, and its design file; made again when a patch or a copied source changes |
 | `make spare-images`, `make spine-usage` | draw both routed levels with the spare clusters marked into runs/img, and give the routed track usage of the top's spine |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off of the slice and the top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
+| `make signoff` | every level from a clean checkout to GDS, the ECO's top, then the sign-off of the slice, of the release 1.3 top and of the ECO's top (the two tops side by side), and the project's own checks on the ECO's top; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make checks` | the project's own checks on both routed levels: scan shift with the chain bound, reset X check of the RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the event paths after placement, routing and sign-off, and the spare cells |
 | `make check-untouched` | for a functional ECO on the routed top (the `CHECK_ECO_*` variables name its layout): the endpoint slack of the paths that it does not touch, against the layout it started from |
 | `make check-masks` | for a metal-only ECO of the routed top (`MASK_NEW_GDS` names its GDS): the mask list of a layer-by-layer XOR against the release's GDS, in build/checks/masks/mask_list.tsv; it fails where a layer outside V1 to M5 differs |
