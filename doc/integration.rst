@@ -20,6 +20,23 @@ clock, timing and model figures differ from release 1.2's. Every level passes
 sign-off (SIGNOFF PASS). The memories have a typical-only timing view, so
 every figure of the slice's timing is an estimate (section Memories).
 
+Release 1.4 is a metal revision of release 1.3 with the erase alarm (section
+Programming). Its top is release 1.3's with 26 spares rewired (alarm ECO
+sign-off run 7, runs/19-release-1.4.rst). Its pins, outline, clocks, port
+timing and timing models give the figures below within 0.1 ps, and its
+hand-off views replace release 1.3's top views. Its sign-off ends OPEN on one
+item, the frozen check's reading of M1, which the mask list below stands in
+for.
+
+Masks of release 1.4
+--------------------
+
+Release 1.4 reuses every mask of release 1.3 but eight: V1, M2, V2, M3, V3,
+M4, V4 and M5. ``irc_top_masks.tsv`` among the hand-off views lists every GDS
+layer of the top with its XOR against release 1.3 (``make check-masks``).
+Wells, implants, diffusion, gate, local interconnect, contacts, M1 and every
+layer from V5 up are identical, and so is the slice's GDS.
+
 
 Pins
 ====
