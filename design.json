@@ -79,8 +79,8 @@
       "+test=window_rewrite",
       "+test=config_writes",
       "+test=ahb_errors",
-      "+test=reset_first_access",
-      "+test=short_fabric_reset",
+      "+test=reset_first_access,window_readback",
+      "+test=short_fabric_reset,erase_alarm",
       "+test=window_sweep",
       "+test=quiet_floor"
     ]

@@ -574,13 +574,30 @@ event registers in the regions of their taps, and the event decode, a module
 of its own (``irc_event_decode``), in the output region beside the output
 register.
 
+Erase alarm
+-----------
+
 Release 1.4, a metal revision of the routed release 1.3 top, adds the erase
-alarm, STATUS bit 3, which every erased bin sets from the erased counter's
-event, and its interrupt enable, IRQ_ENABLE bit 3, and reads ID as 0x49524302.
-The main sources stay release 1.3's, because they build the base layers. The
-change stands as patches in ``eco/``, which ``make eco-copy`` applies to a copy
-in ``build/eco/copy``, and the copy's specification and interface give it in
-full.
+alarm, STATUS bit 3, and its interrupt enable, IRQ_ENABLE bit 3, and reads ID
+as 0x49524302. This specification gives release 1.4, which ``make eco-copy``
+writes to ``build/eco/copy`` from the patches in ``eco/``. The main sources,
+which give release 1.3 (STATUS and IRQ_ENABLE bits 2 to 0, ID 0x49524301),
+build the base layers and stay as they are.
+
+The alarm tells software that the block has erased a bin since it last cleared
+the bit, without reading ERASED_COUNT. It is set by the erased event that
+leaves tap A, the step of the erased counter, so it is set in the same core
+cycle in which ERASED_COUNT counts the bin, and is cleared by writing 1 to it.
+An event wins over a clearing write in the same cycle, as for bits 2 to 0. The
+core interrupt becomes the OR of ``STATUS[3:0] & IRQ_ENABLE[3:0]``, registered
+as before, and a core reset clears both bits. Pins, clocks, budgets and every
+other register are those of release 1.3.
+
+The change is made in metal on the routed top, so its cells are the top's
+spare cells, and the slices are not changed. The enable bit stands on an
+ungated spare flop with a multiplexer that holds it between IRQ_ENABLE writes,
+where the RTL keeps it behind the register's clock gate. The equivalence check
+reads a clock gate as a load enable, so the two agree.
 
 
 Engine schedule

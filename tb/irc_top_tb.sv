@@ -116,7 +116,8 @@ module irc_top_tb;
   int test_index = 0;
   string test_name = "";
   int watchdog_generation = 0;
-  string case_folder = "tests/cases";
+  // The patched copy stands in the build folder, and the bench runs from the project root
+  string case_folder = "build/eco/copy/tests/cases";
   real core_period_ns = 1.143;
 
   // Track the core side
