@@ -153,7 +153,8 @@ Clocks
 ======
 
 You must provide two clocks, and both must run while their resets are low,
-because all registers reset synchronously.
+because all registers reset synchronously. You may stop ``hclk`` while no
+access is pending. ``core_clk`` must run while an access is pending.
 
 .. list-table:: Clocks
    :header-rows: 1
@@ -172,9 +173,11 @@ because all registers reset synchronously.
      - 10 ns
      - AHB-Lite slave and its synchronizers only
 
-The two clocks are asynchronous, and the block needs no phase relation between
-them. The block's constraints take a setup uncertainty of 35 ps on
-``core_clk`` and 75 ps on ``hclk``, and a hold uncertainty of 8 ps on both.
+The two clocks are asynchronous and need no phase relation, but the
+``core_clk`` period must be at most 2.5 ``hclk`` periods and the ``hclk``
+period at most 4 ``core_clk`` periods. The block's constraints take a setup
+uncertainty of 35 ps on ``core_clk`` and 75 ps on ``hclk``, and a hold
+uncertainty of 8 ps on both.
 Timing is closed at SS, 0.63 V, 100 C with OCV, and hold is also checked at FF.
 In mode shift both clocks come from the tester and ``scan_en`` is high.
 

@@ -524,7 +524,9 @@ also clears window i's slots as a CLEAR write of window i does. At reset all
 windows are disabled.
 
 STATUS bit 0 is set by an overrun, bit 1 by an order error and bit 2 by a
-redirect, in the same cycles as the counters count them. Bit 3, the erase
+redirect, each at the edge at which its counter counts it. For a bin that T0
+captures at core edge c, an overrun is counted at edge c + 2, and an order
+error, a redirect or a candidate at edge c + 3. Bit 3, the erase
 alarm, is set by every bin that leaves with status 2 (erased), in the core
 cycle in which ERASED_COUNT counts it and from the same event, so at core edge
 N + 3 for a bin whose ``bin_out_valid`` is high in the cycle after edge N. A
@@ -551,11 +553,16 @@ of 0, while the core side is ready, is passed to the core domain through a
 four-phase request and acknowledge handshake. ``ahb_hreadyout`` stays low
 during the crossing, for 6 to 9 hclk cycles at the nominal clocks, and the access
 ends with OKAY. For a read, ``ahb_hrdata`` holds the register's value in the
-cycle in which ``ahb_hreadyout`` is high. At other times its value is free. A
-write takes effect in the core domain in one core cycle, which falls
-3 to 5 core cycles after the first ``core_clk`` edge that follows the rise of
-the request, which rises at the ``hclk`` edge that ends its address phase. Accesses are carried one at a time and in order. A transfer
-issued back to back with the previous one waits in its address phase as AHB-Lite
+cycle in which ``ahb_hreadyout`` is high. At other times its value is free.
+
+A write takes effect in the core domain in one core cycle, which falls 3 to 5
+core cycles after the first ``core_clk`` edge that follows the rise of the
+request. The request rises at the first ``hclk`` edge after the address phase
+ends at which the handshake of the previous access has returned to idle (its
+acknowledge seen low on the ``hclk`` side). A read returns the value that the
+register holds before the core edge at which a write to it would be
+performed. Accesses are carried one at a time and in order. A transfer issued
+back to back with the previous one waits in its address phase as AHB-Lite
 requires.
 
 Errors
@@ -569,14 +576,18 @@ The following accesses get an ERROR response and have no effect:
   ``hclk`` side, is low.
 
 These are answered without crossing to the core side. The data phase has
-one wait state and then the two-cycle response of AHB-Lite
+one wait state, more while the handshake of the previous access returns to
+idle (at most four at the nominal clocks, one more if a synchronizer's first
+sample is metastable), and then the two-cycle response of AHB-Lite
 (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high). An access that
 is waiting for the core side when the ready level falls ends with the same
 response.
 
 The ready level is low while the core domain is in reset and for a time after
-the reset is released that is long enough for the ``hclk`` side always to see
-it fall. The Jizera-IRC specification, section Resets, gives these delays.
+the reset is released that, within the clock limits of the Jizera-IRC
+integration notes, section Clocks, is long enough for the ``hclk`` side always
+to see it fall. The Jizera-IRC specification, section Resets, gives these
+delays.
 
 Reset
 -----
@@ -588,18 +599,18 @@ low.
 
 The address phase of a transfer is recorded in flops that are reset by the
 ``hresetn`` pin, sampled on ``hclk``, and not by the synchronized fabric reset.
-A transfer whose address phase falls in the first ``hclk`` cycle after
-``hresetn`` rises is therefore recorded. It waits with ``ahb_hreadyout`` low
-until the synchronized fabric reset and the guard that follows it have ended,
-and is then carried out and answered normally. The delays are listed in the
+A transfer whose address phase ends after ``hresetn`` rises and before the
+guard has ended is therefore recorded, waits with ``ahb_hreadyout`` low until
+the guard ends, and is then answered normally. The delays are listed in the
 Jizera-IRC specification, section Resets.
 
 A fabric reset of any length, one ``hclk`` cycle included, abandons a pending
 access without a response. The held address, write data and direction are not
 reset and stay unchanged until the acknowledge is seen low, so the core side
 never sees them change under a raised request. After the reset the fabric side
-keeps its request low for the guard, which is longer than any request and
-acknowledge round trip, and then until it sees the acknowledge low. An
+keeps its request low for the guard and then until it sees the acknowledge
+low. Within the clock limits of the Jizera-IRC integration notes, section
+Clocks, the guard is longer than any request and acknowledge round trip. An
 acknowledge left from before the reset therefore never completes the next
 access, and a read after a short fabric reset returns the register's current
 value.
@@ -700,9 +711,10 @@ the last cycle of its window.
    * - access pending when a fabric reset starts
      - Abandoned without a response. A write is performed once or not at all
        (free). A read has no effect.
-   * - access in the first cycle after ``hresetn`` rises
-     - Recorded, held with ``ahb_hreadyout`` low until the fabric reset and the
-       guard end, then answered normally.
+   * - access whose address phase ends after ``hresetn`` rises and before
+       the guard has ended
+     - Recorded, held with ``ahb_hreadyout`` low until the guard ends, then
+       answered normally.
    * - access after a short fabric reset
      - Completed only by the acknowledge to its request, with current data.
    * - CLEAR write with bits 8 and 7 set

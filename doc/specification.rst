@@ -148,9 +148,9 @@ The following operators are used throughout. All shifts are arithmetic.
     sat(x, n) = x clamped to [-2^(n-1), 2^(n-1) - 1]
 
 Products are exact integers. Each real multiply in the covariance updater
-and the engine is an 18 by 18 bit signed multiply giving 36 bits, with both
-operands sign-extended to 18 bits. Where ``rsh`` is applied to a sum of
-products, the exact sum is rounded once. The RTL holds partial sums at full
+and the engine is an 18 by 18 bit signed multiply giving 36 bits, with signed
+operands sign-extended to 18 bits and σ² zero-extended. Where ``rsh`` is
+applied to a sum of products, the exact sum is rounded once. The RTL holds partial sums at full
 width for that reason. ``rsh`` and ``sat`` of a complex value act on the real and the imaginary
 part separately.
 
@@ -489,9 +489,14 @@ any other bin. Eight queues of six hold more than the 31 bins that can be in fli
 at once, and no accepted bin is ever lost.
 
 In an ordered stream each slice receives one bin in 32 cycles and needs
-four queue entries. A short carrier-symbol needs five. A bin that repeats or
-arrives out of order costs only the candidates inside the disturbed stretch,
-because the next in-order candidate of a slice again meets the 32-cycle rule.
+four queue entries. A single carrier-symbol of fewer than 1,200 bins between
+1,200-bin ones needs at most five, and four if its length is a multiple of
+eight. Two such carrier-symbols in a row can need six, and three or more
+can fill a queue, so that a bin is redirected.
+
+A repeated bin costs only the candidates inside the disturbed stretch. A bin
+that arrives late, or an early bin that delays the bins it passes, can also
+cost the next in-order candidate of each slice whose spacing it shortened.
 
 
 Clears and slot valid bits
@@ -510,7 +515,9 @@ as a sideband ``{clear_valid, clear_all, clear_window[5:0]}`` beside the bins
 from T1 on, through the taps, to all slices, and needs no bin to carry it.
 Inside a slice a clear takes effect before a bin in the same pipeline cycle.
 Bins that reach T1 before the clear therefore see the old slots, and bins
-that reach T1 with it or after it see cleared ones.
+that reach T1 with it or after it see cleared ones. A CLEAR or WINDOW write
+performed at core edge W reaches every bin that T0 captures at edge W or
+later.
 
 A candidate that read its slot before a clear of that slot took effect, and
 writes back after it (or in the same cycle), does not set the valid bit. Its
@@ -786,9 +793,10 @@ A fabric reset abandons a pending access and leaves the core domain, its
 configuration and the bin stream as they were. While ``hresetn`` is low,
 ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, driven from the pin
 itself, and ``stat_irq`` is low. After the fabric reset the fabric side keeps
-its request low for a guard time, longer than any request and acknowledge
-round trip, and then until it sees the acknowledge low, so an acknowledge left
-from before the reset never completes a new access.
+its request low for a guard time and then until it sees the acknowledge low,
+so an acknowledge left from before the reset never completes a new access.
+Within the clock limits of the Jizera-IRC integration notes, section Clocks,
+the guard is longer than any request and acknowledge round trip.
 
 .. list-table:: Fabric reset delays
    :header-rows: 1
@@ -811,7 +819,7 @@ from before the reset never completes a new access.
    * - stat_irq follows the core interrupt again
      - at once, since the hresetn pin gates it
 
-An access that starts in the first hclk cycle after ``hresetn`` rises is
-recorded by flops that are reset by the ``hresetn`` pin, not by the
-synchronized reset. It waits with ``ahb_hreadyout`` low until the fabric reset
-and the guard have ended, and is then carried out normally.
+A transfer whose address phase ends after ``hresetn`` rises and before the
+guard has ended is recorded by flops that are reset by the ``hresetn`` pin, not
+by the synchronized reset. It waits with ``ahb_hreadyout`` low until the guard
+ends, and is then answered normally.
