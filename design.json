@@ -82,7 +82,7 @@
       "+test=reset_first_access,window_readback",
       "+test=short_fabric_reset,erase_alarm",
       "+test=window_sweep",
-      "+test=quiet_floor"
+      "+test=quiet_floor,rising_floor"
     ]
   },
   "spec": "doc/specification.rst",

@@ -852,6 +852,35 @@ def quiet_floor():
     return case
 
 
+class Background:
+    """Bins with no user: a quiet first round, then a steady tone on carrier 0 and noise on carrier 1."""
+
+    def __init__(self, seed, level=72, noise=70):
+        self.seed = seed
+        self.level = level
+        self.noise = noise
+
+    def data(self, carrier, bin_index, round_index):
+        if round_index == 0:
+            return pack_bin([(0, 0)] * 4)
+        if carrier == 0:
+            return pack_bin([(self.level, 0)] + [(0, 0)] * 3)
+        rng = random.Random(f"{self.seed}/background/{carrier}/{bin_index}/{round_index}")
+        return pack_bin([(rng.randint(-self.noise, self.noise), rng.randint(-self.noise, self.noise))
+                         for _ in range(4)])
+
+
+def rising_floor():
+    case = Case("rising_floor", 1414, "slots seeded by a quiet round, then a low background that the floor must "
+                "take in: a steady tone and receiver noise at the reset ratios and shifts")
+    case.radio = Background(1414)
+    ready = case.configure(FIRST_OP, [(("WINDOW", 0), window_word(0, 32, 0)), (("WINDOW", 1), window_word(0, 32, 1))])
+    plan = [(0, 0, 32), (1, 0, 32)]
+    case.lay(bands(range(61), plan), ready + 8)
+    read_counts(case)
+    return case
+
+
 def activity_counters():
     case = reset_stream_case("activity_counters", 1313, "nulled and erased counts: clearing writes that meet a "
                              "count, reads in traffic, a core and a fabric reset around counter reads")
@@ -1075,7 +1104,7 @@ def window_readback():
 
 SCENARIOS = [workload, core_reset, fabric_reset, short_symbol, overrun_overlap, window_rewrite, config_writes,
              ahb_errors, reset_first_access, short_fabric_reset, window_sweep, quiet_floor, activity_counters,
-             erase_alarm, window_readback]
+             erase_alarm, window_readback, rising_floor]
 
 
 

@@ -44,6 +44,13 @@ def floor_word(floor, count, history):
     return (floor & 0xFFFFFF) | (count << 24) | (history << 28)
 
 
+def floor_step(difference, floor_shift):
+    """Return the floor's step, a rise rounded up so that the floor moves toward any higher power."""
+    if difference > 0:
+        return -ash(-difference, floor_shift)
+    return ash(difference, floor_shift)
+
+
 def floor_update(word, valid, power_floored, flag_ratio, erase_ratio, floor_shift):
     """Return (new word, flagged, erase_power) for the slot's floor word."""
     if not valid:
@@ -52,7 +59,7 @@ def floor_update(word, valid, power_floored, flag_ratio, erase_ratio, floor_shif
     flagged = 16 * power_floored > floor * flag_ratio
     erase_power = 16 * power_floored > floor * erase_ratio
     if not flagged or history == 0xF:
-        floor = floor + ash(power_floored - floor, floor_shift)
+        floor = floor + floor_step(power_floored - floor, floor_shift)
     history = ((history << 1) | int(flagged)) & 0xF
     return floor_word(floor, min(count + 1, 15), history), flagged, erase_power
 

@@ -24,6 +24,8 @@ module irc_power_tracker (
   logic [3:0]         history;
   logic signed [24:0] step;
   logic signed [24:0] scaled_step;
+  logic [24:0]        step_dropped;
+  logic               round_up;
   logic [23:0]        stepped_floor;
   logic [37:0]        power_compared;
   logic               above_flag;
@@ -59,9 +61,14 @@ module irc_power_tracker (
   assign history = previous[31:28];
 
   // Step the floor toward the power (cycles 8 to 10)
+  // A rise is rounded up, so that the floor moves toward any higher power. Rounded down, a
+  // rise smaller than 2^floor_shift would never move it and would hold the slot flagged.
+  assign step_dropped = step & ~(25'h1FF_FFFF << floor_shift);
+  assign round_up = !step[24] && step_dropped != '0;
+
   always_ff @(posedge work_clk) begin
     step <= signed'({1'b0, scaled_power}) - signed'({1'b0, floor_value});
-    scaled_step <= step >>> floor_shift;
+    scaled_step <= (step >>> floor_shift) + signed'(25'(round_up));
     stepped_floor <= 24'(signed'({1'b0, floor_value}) + scaled_step);
   end
 
