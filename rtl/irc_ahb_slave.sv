@@ -4,11 +4,13 @@ module irc_ahb_slave
 (
   input  logic        clk,
   input  logic        hresetn,
+  input  logic        rst_n,
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
   input  logic        hwrite,
   input  logic [2:0]  hsize,
+  input  logic [31:0] hwdata,
   input  logic        hready,
   output logic        hreadyout,
   output logic        hresp,
@@ -18,6 +20,7 @@ module irc_ahb_slave
   output logic [9:0]  pending_address,
   output logic        pending_write,
   output logic        pending_error,
+  output logic [31:0] write_data,
   input  logic        start,
   input  logic        reject,
   input  logic        done,
@@ -37,6 +40,12 @@ module irc_ahb_slave
   logic invalid;
   logic fail;
   logic finish;
+  logic pin_reset_last;
+  logic rst_n_last;
+  logic fresh;
+  logic abandon;
+  logic data_first;
+  logic [31:0] pending_data;
 
   // Decode the address phase
   assign take = hready && ready_phase;
@@ -44,10 +53,28 @@ module irc_ahb_slave
   assign invalid = (hsize != HSIZE_WORD) || (haddr[1:0] != 2'b00) || !address_mapped(haddr[11:2]);
 
   // Accept a completion only for the access that the bridge took
-  // The bridge resets two edges after the slave and can still finish an abandoned access.
+  // The bridge resets from the synchronized reset, two edges after the slave, and can still finish an abandoned access.
   assign pending = !ready_phase && !error_phase;
   assign fail = (reject && !issued) || (abort && issued);
   assign finish = done && issued;
+
+  // Follow the bridge's reset
+  // The pin and the synchronizer's first stage can take the same fall at different edges. When
+  // the bridge resets, the data phase is abandoned if the bridge had taken it, whose request
+  // then falls without done or abort, and at the reset's first edge if it was recorded before
+  // the slave's own last reset, so that no access from before the reset is offered again.
+  always_ff @(posedge clk) begin
+    pin_reset_last <= !hresetn;
+    rst_n_last <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      fresh <= pin_reset_last;
+    end
+  end
+
+  assign abandon = !rst_n && (issued || (rst_n_last && !fresh));
 
   // Step the data phase
   // The slave resets from the hresetn pin, not from the synchronized reset, so that an
@@ -58,6 +85,9 @@ module irc_ahb_slave
       error_phase <= 1'b0;
     end else if (take) begin
       ready_phase <= !transfer;
+      error_phase <= 1'b0;
+    end else if (abandon) begin
+      ready_phase <= 1'b1;
       error_phase <= 1'b0;
     end else if (pending) begin
       ready_phase <= finish;
@@ -76,11 +106,23 @@ module irc_ahb_slave
     end
   end
 
+  // Hold the write data from the first cycle of the data phase
+  // The bridge can take the access later, when a master that took a reset no longer drives it.
+  always_ff @(posedge clk) begin
+    data_first <= take && transfer && hwrite;
+  end
+
+  always_ff @(posedge clk) begin
+    if (data_first) begin
+      pending_data <= hwdata;
+    end
+  end
+
+  assign write_data = data_first ? hwdata : pending_data;
+
   // Track the bridge
   always_ff @(posedge clk) begin
-    if (!hresetn) begin
-      issued <= 1'b0;
-    end else if (!pending) begin
+    if (!rst_n || !pending) begin
       issued <= 1'b0;
     end else begin
       issued <= start || (issued && busy);
@@ -89,7 +131,7 @@ module irc_ahb_slave
 
   // Capture read data
   always_ff @(posedge clk) begin
-    if (!hresetn) begin
+    if (!rst_n) begin
       hrdata <= '0;
     end else if (pending && finish && !pending_write) begin
       hrdata <= read_data;

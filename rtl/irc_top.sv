@@ -41,6 +41,7 @@ module irc_top
   logic [9:0]                           pending_address;
   logic                                 pending_write;
   logic                                 pending_error;
+  logic [31:0]                          write_data;
   logic                                 start;
   logic                                 reject;
   logic                                 done;
@@ -146,11 +147,13 @@ module irc_top
   irc_ahb_slave u_ahb_slave (
     .clk(hclk),
     .hresetn(hresetn),
+    .rst_n(fabric_reset_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
     .hwrite(ahb_hwrite),
     .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
     .hready(ahb_hready),
     .hreadyout(ahb_hreadyout),
     .hresp(ahb_hresp),
@@ -160,6 +163,7 @@ module irc_top
     .pending_address(pending_address),
     .pending_write(pending_write),
     .pending_error(pending_error),
+    .write_data(write_data),
     .start(start),
     .reject(reject),
     .done(done),
@@ -176,7 +180,7 @@ module irc_top
     .pending_address(pending_address),
     .pending_write(pending_write),
     .pending_error(pending_error),
-    .write_data(ahb_hwdata),
+    .write_data(write_data),
     .start(start),
     .reject(reject),
     .done(done),

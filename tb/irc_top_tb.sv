@@ -117,7 +117,7 @@ module irc_top_tb;
   string test_name = "";
   int watchdog_generation = 0;
   // The patched copy stands in the build folder, and the bench runs from the project root
-  string case_folder = "build/eco/copy/tests/cases";
+  string case_folder = "tests/cases";
   real core_period_ns = 1.143;
 
   // Track the core side
