@@ -43,37 +43,11 @@ TOP_FLOW := $(FLOW_COMMON) $(filter-out flow/top/eco_spares% tools/hooks/top/eco
 # Modules kept whole in the top's netlist, whose gates a region of the floorplan names
 TOP_KEEP := irc_event_decode
 
-# Release 1.4: the erase alarm as a metal-only ECO on the routed release 1.3 top
-# The patches in eco/ apply to a copy of the sources, which is synthesized as the ECO's
-# reference and never laid out. The ECO itself rewires spares of the routed top as the spare
-# mapping says, and routes again only the nets whose pins change.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE := $(sort $(shell find rtl tb model tests doc -type f -not -path 'tests/cases/*' -not -name '*.pyc' 2>/dev/null))
-ECO_COPY := build/eco/copy
-ECO_DESIGN := $(ECO_COPY)/design.json
-ECO_SYNTH := build/eco/synth/synth.v
-ECO_MAPPING := eco/spares.tsv
-ECO_DIR := build/irc_top_eco
-ECO_FINAL := $(ECO_DIR)/8_eco.def
-ECO_GDS := $(ECO_DIR)/8_eco.gds
-ECO_FLOW := $(FLOW_COMMON) flow/top/eco_spares.tcl flow/top/eco_spares_settings.tcl flow/top/settings.tcl \
-  flow/top/finish_settings.tcl flow/top/slice_views.tcl flow/top/clock_balance.tcl $(wildcard tools/hooks/top/eco_spares.tcl)
-
 # The released top, whose views the hand-off gives and the checks read
-RELEASED_TOP_DIR := $(ECO_DIR)
-RELEASED_TOP_FINAL := $(ECO_FINAL)
-RELEASED_TOP_GDS := $(ECO_GDS)
-RELEASED_TOP_STAGE := $(basename $(notdir $(ECO_FINAL)))
-
-# The checks read the ECO's top, its spare mapping and its sign-off's parasitics, and time the
-# untouched endpoints against the release 1.3 top. The spare stage records stay the base's.
-CHECK_SPARE_MAPPING ?= $(ECO_MAPPING)
-CHECK_TOP_RESULTS ?= build/irc_top
-CHECK_EVENT_SPEF ?= build/signoff/irc_top_eco/parasitics/SS.spef
-CHECK_ECO_DIR ?= $(ECO_DIR)
-CHECK_ECO_DEF ?= $(ECO_FINAL)
-CHECK_ECO_DB ?= $(ECO_FINAL:.def=.odb)
-CHECK_ECO_SPEF ?= build/signoff/irc_top_eco/parasitics/{corner}.spef
+RELEASED_TOP_DIR := build/irc_top
+RELEASED_TOP_FINAL := $(TOP_FINAL)
+RELEASED_TOP_GDS := $(TOP_GDS)
+RELEASED_TOP_STAGE := $(basename $(notdir $(TOP_FINAL)))
 
 # Library set
 -include build/kit/kit.mk
@@ -82,8 +56,7 @@ include tools/checks.mk
 include tools/handoff.mk
 
 .PHONY: all kit synth-slice synth-top place-slice place-top layout-slice views-slice layout-top power-sources equiv-slice \
-        early early-slice early-top signoff-slice signoff-top signoff-eco signoff test clean FORCE eco-copy eco-nets eco-image \
-        synth-eco layout-eco spare-images spine-usage
+        early early-slice early-top signoff-slice signoff-top signoff test clean FORCE spare-images spine-usage
 .DEFAULT_GOAL := all
 all: synth-slice synth-top
 
@@ -113,12 +86,6 @@ $(STAMPS)/place-top.sum: build/irc_top/synth.v $(SLICE_VIEWS) FORCE
 	$(call refresh_stamp,build/irc_top/synth.v $(SLICE_VIEWS) $(TOP_SDC_FILES) $(TOP_FLOW) $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 $(STAMPS)/layout-top.sum: $(TOP_PLACED) FORCE
 	$(call refresh_stamp,$(TOP_PLACED) $(TOP_SDC_FILES) $(TOP_FLOW),$(TOOL_VERSIONS))
-$(STAMPS)/eco-copy.sum: FORCE
-	$(call refresh_stamp,$(ECO_PATCHES) $(ECO_BASE) $(TOP_DESIGN) scripts/eco_copy.py,)
-$(STAMPS)/synth-eco.sum: build/kit/kit.mk $(SLICE_VIEWS) $(ECO_COPY)/.copied FORCE
-	$(call refresh_stamp,$(ECO_DESIGN) $(wildcard $(ECO_COPY)/rtl/*.sv) $(TOP_SDC) $(SYNTH_SCRIPT) $(STAMPS)/kit.sum $(SLICE_VIEW_SS),$(TOOL_VERSIONS) $(THREADS) $(TOP_KEEP))
-$(STAMPS)/layout-eco.sum: $(TOP_FINAL) FORCE
-	$(call refresh_stamp,$(TOP_FINAL:.def=.odb) $(ECO_MAPPING) $(TOP_SDC_FILES) $(ECO_FLOW),$(TOOL_VERSIONS))
 $(STAMPS)/equiv-slice.sum: $(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v FORCE
 	$(call refresh_stamp,$(EQUIV_SLICE_NETLIST) build/irc_slice/synth.v $(SLICE_DESIGN) $(SLICE_RTL) tools/drop_ports.py tools/equiv_job.py $(STAMPS)/kit.sum,$(TOOL_VERSIONS))
 
@@ -137,33 +104,6 @@ place-top: $(TOP_PLACED)
 layout-slice: $(SLICE_FINAL) $(SLICE_GDS)
 views-slice: $(SLICE_VIEWS)
 layout-top: $(TOP_FINAL) $(TOP_GDS)
-synth-eco: $(ECO_SYNTH)
-layout-eco: $(ECO_FINAL) $(ECO_GDS)
-
-# Patched copy of the sources for a functional change
-# The patches apply to a copy of the sources in build/eco/copy, whose test cases the patched
-# model writes again, beside a design file of the copy's paths.
-eco-copy: $(ECO_COPY)/.copied
-$(ECO_COPY)/.copied: $(STAMPS)/eco-copy.sum
-	$(PYTHON) scripts/eco_copy.py --design $(TOP_DESIGN) --out $(ECO_COPY) $(ECO_PATCHES)
-	@touch $@
-$(ECO_DESIGN): $(ECO_COPY)/.copied ;
-
-# Nets of the ECO's top whose pins or wires differ from the start's, for its record and picture
-eco-nets: $(ECO_FINAL)
-	$(PYTHON) scripts/untouched_paths.py changed --start $(TOP_FINAL) --final $(ECO_FINAL) \
-	  --out $(ECO_DIR)/changed_nets.txt --rerouted $(ECO_DIR)/rerouted_nets.txt
-	@echo "eco: $$(grep -vc '^#' $(ECO_DIR)/changed_nets.txt) nets with changed pins, $$(grep -vc '^#' $(ECO_DIR)/rerouted_nets.txt) others routed again"
-
-# Picture of the routed top with the ECO's wires and spares marked, for its run record
-# The second picture draws the west strip, where the used spares stand.
-ECO_IMAGE_WINDOW := 0,90,100,200
-eco-image: $(ECO_FINAL)
-	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/8_eco_marked.txt \
-	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --out runs/img/eco-erase-alarm.png
-	$${PYTHON_EXE:-$(PYTHON)} scripts/layout_image.py --def $(ECO_FINAL) --added $(ECO_DIR)/8_eco_marked.txt \
-	  $(addprefix --lef ,$(KIT_CELL_LEFS) build/irc_slice/irc_slice.lef) --window $(ECO_IMAGE_WINDOW) \
-	  --out runs/img/eco-erase-alarm-west.png
 
 # Pictures of both routed levels with the spare clusters marked, for the release record
 # The drawing needs the klayout module, which PYTHON_EXE points at where it is not in python3.
@@ -202,39 +142,22 @@ early-top: build/irc_top/synth.v
 	signoff run signoff/irc_top.toml -j $(THREADS) --early build/irc_top/synth.v --out build/signoff/irc_top.early
 signoff-slice: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS)
 	signoff run signoff/irc_slice.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_slice
-SIGNOFF_TOP_RUN = signoff run signoff/irc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top
-SIGNOFF_ECO_RUN = signoff run signoff/irc_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top_eco
 signoff-top: signoff-slice $(TOP_FINAL) $(TOP_GDS)
-	$(SIGNOFF_TOP_RUN)
-signoff-eco: signoff-slice $(ECO_FINAL) $(ECO_GDS) $(ECO_SYNTH) $(ECO_DESIGN)
-	$(SIGNOFF_ECO_RUN)
-# After the slice, the release 1.3 top and the ECO's top are signed off side by side, each
-# with SIGNOFF_THREADS cores, and both runs end before either result counts.
-signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(ECO_FINAL) $(ECO_GDS) $(ECO_SYNTH) \
-  $(ECO_DESIGN) $(TOP_HANDOFF_VIEWS)
-	$(MAKE) --no-print-directory signoff-slice
-	@$(SIGNOFF_TOP_RUN) > build/signoff/irc_top.log 2>&1 & top=$$!; \
-	$(SIGNOFF_ECO_RUN) > build/signoff/irc_top_eco.log 2>&1 & eco=$$!; \
-	top_status=0; eco_status=0; wait $$top || top_status=$$?; wait $$eco || eco_status=$$?; \
-	tail -5 build/signoff/irc_top.log; tail -5 build/signoff/irc_top_eco.log; \
-	test $$top_status -eq 0 -a $$eco_status -eq 0
+	signoff run signoff/irc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irc_top
+signoff: $(SLICE_FINAL) $(SLICE_GDS) $(SLICE_VIEWS) $(TOP_FINAL) $(TOP_GDS) $(TOP_HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory checks
 
 # Tests run on every landing
 # Each step runs even when an earlier one fails, but for the steps that need the placed slice,
-# and the last line counts them; each step's time is printed after it. With its mutants the main
-# bench takes 11.5 minutes, and the whole test with the patched copy's bench 21 to 22 minutes,
-# over the 20. So the mutants run on release 1.4's copy alone, whose bench is the main bench with
-# the erase alarm's tests added and whose mutants are drawn from the module that its patches
-# change (3 to 3.5 minutes with the copy), and the main bench runs without them (under 70 s):
-# 11 minutes in all.
-TEST_STEPS := top-bench eco-bench counter-proof place-slice equiv-slice early-slice early-top floorplan-check
+# and the last line counts them; each step's time is printed after it. The bench's mutants,
+# which take 10 minutes, run in the sign-off of make signoff and not here, so that the test
+# stays well inside CI's 20 minutes.
+TEST_STEPS := top-bench fabric-split counter-proof place-slice equiv-slice early-slice early-top floorplan-check
 BENCH_CHECKS := lock,design,bench,coverage
-ECO_BENCH_CHECKS := lock,design,bench,coverage,mutants
 test-top-bench:
 	signoff run signoff/irc_top.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/irc_top.bench
-test-eco-bench: $(ECO_COPY)/.copied
-	signoff run signoff/irc_top_eco.toml -j $(THREADS) --only $(ECO_BENCH_CHECKS) --out build/signoff/irc_top_eco.bench
+test-fabric-split: check-fabric-split
 test-counter-proof: check-counter
 test-place-slice: place-slice
 test-equiv-slice: equiv-slice
@@ -260,6 +183,6 @@ test:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/irc_slice build/irc_top build/irc_top_eco build/eco build/signoff $(STAMPS)
+	rm -rf build/irc_slice build/irc_top build/signoff $(STAMPS)
 
 FORCE:
