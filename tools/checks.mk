@@ -39,11 +39,11 @@ CHECK_SLICE_MODEL ?= build/irc_slice/irc_slice_{corner}.lib
 CHECK_TOP_MODEL ?= build/handoff/irc_top_{corner}.lib
 CHECK_MODEL_SLEWS ?= 0 40 25/25 35/70 70/35 50/50 100/100
 
-.PHONY: checks check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-faults \
-  check-models check-counter check-event-paths check-untouched check-spares level-paths
+.PHONY: checks check-scan check-xcheck check-fabric-split check-flat-timing check-clocks check-vt check-utilization \
+  check-faults check-models check-counter check-event-paths check-untouched check-spares level-paths
 
-checks: check-scan check-xcheck check-flat-timing check-clocks check-vt check-utilization check-models check-counter \
-  check-event-paths check-spares check-untouched check-masks
+checks: check-scan check-xcheck check-fabric-split check-flat-timing check-clocks check-vt check-utilization \
+  check-models check-counter check-event-paths check-spares
 
 # Scan shift through every chain of the netlists
 check-scan:
@@ -108,6 +108,11 @@ check-untouched:
 # Four-state simulation of the RTL through both resets
 check-xcheck:
 	$(PYTHON) scripts/xcheck.py --design $(TOP_DESIGN) --models $(CHECK_MODELS) --work $(CHECK_DIR)/xcheck --simulator '$(CHECK_SIMULATOR)'
+
+# A configuration write cut by a one-edge fabric reset that the synchronizer, the pin's flops or both take
+check-fabric-split:
+	$(PYTHON) scripts/fabric_split.py --design $(TOP_DESIGN) --models $(CHECK_MODELS) --work $(CHECK_DIR)/fabric_split \
+	  --simulator '$(CHECK_SIMULATOR)'
 
 # Flat timing of the top with its slices, one session for each mode and corner
 # Every session runs even when an earlier one misses, and the summary lists them all.
@@ -230,20 +235,6 @@ check-vt:
 check-utilization:
 	$(PYTHON) scripts/utilization.py --lef build/kit/lef --min 50 --max 60 $(CHECK_SLICE_PLACED_DEF)
 
-# Mask list of the metal-only ECO against the release it changes
-# Only V1 to M5 may differ. The layer names come from the kit's layout technology, and the
-# comparison needs the klayout module, which PYTHON_EXE points at where it is not in python3.
-MASK_OLD_GDS ?= build/irc_top/7_eco.gds
-MASK_NEW_GDS ?= build/irc_top_eco/8_eco.gds
-MASK_TECH := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-MASK_ALLOWED := V1 M2 V2 M3 V3 M4 V4 M5
-MASK_DIFF = $${PYTHON_EXE:-$(PYTHON)} scripts/mask_diff.py --tech $(MASK_TECH) --allowed $(MASK_ALLOWED) \
-  --threads $(CHECK_THREADS)
-.PHONY: check-masks
-check-masks:
-	@mkdir -p $(CHECK_DIR)/masks
-	$(MASK_DIFF) --old $(MASK_OLD_GDS) --new $(MASK_NEW_GDS) --out $(CHECK_DIR)/masks/mask_list.tsv
-
 # Bad inputs, each of which must fail its check with the message named
 # $(call expect_failure,NAME,MESSAGE,COMMAND)
 FAULT_DIR := $(CHECK_DIR)/faults
@@ -265,7 +256,7 @@ FAULT_MODEL_CHECK = $(call model_timing,layout,irc_slice,SS,$(FAULT_DIR)/models/
   && $(PYTHON) scripts/model_check.py --layout $(FAULT_DIR)/models/layout.tsv --model $(FAULT_DIR)/models/model.tsv --name irc_slice_SS
 
 check-faults:
-	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl_copy
+	@rm -rf $(FAULT_DIR) && mkdir -p $(FAULT_DIR)/rtl_copy $(FAULT_DIR)/split_copy
 	awk -f tests/faults/scan_chain_cut.awk $(CHECK_TOP_NETLIST) > $(FAULT_DIR)/top_chain_cut.v
 	$(call expect_failure,scan_chain_cut,feeds nothing,$(PYTHON) scripts/scan_shift.py \
 	  --top $(FAULT_DIR)/top_chain_cut.v --slice $(CHECK_SLICE_NETLIST) --liberty $(CHECK_CELL_LIBERTY) \
@@ -282,16 +273,15 @@ check-faults:
 	  --rtl tests/faults/event_counter_saturating.sv)
 	$(call expect_failure,counter_mutants_output_proof,mutants not caught,$(PYTHON) scripts/counter_proof.py \
 	  --rtl rtl/irc_event_counter.sv --mutants --jobs 4 --proofs output)
-	mkdir -p $(FAULT_DIR)/slack_cut
-	for report in $(UNTOUCHED_DIR)/eco/*_SS_max.txt $(UNTOUCHED_DIR)/eco/*_FF_min.txt; do \
-	  awk -f tests/faults/slack_cut.awk $$report > $(FAULT_DIR)/slack_cut/$$(basename $$report) || exit 1; done
-	$(call expect_failure,slack_cut,MISSED,$(PYTHON) scripts/untouched_paths.py compare \
-	  --release $(UNTOUCHED_DIR)/start --eco $(FAULT_DIR)/slack_cut --touched $(UNTOUCHED_DIR)/eco/touched.txt \
-	  --out $(FAULT_DIR)/slack_cut/summary.txt)
 	cp -r rtl $(FAULT_DIR)/rtl_copy/
 	patch -s -p1 -d $(FAULT_DIR)/rtl_copy < tests/faults/xcheck_slave_reset.patch
 	$(call expect_failure,xcheck_slave_reset,unknown control outputs,$(PYTHON) scripts/xcheck.py \
 	  --root $(FAULT_DIR)/rtl_copy --models $(CHECK_MODELS) --work $(FAULT_DIR)/xcheck_slave_reset \
+	  --simulator '$(CHECK_SIMULATOR)')
+	cp -r rtl $(FAULT_DIR)/split_copy/
+	patch -s -p1 -d $(FAULT_DIR)/split_copy < tests/faults/fabric_split_kept.patch
+	$(call expect_failure,fabric_split_kept,FAIL,$(PYTHON) scripts/fabric_split.py \
+	  --root $(FAULT_DIR)/split_copy --models $(CHECK_MODELS) --work $(FAULT_DIR)/fabric_split_kept \
 	  --simulator '$(CHECK_SIMULATOR)')
 	$(call expect_failure,flat_timing_missing_spef,is missing,env $(FLAT_ENV) \
 	  FLAT_TOP_SPEF=$(FAULT_DIR)/irc_top.spef FLAT_SLICE_SPEF=$(FAULT_DIR)/irc_slice.spef \
@@ -316,16 +306,4 @@ check-faults:
 	awk -f tests/faults/region_without_spares.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_region_without_spares.def
 	$(call expect_failure,region_without_spares,holds no spare cluster,$(PYTHON) scripts/spare_check.py --level top \
 	  --def $(FAULT_DIR)/top_region_without_spares.def --lef $(CHECK_SPARE_LEF) --results $(CHECK_TOP_RESULTS))
-# Drop a used spare from the ECO's mapping
-ifneq ($(CHECK_SPARE_MAPPING),)
-	awk -f tests/faults/used_spare_unlisted.awk $(CHECK_SPARE_MAPPING) > $(FAULT_DIR)/spares_used_unlisted.tsv
-	$(call expect_failure,used_spare_unlisted,listed as free but,$(PYTHON) scripts/spare_check.py --level top \
-	  --def $(CHECK_TOP_DEF) --lef $(CHECK_SPARE_LEF) --results $(CHECK_TOP_RESULTS) \
-	  --mapping $(FAULT_DIR)/spares_used_unlisted.tsv)
-else
-	@echo "faults: used_spare_unlisted left out, since CHECK_SPARE_MAPPING names no spare mapping"
-endif
-	$${PYTHON_EXE:-$(PYTHON)} tests/faults/gds_cell_moved.py --gds $(MASK_OLD_GDS) --out $(FAULT_DIR)/top_cell_moved.gds
-	$(call expect_failure,gds_cell_moved,outside the allowed set changed,$(MASK_DIFF) \
-	  --old $(MASK_OLD_GDS) --new $(FAULT_DIR)/top_cell_moved.gds --out $(FAULT_DIR)/gds_cell_moved.tsv)
 	@echo "faults: every bad input failed its check"

@@ -153,16 +153,6 @@ $(HANDOFF_DIR)/irc_top_spares.csv: $(RELEASED_TOP_FINAL) $(SLICE_FINAL) scripts/
 	@mv $@.part $@
 	@$(call handoff_record,$@,handoff,scripts/spare_check.py,$(RELEASED_TOP_FINAL),$(HANDOFF_NOTE_SPARES))
 
-# Mask list of the top against the release that its metal-only ECO changes
-HANDOFF_NOTE_MASKS = every GDS layer/datatype of the top with its name from the kit, the polygons and area of its XOR against the release, its changed labels and whether the ECO may change it: only V1 to M5 may
-HANDOFF_FILES += $(HANDOFF_DIR)/irc_top_masks.tsv
-$(HANDOFF_DIR)/irc_top_masks.tsv: $(MASK_OLD_GDS) $(MASK_NEW_GDS) scripts/mask_diff.py
-	@mkdir -p $(HANDOFF_WORK)
-	@echo "handoff: irc_top mask list"
-	@$(MASK_DIFF) --old $(MASK_OLD_GDS) --new $(MASK_NEW_GDS) --out $@ > $(HANDOFF_WORK)/irc_top_masks.log 2>&1 \
-	  || { tail -20 $(HANDOFF_WORK)/irc_top_masks.log; exit 1; }
-	@$(call handoff_record,$@,handoff,scripts/mask_diff.py,$(MASK_NEW_GDS) against $(MASK_OLD_GDS),$(HANDOFF_NOTE_MASKS))
-
 # Manifest
 # It is written again on every call, since the commit and the state of the tree may change while
 # the files stay. It fails where a view was written from a work tree with changes, so that a

@@ -33,11 +33,6 @@ build/irc_top/synth.v: $(STAMPS)/synth-top.sum
 	$(call synthesize,irc_top,$@,$(TOP_RTL),$(TOP_SDC),-blackbox irc_slice $(addprefix -keep ,$(TOP_KEEP)) \
 	  $(addprefix -include ,$(TOP_INC)) -lib $(SLICE_VIEW_SS))
 
-# The patched copy, as the ECO's reference
-$(ECO_SYNTH): $(STAMPS)/synth-eco.sum
-	$(call synthesize,irc_top,$@,$(call design_field,$(ECO_DESIGN),files),$(TOP_SDC),-blackbox irc_slice \
-	  $(addprefix -keep ,$(TOP_KEEP)) $(addprefix -include ,$(call design_field,$(ECO_DESIGN),inc)) -lib $(SLICE_VIEW_SS))
-
 # Layout
 # The router runs the layout scripts from the project root; they read the netlist, the
 # constraints and the result folder from these variables. The run record makes the router's
@@ -92,21 +87,6 @@ $(TOP_PLACED): $(STAMPS)/place-top.sum
 
 $(TOP_FINAL): $(STAMPS)/layout-top.sum
 	$(call layout_stages,irc_top,top,$(TOP_FINISH_STAGES),$(TOP_LAYOUT_ENV))
-
-# Metal-only ECO on the routed top, driven by the spare mapping
-ECO_LAYOUT_ENV = RESULTS_DIR=$(ECO_DIR) SYNTH_NETLIST_FILES=build/irc_top/synth.v SDC_FILE=$(TOP_SDC) \
-  NUM_CORES=$(THREADS) ECO_START_DB=$(TOP_FINAL:.def=.odb) ECO_MAPPING=$(ECO_MAPPING)
-$(ECO_FINAL): $(STAMPS)/layout-eco.sum
-	$(call layout_stages,irc_top_eco,top,eco_spares,$(ECO_LAYOUT_ENV))
-
-$(ECO_GDS): $(ECO_FINAL) $(SLICE_GDS) flow/common/merge_gds.py
-	@echo "layout: irc_top ECO GDS"
-	@$(PYTHON) flow/common/merge_gds.py --def $(ECO_FINAL) --top irc_top \
-	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) build/irc_slice/irc_slice.lef) \
-	  $(addprefix --gds ,$(KIT_CELL_GDS) $(SLICE_GDS)) \
-	  --allow-empty 'fakeram.*' --out $(@:.gds=.part.gds) > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }
-	@mv $(@:.gds=.part.gds) $@
 
 # GDS of the top, with the slices' layout from their own GDS
 $(TOP_GDS): $(TOP_FINAL) $(SLICE_GDS) flow/common/merge_gds.py
