@@ -16,6 +16,6 @@ package irc_pkg;
   localparam logic [1:0] STATUS_ERASED = 2'd2;
 
   // Identify the block
-  localparam logic [31:0] BLOCK_ID = 32'h4952_4302;
+  localparam logic [31:0] BLOCK_ID = 32'h4952_4303;
 
 endpackage

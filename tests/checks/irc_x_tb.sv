@@ -12,7 +12,7 @@ module irc_x_tb;
   localparam int BINS = 24;
   localparam int READ_AT = 80;
   localparam int AHB_TIMEOUT = 200;
-  localparam logic [31:0] ID_VALUE = 32'h4952_4302;
+  localparam logic [31:0] ID_VALUE = 32'h4952_4303;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
