@@ -33,6 +33,17 @@ detailed_placement
 global_connect
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $RESULTS_DIR/5_1_global_route_congestion.rpt
+
+# Repair again on the new routes
+# Cones that the first repair rebuilds can route longer than it estimated them.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $ROUTED_SETUP_MARGIN
+repair_timing -hold -hold_margin $ROUTED_HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $RESULTS_DIR/5_1_global_route_congestion.rpt
 check_threshold_voltages $block
 
 # Report cells, clock and timing on the routes
