@@ -56,7 +56,11 @@ set ahb_unread [get_ports {ahb_htrans[0] ahb_hwdata[20] ahb_hwdata[21] ahb_hwdat
 set_input_delay -clock hclk -max 1100 $ahb_unread
 set_input_delay -clock hclk -min 0 $ahb_unread
 
-# Fabric reset, deasserted by the fabric on hclk like any AHB input
+# Fabric reset
+# The fabric deasserts hresetn on hclk like any AHB input, and this budget times that edge. The
+# pin may assert at any time, so the slave's flops and the synchronizer's first stage can take
+# one fall at different edges. The slave follows the synchronized reset too, so the two never
+# disagree about a pending access, and no timing check is needed for the assertion.
 set_input_delay {*}$fabric_outside -max 1100 [get_ports hresetn]
 set_input_delay {*}$fabric_outside -min 0 [get_ports hresetn]
 

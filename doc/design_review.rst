@@ -15,7 +15,9 @@ of release 1.3, which folds the counters into the sources and lays both levels
 out again with spare cells. R39 to R42 come from a review, against the
 requirements, the plan and the released release 1.3 design with its ECO scripts
 and run records, of release 1.4, the erase alarm made as a metal-only ECO on
-the spares of the routed release 1.3 top. Each fix is part of the Jizera-IRC
+the spares of the routed release 1.3 top. R43 and R44 come from a review of
+the release 1.4 design against the requirements and the specification, which
+release 1.5 mends in the sources. Each fix is part of the Jizera-IRC
 specification, and each row names the testbench run (``+test=NAME``) or the
 run record that covers it.
 
@@ -391,3 +393,26 @@ run record that covers it.
        ECO top, and the event path check reads the ECO sign-off's
        parasitics.
      - ``make signoff`` from an empty build folder with both checks passing
+   * - R43
+     - The floor step rounded down, so a rise below 2^floor_shift never moved
+       the floor. A slot seeded by a quiet bin stayed flagged for as long as a
+       low background lasted, and with a floor of 0 its bins were erased
+       (every bin of a steady tone of power 5,184 after a quiet round, at the
+       reset ratios and shifts).
+     - serious
+     - A rise is rounded up, so the floor moves at least one toward any higher
+       power, in the specification, the model and the power tracker.
+     - ``+test=rising_floor``, which the old step fails
+   * - R44
+     - The AHB slave's data-phase flops took the ``hresetn`` pin while the
+       bridge reset from the synchronizer, so one fall near an edge could
+       reset the bridge alone. Its request then fell without done or abort,
+       and after the guard the slave offered the cut write again with the bus's
+       idle data.
+     - serious
+     - The slave abandons a data phase that the synchronized reset cuts when
+       the bridge had taken it, or at the reset's first edge when it was
+       recorded before the slave's own last reset, and holds the write data
+       from the first cycle of the data phase.
+     - ``make check-fabric-split``, 52 cut writes with the fall forced apart
+       at the synchronizer and the pin's flops, which the old slave fails
