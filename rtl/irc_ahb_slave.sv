@@ -40,11 +40,9 @@ module irc_ahb_slave
   logic invalid;
   logic fail;
   logic finish;
-  logic pin_reset_last;
   logic rst_n_last;
-  logic fresh;
+  logic data_new;
   logic abandon;
-  logic data_first;
   logic [31:0] pending_data;
 
   // Decode the address phase
@@ -59,22 +57,17 @@ module irc_ahb_slave
   assign finish = done && issued;
 
   // Follow the bridge's reset
-  // The pin and the synchronizer's first stage can take the same fall at different edges. When
-  // the bridge resets, the data phase is abandoned if the bridge had taken it, whose request
-  // then falls without done or abort, and at the reset's first edge if it was recorded before
-  // the slave's own last reset, so that no access from before the reset is offered again.
+  // The pin and the synchronizer's first stage can take one fall at different edges. At the
+  // first edge of the bridge's reset the data phase is abandoned, unless its address phase
+  // ended at the edge before, after the fall. An access that the bridge had taken, whose
+  // request then falls without done or abort, or one recorded before the reset is thus never
+  // offered again.
   always_ff @(posedge clk) begin
-    pin_reset_last <= !hresetn;
     rst_n_last <= rst_n;
+    data_new <= take && transfer;
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      fresh <= pin_reset_last;
-    end
-  end
-
-  assign abandon = !rst_n && (issued || (rst_n_last && !fresh));
+  assign abandon = !rst_n && rst_n_last && !data_new;
 
   // Step the data phase
   // The slave resets from the hresetn pin, not from the synchronized reset, so that an
@@ -109,16 +102,12 @@ module irc_ahb_slave
   // Hold the write data from the first cycle of the data phase
   // The bridge can take the access later, when a master that took a reset no longer drives it.
   always_ff @(posedge clk) begin
-    data_first <= take && transfer && hwrite;
-  end
-
-  always_ff @(posedge clk) begin
-    if (data_first) begin
+    if (data_new && pending_write) begin
       pending_data <= hwdata;
     end
   end
 
-  assign write_data = data_first ? hwdata : pending_data;
+  assign write_data = data_new && pending_write ? hwdata : pending_data;
 
   // Track the bridge
   always_ff @(posedge clk) begin

@@ -64,7 +64,8 @@ def main():
         fail(str(error))
 
     # Judge the bench's own lines as well as the exit code
-    trials = re.findall(r"^fabric_split_tb: \w+, offset \d+.*: \d+ writes performed", log_text, flags=re.M)
+    trials = re.findall(r"^fabric_split_tb: \w+, (offset \d+|first access).*: \d+ writes performed", log_text,
+                        flags=re.M)
     failures = re.findall(r"^fabric_split_tb: FAIL", log_text, flags=re.M)
     summary = re.search(r"^fabric_split_tb: passed, (\d+) trials", log_text, flags=re.M)
     if returncode != 0:
@@ -74,8 +75,8 @@ def main():
         fail(f"{len(failures)} failed checks in {len(trials)} trials (log: {log_path})")
     if not summary or int(summary.group(1)) != len(trials) or not trials:
         fail(f"the bench gave no passing summary for its {len(trials)} trials (log: {log_path})")
-    progress(f"PASS in {time.time() - started:.0f} s: {len(trials)} cut writes, each performed once with its "
-             f"own data or not at all, no data phase held from before the reset")
+    progress(f"PASS in {time.time() - started:.0f} s: {len(trials)} writes cut by a reset or right after one, each "
+             f"performed once with its own data or, if cut, not at all, and no data phase held from before the reset")
 
 
 if __name__ == "__main__":

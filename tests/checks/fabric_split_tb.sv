@@ -237,7 +237,7 @@ module fabric_split_tb;
 
     // Leave the bus as a master that took the reset leaves it
     ahb_hwdata = '0;
-    #(HCLK_PERIOD - 3 * DRIVE_DELAY);
+    #(HCLK_PERIOD / 2.0 - 2 * DRIVE_DELAY);
     release dut.u_fabric_reset_sync.meta;
 
     // Check that no data phase from before the reset is held
@@ -274,6 +274,66 @@ module fabric_split_tb;
              writes_seen - writes_before, ready_after, new_value[11:0]);
   endtask
 
+  // Write FLAG_RATIO in the first cycle after a reset that the synchronizer, the pin's flops or both take
+  // A reset that the synchronizer alone takes can last one more edge there, when the pin's flops miss its start.
+  task automatic first_access(split_t split, int edges = 1);
+    logic [31:0] data;
+    logic [31:0] new_value;
+    logic [31:0] ignored_data;
+    logic error;
+    int waits;
+    int writes_before;
+    string label;
+
+    trials++;
+    label = $sformatf("%s, first access after the reset of %0d edges", split.name(), edges);
+    data = 32'h100 + 32'(trials);
+    writes_before = writes_seen;
+    written_data.delete();
+
+    // Take the reset at one edge and start the write right after it
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    if (split != SPLIT_SYNCHRONIZER) begin
+      hresetn = 1'b0;
+    end
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hresetn = 1'b1;
+    if (split == SPLIT_SYNCHRONIZER) begin
+      force dut.u_fabric_reset_sync.meta = 1'b0;
+    end else if (split == SPLIT_PIN) begin
+      force dut.u_fabric_reset_sync.meta = 1'b1;
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = ADDRESS_FLAG_RATIO;
+    ahb_hwrite = 1'b1;
+    fork
+      begin
+        #(HCLK_PERIOD * (edges - 1) + HCLK_PERIOD / 2.0 - 2 * DRIVE_DELAY);
+        release dut.u_fabric_reset_sync.meta;
+      end
+    join_none
+    ready_edge(error, ignored_data, waits);
+    bus_idle();
+    ahb_hwdata = data;
+
+    // Check that the write is served once with its data
+    ready_edge(error, ignored_data, waits);
+    if (error !== 1'b0 || waits >= AHB_TIMEOUT) begin
+      fail($sformatf("%s: the write ended with hresp %b after %0d wait states", label, error, waits));
+    end
+    wait_ready();
+    read_register(ADDRESS_FLAG_RATIO, new_value, error);
+    if (writes_seen - writes_before != 1 || new_value[11:0] != data[11:0]) begin
+      fail($sformatf("%s: %0d writes performed, FLAG_RATIO reads 0x%03h, not 0x%03h", label,
+                     writes_seen - writes_before, new_value[11:0], data[11:0]));
+    end
+    $display("fabric_split_tb: %s: %0d writes performed, %0d wait states, FLAG_RATIO 0x%03h", label,
+             writes_seen - writes_before, waits, new_value[11:0]);
+  endtask
+
   initial begin
     // Release both resets and wait for the fabric side
     repeat (16) @(posedge core_clk);
@@ -296,6 +356,10 @@ module fabric_split_tb;
     for (int offset = 0; offset < OFFSETS / 2; offset++) begin
       split_write(SPLIT_SYNCHRONIZER, offset, 1'b0, 1'b1);
     end
+    for (int split = SPLIT_SYNCHRONIZER; split <= PULSE_BOTH; split++) begin
+      first_access(split_t'(split));
+    end
+    first_access(SPLIT_SYNCHRONIZER, 2);
 
     if (failures == 0) begin
       $display("fabric_split_tb: passed, %0d trials", trials);
