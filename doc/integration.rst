@@ -11,31 +11,44 @@ The SoC holds two of these blocks. Its ports and registers are specified in
 the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
 clocking.
 
+These notes give release 1.5. Both levels are laid out again from RTL that
+holds release 1.4's erase alarm, a floor step that rounds a rise up and the
+AHB slave's handling of a fabric reset (section Programming). Release 1.5
+keeps release 1.4's pins, outline, clocks and budgets.
+
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The figures are those of release 1.3, from one ``make signoff``
-of its commit from an empty build folder (slice sign-off run 41, top sign-off
-run 25, and the project's checks on the same layouts), but where a table names
-another run. Release 1.3 lays both levels out again with spare cells, so its
-clock, timing and model figures differ from release 1.2's. Every level passes
-sign-off (SIGNOFF PASS). The memories have a typical-only timing view, so
-every figure of the slice's timing is an estimate (section Memories).
+counts them. The figures are not yet release 1.5's. They are those of release
+1.3, from one ``make signoff`` of its commit from an empty build folder (slice
+sign-off run 41, top sign-off run 25, and the project's checks on the same
+layouts), but where a table names another run. Every level of that build
+passes sign-off (SIGNOFF PASS). The memories have a typical-only timing view,
+so every figure of the slice's timing is an estimate (section Memories).
 
-Release 1.4 is a metal revision of release 1.3 with the erase alarm (section
-Programming). Its top is release 1.3's with 26 spares rewired (alarm ECO
-sign-off run 7, runs/19-release-1.4.rst). Its pins, outline, clocks, port
-timing and timing models give the figures below within 0.1 ps, and its
-hand-off views replace release 1.3's top views. Its sign-off ends OPEN on one
-item, the frozen check's reading of M1, which the mask list below stands in
-for.
+Masks
+-----
 
-Masks of release 1.4
---------------------
+Release 1.5 is a full new mask set, base-layer revision C. Parts of release
+1.4 carry release 1.3's masks but eight, from V1 to M5.
 
-Release 1.4 reuses every mask of release 1.3 but eight: V1, M2, V2, M3, V3,
-M4, V4 and M5. ``irc_top_masks.tsv`` among the hand-off views lists every GDS
-layer of the top with its XOR against release 1.3 (``make check-masks``).
-Wells, implants, diffusion, gate, local interconnect, contacts, M1 and every
-layer from V5 up are identical, and so is the slice's GDS.
+.. list-table:: Masks by release
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - release
+     - revision
+     - masks
+   * - 1.3
+     - B
+     - full set
+   * - 1.4
+     - B1
+     - release 1.3's, with V1, M2, V2, M3, V3, M4, V4 and M5 made again
+   * - 1.5
+     - C
+     - full set
+
+Release 1.4 is built from commit ``aa740dc`` (``git checkout aa740dc``, then
+``make signoff``), and release 1.3 from the tag ``release-1.3``.
 
 
 Pins
@@ -278,9 +291,12 @@ The two resets are independent. You may reset either domain alone, in any
 order and in mid-traffic, and no sequencing between them is needed at power
 up. A core reset drops the bins in flight and returns all registers to their
 reset value, and you must program the block again afterwards. A fabric reset
-leaves the configuration and the bin stream untouched. While the core domain
-is in reset, and for a short time after, register accesses end with ERROR.
-The Jizera-IRC specification, section Resets, gives the delays in cycles.
+leaves the configuration and the bin stream untouched, and you can assert it
+in the middle of an access. A write that it cuts is performed once with its
+own data or not at all, a read that it cuts has no effect, and no access from
+before the reset is served after it. While the core domain is in reset, and
+for a short time after, register accesses end with ERROR. The Jizera-IRC
+specification, section Resets, gives the delays in cycles.
 
 The path from ``core_rst_n`` to its synchronizer is bounded to one
 ``core_clk`` period and has no hold check. While ``hresetn`` is low,
@@ -309,9 +325,9 @@ bring-up after both resets are released is the following sequence.
      - purpose
    * - 1
      - ID (read)
-     - 0x49524302
+     - 0x49524303
      - Wait for the core side. Repeat the read while it ends with ERROR.
-       Release 1.3 and earlier read 0x49524301.
+       Release 1.4 reads 0x49524302, release 1.3 and earlier 0x49524301.
    * - 2
      - FLAG_RATIO
      - 0x040
@@ -382,10 +398,15 @@ which ERASED_COUNT counts a bin that leaves with status 2, and it is cleared
 like bits 0 to 2 by writing 1 to it, an erased bin in the same cycle winning
 over the clear. IRQ_ENABLE bit 3 enables it, and ``stat_irq`` is the OR of
 ``STATUS[3:0] & IRQ_ENABLE[3:0]`` after each core cycle. A core reset clears
-both bits. Release 1.4 is a metal revision of release 1.3, and its ID reads
-0x49524302, so software tells the two apart by the ID. In release 1.3 both
-bits read 0 and writes to them are ignored, so the bring-up values above also
-serve release 1.3.
+both bits. In release 1.3 both bits read 0 and writes to them are ignored, so
+the bring-up values above also serve release 1.3.
+
+Release 1.5 adds no register. Its floor step rounds a rise up, so the floor
+of a slot seeded by a quiet bin follows a lasting rise of the background
+(Jizera-IRC specification, section Power tracker and floor rule). Its AHB
+slave lets a fabric reset cut an access at any time, with the outcome given in
+section Resets. Software sees either change only in these outcomes, and tells
+the releases apart by the ID.
 
 .. list-table:: Function by release
    :header-rows: 1
@@ -403,6 +424,9 @@ serve release 1.3.
    * - 1.4
      - 0x49524302
      - as 1.3, with STATUS bit 3 (erase alarm) and IRQ_ENABLE bit 3
+   * - 1.5
+     - 0x49524303
+     - as 1.4
 
 
 Port timing
@@ -805,6 +829,8 @@ model's arcs with your own clocks: they give the sign-off's reading.
 Open items
 ==========
 
+- The layout figures in these notes are release 1.3's. Release 1.5's own
+  figures are not yet given here.
 - The memories are abstract models with a typical-only timing view and no
   layout (section Memories).
 - The timing models bound the layout within 1 ps at the transitions that

@@ -390,8 +390,8 @@ bits read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - [31:0] 0x49524302
-     - 0x49524302
+     - [31:0] 0x49524303
+     - 0x49524303
    * - 0x004
      - CLEAR
      - W
@@ -476,29 +476,32 @@ normally, and any write clears them whatever its data. Any other address in
 NULLED_COUNT and ERASED_COUNT were added in release 1.2. In earlier releases
 0x038 and 0x03C are unmapped and answer ERROR.
 
-This document gives release 1.4, a metal revision of the routed release 1.3
-top, which adds the erase alarm, STATUS bit 3, and its interrupt enable,
-IRQ_ENABLE bit 3, and reads ID as 0x49524302. ``make eco-copy`` writes it to
-``build/eco/copy/doc/interface.rst`` from the patches in ``eco/``. In release
-1.3, which the main document gives, bit 3 of both registers is reserved and ID
-reads 0x49524301.
+This document gives release 1.5, which keeps release 1.4's registers.
+Software tells the releases apart by the ID, as the table shows. The floor
+step of release 1.5 is given in the Jizera-IRC specification, section Power
+tracker and floor rule, and its behaviour after a fabric reset in section
+Reset.
 
 .. list-table:: Function by release
    :header-rows: 1
-   :widths: 16 16 34 34
+   :widths: 12 16 36 36
 
    * - release
      - ID
      - STATUS and IRQ_ENABLE
-     - documented in
+     - other changes
    * - 1.3
      - 0x49524301
      - bits 2 to 0, bit 3 reserved
-     - the main document
+     -
    * - 1.4
      - 0x49524302
      - bits 3 to 0, bit 3 the erase alarm, set by every erased bin
-     - this document
+     -
+   * - 1.5
+     - 0x49524303
+     - as 1.4
+     - the floor step rounds a rise up, and the AHB slave follows the synchronized fabric reset
 
 NULLED_COUNT and ERASED_COUNT count the bins on ``bin_out_*`` by their status.
 A bin whose ``bin_out_valid`` is high in the cycle after ``core_clk`` edge N
@@ -592,28 +595,36 @@ delays.
 Reset
 -----
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY.
-Both are driven from the pin through a gate and hold from the moment the pin
-falls. ``stat_irq`` is low. No transfer is accepted while ``hresetn`` is
-low.
+You can assert ``hresetn`` at any time. While it is low, ``ahb_hreadyout`` is
+high and ``ahb_hresp`` is OKAY. Both are driven from the pin through a gate and
+hold from the moment the pin falls. ``stat_irq`` is low. No transfer is
+accepted while ``hresetn`` is low.
 
-The address phase of a transfer is recorded in flops that are reset by the
-``hresetn`` pin, sampled on ``hclk``, and not by the synchronized fabric reset.
-A transfer whose address phase ends after ``hresetn`` rises and before the
-guard has ended is therefore recorded, waits with ``ahb_hreadyout`` low until
-the guard ends, and is then answered normally. The delays are listed in the
-Jizera-IRC specification, section Resets.
+The slave's data-phase flops are reset by the ``hresetn`` pin, sampled on
+``hclk``, and not by the synchronized fabric reset. A transfer whose address
+phase ends after ``hresetn`` rises and before the guard has ended is therefore
+recorded, waits with ``ahb_hreadyout`` low until the guard ends, and is then
+answered normally. The fabric side of the handshake is reset by the
+synchronized fabric reset, and the slave follows that reset too, so that it
+abandons a data phase that the synchronized reset cuts. The slave holds the
+write data from the first cycle of the data phase for the handshake. The rules
+and delays are given in the Jizera-IRC specification, section Fabric reset
+alone.
 
 A fabric reset of any length, one ``hclk`` cycle included, abandons a pending
-access without a response. The held address, write data and direction are not
-reset and stay unchanged until the acknowledge is seen low, so the core side
-never sees them change under a raised request. After the reset the fabric side
-keeps its request low for the guard and then until it sees the acknowledge
-low. Within the clock limits of the Jizera-IRC integration notes, section
-Clocks, the guard is longer than any request and acknowledge round trip. An
-acknowledge left from before the reset therefore never completes the next
-access, and a read after a short fabric reset returns the register's current
-value.
+access without a response. A write cut by the reset is performed once with its
+own data or not at all, and a cut read has no effect. No access from before the
+reset is offered to the core side after the guard, and the slave holds no data
+phase from before the reset.
+
+The handshake's held address, write data and direction are not reset and stay
+unchanged until the acknowledge is seen low, so the core side never sees them
+change under a raised request. After the reset the fabric side keeps its
+request low for the guard and then until it sees the acknowledge low. Within
+the clock limits of the Jizera-IRC integration notes, section Clocks, the guard
+is longer than any request and acknowledge round trip. An acknowledge left from
+before the reset therefore never completes the next access, and a read after a
+short fabric reset returns the register's current value.
 
 
 Requests that meet
@@ -708,9 +719,11 @@ the last cycle of its window.
    * - access waiting when a core reset starts
      - ERROR. A write may have been performed before the reset, but the reset
        returns all registers to their reset values, and nothing of it remains.
-   * - access pending when a fabric reset starts
-     - Abandoned without a response. A write is performed once or not at all
-       (free). A read has no effect.
+   * - access pending when a fabric reset starts, of one ``hclk`` cycle or
+       longer, whether the pin's flops or the synchronizer take the reset
+       first
+     - Abandoned without a response. A write is performed once with its own
+       data or not at all (free). A read has no effect.
    * - access whose address phase ends after ``hresetn`` rises and before
        the guard has ended
      - Recorded, held with ``ahb_hreadyout`` low until the guard ends, then

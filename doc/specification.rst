@@ -23,6 +23,13 @@ The ports, the registers and the outcome of requests that meet are given in the
 Jizera-IRC interface. Sizes, clocks and budgets are derived in the Jizera-IRC
 floorplan and clocking.
 
+This specification gives release 1.5, a full new mask set (revision C) laid out
+from RTL that holds release 1.4's erase alarm (section Erase alarm). Release
+1.5 rounds a rise of the floor up (section Power tracker and floor rule) and
+makes the AHB slave follow the synchronized fabric reset (section Fabric reset
+alone). Its pins, clocks, budgets and registers, but for the ID, are release
+1.4's.
+
 
 Data flow
 =========
@@ -145,6 +152,7 @@ The following operators are used throughout. All shifts are arithmetic.
     rsh(x, s) = (x + 2^(s-1)) >> s     for s >= 1 (rounds half up)
     rsh(x, 0) = x
     ash(x, s) = x >> s                 (rounds down)
+    ash_up(x, s) = -ash(-x, s)         (rounds up)
     sat(x, n) = x clamped to [-2^(n-1), 2^(n-1) - 1]
 
 Products are exact integers. Each real multiply in the covariance updater
@@ -286,17 +294,20 @@ scaled by the two ratios (U8.4, which is why the power is scaled by 16)::
     flagged     = (16 * p_f > F * flag_ratio)
     erase_power = (16 * p_f > F * erase_ratio)
 
-    if (!flagged || H == 4'b1111)  F' = F + ash(p_f - F, floor_shift)
-    else                           F' = F
+    if (flagged && H != 4'b1111)   F' = F
+    else if (p_f > F)              F' = F + ash_up(p_f - F, floor_shift)
+    else                           F' = F + ash(p_f - F, floor_shift)
 
     H' = {H[2:0], flagged}
     C' = min(C + 1, 15)
 
 The floor follows the power of bins that are not flagged, and a flagged bin does
-not raise its own threshold. Once the four previous candidates of a slot were
-all flagged (the old H is 4'b1111), the floor follows the power again, so a
-lasting rise of the background is taken into the floor instead of holding the
-slot flagged for ever.
+not raise its own threshold. A rise is rounded up, so the floor moves at least
+one toward any higher power. Once the four previous candidates of a slot were
+all flagged (the old H is 4'b1111), the floor follows the power again. A
+lasting rise of the background is therefore taken into the floor instead of
+holding the slot flagged for ever, even when a quiet bin seeded the slot with
+a floor of 0, which flags and erases every candidate of nonzero power.
 
 The covariance and the floor word are written back for every candidate, the
 seed included.
@@ -584,12 +595,10 @@ register.
 Erase alarm
 -----------
 
-Release 1.4, a metal revision of the routed release 1.3 top, adds the erase
-alarm, STATUS bit 3, and its interrupt enable, IRQ_ENABLE bit 3, and reads ID
-as 0x49524302. This specification gives release 1.4, which ``make eco-copy``
-writes to ``build/eco/copy`` from the patches in ``eco/``. The main sources,
-which give release 1.3 (STATUS and IRQ_ENABLE bits 2 to 0, ID 0x49524301),
-build the base layers and stay as they are.
+Release 1.4 adds the erase alarm, STATUS bit 3, and its interrupt enable,
+IRQ_ENABLE bit 3. Release 1.3 and earlier have bits 2 to 0 of both registers
+only. The ID of each release is given in the Jizera-IRC interface, section
+Registers.
 
 The alarm tells software that the block has erased a bin since it last cleared
 the bit, without reading ERASED_COUNT. It is set by the erased event that
@@ -597,14 +606,10 @@ leaves tap A, the step of the erased counter, so it is set in the same core
 cycle in which ERASED_COUNT counts the bin, and is cleared by writing 1 to it.
 An event wins over a clearing write in the same cycle, as for bits 2 to 0. The
 core interrupt becomes the OR of ``STATUS[3:0] & IRQ_ENABLE[3:0]``, registered
-as before, and a core reset clears both bits. Pins, clocks, budgets and every
-other register are those of release 1.3.
+as before, and a core reset clears both bits.
 
-The change is made in metal on the routed top, so its cells are the top's
-spare cells, and the slices are not changed. The enable bit stands on an
-ungated spare flop with a multiplexer that holds it between IRQ_ENABLE writes,
-where the RTL keeps it behind the register's clock gate. The equivalence check
-reads a clock gate as a load enable, so the two agree.
+Release 1.4 made the alarm in metal on spare cells of the routed release 1.3
+top. Release 1.5 lays it out from the RTL with the rest of the top.
 
 
 Engine schedule
@@ -790,13 +795,31 @@ Fabric reset alone
 ------------------
 
 A fabric reset abandons a pending access and leaves the core domain, its
-configuration and the bin stream as they were. While ``hresetn`` is low,
-``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY, driven from the pin
-itself, and ``stat_irq`` is low. After the fabric reset the fabric side keeps
-its request low for a guard time and then until it sees the acknowledge low,
-so an acknowledge left from before the reset never completes a new access.
-Within the clock limits of the Jizera-IRC integration notes, section Clocks,
-the guard is longer than any request and acknowledge round trip.
+configuration and the bin stream as they were. You can assert ``hresetn`` at
+any time. While it is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` is
+OKAY, driven from the pin itself, and ``stat_irq`` is low. After the fabric
+reset the fabric side keeps its request low for a guard time and then until it
+sees the acknowledge low, so an acknowledge left from before the reset never
+completes a new access. Within the clock limits of the Jizera-IRC integration
+notes, section Clocks, the guard is longer than any request and acknowledge
+round trip.
+
+The slave's data-phase flops are reset by the ``hresetn`` pin, sampled on
+``hclk``. The fabric side of the handshake is reset by the internal fabric
+reset, the output of the two-flop synchronizer. The pin's flops and the
+synchronizer's first stage can take one fall of ``hresetn`` at different
+edges, so the slave follows the internal fabric reset as well. At the first
+``hclk`` edge at which the internal fabric reset is low, the slave abandons its
+data phase, unless the address phase of that data phase ended at the edge
+before. A data phase that the fabric side had taken, or that was recorded
+before the reset, is thus never offered again, while a transfer that starts in
+the first cycle after ``hresetn`` rises is kept. An abandoned data phase ends
+without a response. The slave holds the write
+data from the first cycle of the data phase, and the fabric side takes the
+held data, so a write that it takes later still carries the master's data.
+
+The outcome for an access that a fabric reset cuts is given in the Jizera-IRC
+interface, sections Reset and Requests that meet.
 
 .. list-table:: Fabric reset delays
    :header-rows: 1
@@ -806,7 +829,7 @@ the guard is longer than any request and acknowledge round trip.
      - delay
    * - ahb_hreadyout high, ahb_hresp OKAY, stat_irq low
      - at once, from the hresetn pin
-   * - address-phase flops reset
+   * - slave's data-phase flops reset, a pending data phase abandoned
      - at edge 1 of hresetn low
    * - internal fabric reset asserted after hresetn falls
      - 2 hclk edges
@@ -820,6 +843,6 @@ the guard is longer than any request and acknowledge round trip.
      - at once, since the hresetn pin gates it
 
 A transfer whose address phase ends after ``hresetn`` rises and before the
-guard has ended is recorded by flops that are reset by the ``hresetn`` pin, not
-by the synchronized reset. It waits with ``ahb_hreadyout`` low until the guard
+guard has ended is recorded by the slave's data-phase flops, which the pin
+has already released. It waits with ``ahb_hreadyout`` low until the guard
 ends, and is then answered normally.
