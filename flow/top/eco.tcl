@@ -465,6 +465,57 @@ for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
   }
 }
 
+# Take back the hold buffers that cost setup and that hold no longer needs
+# The hold repair reads the clock nets that this stage changed on estimates, and can pad paths
+# that the routed tree holds by itself: top run 52 put an HB4 on u_egress.a_data[62], whose
+# path then read -18.0 ps of setup at SS and +129 ps of hold at FF with it. On the extracted
+# wires, each hold buffer on a path that misses setup at SS is removed, one at a time, while its
+# path's hold slack at FF stays above ECO_HOLD_MARGIN with HOLD_TAKE_BACK_RESERVE to spare, which
+# covers the delay of the largest hold buffer at FF (62 ps for that HB4xp67). Only the joined
+# nets are routed again.
+proc hold_buffers_to_take_back {} {
+  global ECO_HOLD_MARGIN HOLD_TAKE_BACK_RESERVE HOLD_BUFFERS
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $HOLD_BUFFERS [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    set_scene SS
+    set setup [get_property $output slack_max]
+    set_scene FF
+    set hold [get_property $output slack_min]
+    if {$setup < 0 && $hold > $ECO_HOLD_MARGIN + $HOLD_TAKE_BACK_RESERVE} {
+      lappend found [list [$inst getName] $setup $hold]
+    }
+  }
+  return $found
+}
+extract_and_read $platform_dir/rcx_patterns.rules $RESULTS_DIR/7_eco_round.spef
+remove_fillers
+global_route -start_incremental
+set taken_back 0
+foreach candidate [hold_buffers_to_take_back] {
+  lassign $candidate name setup hold
+  set_scene FF
+  set hold_now [get_property [get_pins $name/Y] slack_min]
+  if {$hold_now <= $ECO_HOLD_MARGIN + $HOLD_TAKE_BACK_RESERVE} {
+    continue
+  }
+  puts [format "eco: hold buffer %s taken back, setup %.1f ps at SS, hold %.1f ps at FF" $name $setup $hold_now]
+  remove_buffers $name
+  incr taken_back
+}
+puts "eco: $taken_back hold buffers taken back"
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $RESULTS_DIR/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
 # Save the database, layout and netlist ahead of extraction
 spare_record $block eco
 write_db $RESULTS_DIR/7_eco.odb

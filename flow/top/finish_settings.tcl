@@ -74,6 +74,10 @@ set ECO_SETUP_MARGIN 10
 # on slice outputs into the tap registers and on the fabric-to-core paths in mode shift (top
 # run 36: +15.0 ps against +4.0 ps), so the ECO keeps a wider margin than the slice's.
 set ECO_HOLD_MARGIN 20
+# Hold slack that a hold buffer's path keeps, over ECO_HOLD_MARGIN, before the buffer is taken
+# back from a path that misses setup, over the largest hold buffer's delay at FF (HB4xp67, 62 ps
+# on u_egress.a_data[62] in top run 52)
+set HOLD_TAKE_BACK_RESERVE 80
 # Inputs whose paths from pin to pin, through gates alone, are padded for hold only up to
 # PORT_PATH_HOLD_MARGIN in the ECO, release 1.1's flat hold slack at FF (+8.1 ps) and a little
 # more
