@@ -24,9 +24,9 @@ CHECK_SLICE_SPEF ?= build/irc_slice/7_eco.spef
 CHECK_CELL_LIBERTY = $(KIT_LIBS_TT)
 CHECK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/icg_cells.v tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
 CHECK_MODES := func shift
-# The spare flops lengthen the top chains to 3,517 to 3,522 flops. The longest four thread the
-# slices' two chains of 814 flops, the others chains of 813.
-CHECK_CHAIN_LIMIT := 3522
+# The spare flops and release 1.5's top flops lengthen the top chains to 3,519 to 3,524 flops,
+# each with 267 or 268 of the top's own.
+CHECK_CHAIN_LIMIT := 3524
 CHECK_CORNERS := SS FF
 
 # Timing models against their layouts
