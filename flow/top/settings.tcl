@@ -40,6 +40,7 @@ set SLICE_HALO 1.0
 # the output register, off the output ports' long wires.
 set FABRIC_END_HEIGHT 40.0
 set SPINE_CENTRE_WIDTH 40.0
+set FORCING_INPUTS {hresetn}
 set FORCED_OUTPUTS {ahb_hreadyout ahb_hresp stat_irq}
 set FORCED_OUTPUTS_REGION fabric
 set REGIONS {
