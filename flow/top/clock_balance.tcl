@@ -127,56 +127,6 @@ proc delay_clock_root {port master_name target corner prefix} {
   return $count
 }
 
-# Take buffers off the port end of a delay chain while its clock reaches its registers later
-# than a target by half a buffer's delay or more, at a corner
-# The chain is built on placement estimates, and the repairs after it can add to the tree below
-# it (top run 57: the fabric clock's registers at 502.0 ps when the chain was built and 644.5 ps
-# after the stage's repairs, against the core registers' 498.3 ps).
-proc trim_clock_root {port prefix target corner} {
-  set block [ord::get_db_block]
-  set port_net [[$block findBTerm $port] getNet]
-  set arrival [register_mean_arrival $port $corner]
-  set before $arrival
-  set removed 0
-  while {true} {
-    set chain [lmap iterm [$port_net getITerms] {
-      expr {[$iterm isInputSignal] && [string match ${prefix}_* [[$iterm getInst] getName]] ? [$iterm getInst] : [continue]}
-    }]
-    if {[llength $chain] != 1} {
-      break
-    }
-    set buffer [lindex $chain 0]
-    set buffer_net [[$buffer findITerm Y] getNet]
-    if {[$buffer_net getName] eq "${prefix}_net"} {
-      break
-    }
-    set_scene $corner
-    set step [expr {[get_property [get_pins [$buffer getName]/Y] arrival_max_rise] \
-                    - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
-    if {$arrival - $step / 2 < $target} {
-      break
-    }
-    $buffer setDoNotTouch 0
-    foreach iterm [$buffer_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set load [$iterm getInst]
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $port_net
-        $load setDoNotTouch 1
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
-    incr removed
-    estimate_parasitics -placement
-    set arrival [register_mean_arrival $port $corner]
-  }
-  puts [format "clock balance: %d buffers taken off the %s chain move its registers from %.1f to %.1f ps at %s, aiming at %.1f ps" \
-          $removed $port $before $arrival $corner $target]
-  return $removed
-}
-
 # Fix the cells of the clock networks in place and return them
 # These are the cells that drive a clock net: tree buffers, clock gates and the delay chain.
 proc lock_clock_tree_cells {block} {

@@ -99,21 +99,6 @@ foreach bterm [$block getBTerms] {
   puts "clock tree: buffered output [$bterm getName], which logic drives"
 }
 
-# Keep the port buffers of the fabric reset and of the outputs that it forces in the fabric region
-# Those paths run from pin to pin, and the legalizer took the reset's buffer 107 um south of
-# its pin, towards the slave logic that it also drives (top run 58: the feed-through to
-# ahb_hresp at -5.3 ps in the flat timing).
-set fabric_group [$block findGroup $FORCED_OUTPUTS_REGION]
-set port_buffer_names [lmap port_name [concat $FORCING_INPUTS $FORCED_OUTPUTS] {
-  string cat [regsub -all {[][]} $port_name _] _port_buffer
-}]
-foreach buffer [$block getInsts] {
-  if {[regsub {[0-9]+$} [$buffer getName] {}] in $port_buffer_names && [$buffer getGroup] eq "NULL"} {
-    $fabric_group addInst $buffer
-    puts "clock tree: [$buffer getName] joins the region $FORCED_OUTPUTS_REGION"
-  }
-}
-
 detailed_placement
 global_connect
 
@@ -148,10 +133,6 @@ repair_timing -hold -hold_margin $HOLD_MARGIN {*}$HOLD_REPAIR_OPTIONS
 detailed_placement
 global_connect
 check_placement -verbose
-
-# Bring the fabric clock back to the core clock's registers after the repairs
-estimate_parasitics -placement
-trim_clock_root hclk hclk_delay [register_mean_arrival core_clk SS] SS
 report_leaf_distances $block "clock tree" $RESULTS_DIR/4_cts_leaf_distance.rpt
 check_threshold_voltages $block
 

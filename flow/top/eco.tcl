@@ -516,6 +516,56 @@ filler_placement $FILL_CELLS
 global_connect
 check_placement -verbose
 
+# Bring the buffers between the fabric reset pin and the gates that it forces back to the pin
+# Those paths run from pin to pin within the AHB budgets, but the placement took the reset's port
+# buffer, and a slew buffer ahead of it, 107 um south towards the slave logic that the buffer also
+# drives (top run 57: -23.0 ps of setup in the flat timing, which reads these paths from two
+# clock arrivals, and +12.9 ps in top run 60 with the move). Each buffer with one input on the way
+# from the pin moves beside the pin and joins the fabric region, and only their nets are routed
+# again.
+proc forcing_path_buffers {port_name} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set net [[$block findBTerm $port_name] getNet]
+  while {true} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend buffers $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $buffers
+}
+set fabric_group [$block findGroup $FORCED_OUTPUTS_REGION]
+remove_fillers
+global_route -start_incremental
+foreach port_name $FORCING_INPUTS {
+  set pin_box [[$block findBTerm $port_name] getBBox]
+  foreach inst [forcing_path_buffers $port_name] {
+    set old_x [expr {double([[$inst getBBox] xMin]) / [$block getDbUnitsPerMicron]}]
+    set old_y [expr {double([[$inst getBBox] yMin]) / [$block getDbUnitsPerMicron]}]
+    $inst setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * [[$inst getMaster] getHeight]}]
+    $inst setPlacementStatus PLACED
+    if {[$inst getGroup] eq "NULL"} {
+      $fabric_group addInst $inst
+    }
+    puts [format "eco: %s moved from (%.1f, %.1f) to the %s pin" [$inst getName] $old_x $old_y $port_name]
+  }
+}
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $RESULTS_DIR/7_eco_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
 # Save the database, layout and netlist ahead of extraction
 spare_record $block eco
 write_db $RESULTS_DIR/7_eco.odb
