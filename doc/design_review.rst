@@ -410,9 +410,10 @@ run record that covers it.
        and after the guard the slave offered the cut write again with the bus's
        idle data.
      - serious
-     - The slave abandons a data phase that the synchronized reset cuts when
-       the bridge had taken it, or at the reset's first edge when it was
-       recorded before the slave's own last reset, and holds the write data
-       from the first cycle of the data phase.
-     - ``make check-fabric-split``, 52 cut writes with the fall forced apart
-       at the synchronizer and the pin's flops, which the old slave fails
+     - At the synchronized reset's first edge the slave abandons its data
+       phase unless the address phase ended at the edge before, and it holds
+       the write data from the first cycle of the data phase. No second flop
+       takes the pin.
+     - ``make check-fabric-split``, 56 writes cut by a reset or right after
+       one, with the fall forced apart at the synchronizer and the pin's
+       flops, of which the old slave fails 14

@@ -17,10 +17,9 @@ AHB slave's handling of a fabric reset (section Programming). Release 1.5
 keeps release 1.4's pins, outline, clocks and budgets.
 
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The figures are not yet release 1.5's. They are those of release
-1.3, from one ``make signoff`` of its commit from an empty build folder (slice
-sign-off run 41, top sign-off run 25, and the project's checks on the same
-layouts), but where a table names another run. Every level of that build
+counts them. The figures are those of release 1.5, from one ``make signoff``
+of its commit from an empty build folder (slice run 48, top sign-off run 33,
+and the project's checks on the same layouts). Every level of that build
 passes sign-off (SIGNOFF PASS). The memories have a typical-only timing view,
 so every figure of the slice's timing is an estimate (section Memories).
 
@@ -57,10 +56,10 @@ Pins
 All signal pins stand at the die edge. A pin on M4 is 0.128 um deep and
 0.024 um wide, and a pin on M7 is 0.032 um wide and 0.128 um deep. The
 positions are the pin centres, with the origin at the south-west corner of the
-die, as the block's LEF abstract of top run 25 gives them. Each bus runs from
+die, as the block's LEF abstract of top run 61 gives them. Each bus runs from
 bit 0 at the first position to its top bit at the last.
 
-.. list-table:: Pins of ``irc_top``, top run 25
+.. list-table:: Pins of ``irc_top``, top run 61
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -199,7 +198,7 @@ clock arrival at the registers from the clock pin, and the skew is the spread
 of the arrivals. The slice's figures are from its ``core_clk`` pin to its own
 registers, which the top's tree balances against.
 
-.. list-table:: Clock insertion delay and skew, release 1.3 build (make check-clocks)
+.. list-table:: Clock insertion delay and skew, release 1.5 build (make check-clocks)
    :header-rows: 1
    :widths: 18 16 8 18 14 26
 
@@ -212,38 +211,38 @@ registers, which the top's tree balances against.
    * - ``core_clk``
      - top
      - SS
-     - 484.5
-     - 53.8
-     - 4,156
+     - 492.7
+     - 69.3
+     - 4,158
    * - ``core_clk``
      - top
      - FF
-     - 287.6
-     - 57.6
-     - 4,156
+     - 295.1
+     - 74.7
+     - 4,158
    * - ``hclk``
      - top
      - SS
-     - 509.2
-     - 2.5
-     - 96
+     - 608.5
+     - 3.5
+     - 119
    * - ``hclk``
      - top
      - FF
-     - 280.0
-     - 1.7
-     - 96
+     - 332.3
+     - 2.4
+     - 119
    * - ``core_clk``
      - slice
      - SS
-     - 266.6
-     - 15.3
+     - 286.0
+     - 14.6
      - 6,506
    * - ``core_clk``
      - slice
      - FF
-     - 155.3
-     - 10.7
+     - 167.5
+     - 12.2
      - 6,506
 
 The top's register skew is larger than release 1.1's (37.3 ps at SS), and
@@ -261,13 +260,13 @@ serves only mode shift.
      - hold at FF (ps)
      - run
    * - top
-     - +78.1
-     - +9.3
-     - top sign-off run 25
+     - +33.1
+     - +14.6
+     - top sign-off run 33
    * - slice
-     - +46.5
-     - +7.6
-     - slice sign-off run 41
+     - +33.6
+     - +7.0
+     - slice run 48
 
 Resets
 ======
@@ -492,11 +491,11 @@ the same driver and a load of 10 fF.
 The paths from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and
 ``stat_irq`` have 225 ps between the two budgets, less the ``hclk``
 uncertainty. The block's sign-off counts both budgets from one register near
-the mean arrival, as the budgets are defined, and reads +78.1 ps of
-slack on the worst of them at SS (top sign-off run 25). The router and the
+the mean arrival, as the budgets are defined, and reads +91.7 ps of
+slack on the worst of them at SS (top sign-off run 33). The router and the
 flat timing count the input budget from that register's late arrival and the
-output budget from its early one, which takes about 68 ps more that no path
-through the block sees, and read +9.7 ps. Time these arcs by the model with
+output budget from its early one, which takes about 80 ps more that no path
+through the block sees, and read +12.9 ps. Time these arcs by the model with
 your own clocks.
 
 
@@ -512,29 +511,33 @@ phase, with a period of 10 ns. Chain 8 starts on the ``hclk`` flops, so its
 input is taken on ``hclk``, and a lockup latch holds its data for half a cycle
 before the first ``core_clk`` flop. No other chain crosses between the clocks.
 
-.. list-table:: Scan chains, release 1.3 build
+.. list-table:: Scan chains, release 1.5 build
    :header-rows: 1
    :widths: 34 22 44
 
    * - chains
      - flops
      - data at ``scan_out``
-   * - 0, 4, 8 (``hclk`` flops, lockup latch), 12
-     - 3,517
+   * - 0, 1, 2, 4, 5, 8 (``hclk`` flops, lockup latch), 10, 13, 14
+     - 3,519
      - inverted
-   * - 1, 2, 5, 6, 9, 10, 13, 14
-     - 3,518
+   * - 6, 9, 12
+     - 3,520
      - as shifted in
-   * - 3, 7, 11, 15
-     - 3,522
+   * - 7, 11
+     - 3,523
+     - inverted
+   * - 3, 15
+     - 3,524
      - as shifted in
 
-A full load or unload therefore takes 3,522 shifts, 35.2 us at 100 MHz. The
+A full load or unload therefore takes 3,524 shifts, 35.2 us at 100 MHz. The
 chains include the spare flops (section Spare cells): 34 in each slice and 48
-in the top. The four longest chains each thread the slices' two chains of 814
-flops, the others chains of 813. The chain lengths and polarities are those
-that the scan shift check of the project found on the routed netlists of the
-release build, where every chain shifted a walking one through exactly.
+in the top. Each chain threads four chains of the slices, 813 or 814 flops
+each, and 267 or 268 of the top's own flops. The chain lengths and polarities
+are those that the scan shift check of the project found on the routed
+netlists of the release build, where every chain shifted a walking one
+through exactly.
 
 Spare cells
 ===========
@@ -675,20 +678,20 @@ testbench's workload at TT, with each memory taken as always active.
      - drop, VDD and VSS
      - run
    * - each slice
-     - 16.3
-     - 23.3
-     - 0.16%, 0.15% of 1.0%
-     - slice sign-off run 41
+     - 16.4
+     - 23.4
+     - 0.13%, 0.15% of 1.0%
+     - slice run 48
    * - top's own cells
-     - 7.7
-     - 10.9
+     - 7.8
+     - 11.1
      -
-     - top sign-off run 25
+     - top sign-off run 33
    * - block, slices included
-     - 137.9
-     - 197.0
-     - 0.98%, 0.84% of 1.5%
-     - top sign-off run 25
+     - 138.9
+     - 198.4
+     - 0.96%, 0.81% of 1.5%
+     - top sign-off run 33
 
 Memories
 ========
@@ -797,7 +800,7 @@ and by the model, from the same constraints, at SS and FF, at clock/data
 transitions of 0, 40, 25/25, 35/70, 70/35, 50/50 and 100/100 ps. It fails on
 an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
 
-.. list-table:: Model against layout over every port, release 1.3 build (make check-models)
+.. list-table:: Model against layout over every port, release 1.5 build (make check-models)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -807,10 +810,10 @@ an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
      - top SS
      - top FF
    * - any arc
-     - 0.49
-     - 0.44
+     - 0.59
+     - 0.54
      - 0.45
-     - 0.52
+     - 0.54
    * - arcs compared, result
      - 5,628, PASS
      - 5,628, PASS
@@ -822,15 +825,13 @@ between measured points 40 to 80 ps apart, which left up to 1.1 ps on the
 longest bin inputs at 150 ps on the tables of the writer alone.
 
 The flat timing and the router read the paths from ``hresetn`` to the three
-outputs about 68 ps short of the sign-off at SS (section Port timing). Use the
+outputs about 80 ps short of the sign-off at SS (section Port timing). Use the
 model's arcs with your own clocks: they give the sign-off's reading.
 
 
 Open items
 ==========
 
-- The layout figures in these notes are release 1.3's. Release 1.5's own
-  figures are not yet given here.
 - The memories are abstract models with a typical-only timing view and no
   layout (section Memories).
 - The timing models bound the layout within 1 ps at the transitions that

@@ -1715,3 +1715,267 @@ runs/signoff.csv as it was committed with that record.
      - 21,567
      - 3,060.9
      - runs/19-release-1.4.rst
+   * - slice
+     - 44
+     - release 1.5 RTL, stopped by the flow's setup check at global routing
+     - -29.2
+     - -56.6
+     - +8.0
+     - n/a
+     - n/a
+     - 33,463
+     - n/a
+     - runs/20-release-1.5.rst
+   * - slice
+     - 45
+     - a second repair round at global routing; routed, ECO stage
+     - +31.5
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 33,515
+     - n/a
+     - runs/20-release-1.5.rst
+   * - slice
+     - 46
+     - sign-off of slice run 45, every check passes but the record (not recorded)
+     - +33.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 33,515
+     - 4,862.1
+     - runs/20-release-1.5.rst
+   * - top
+     - 51
+     - release 1.5 RTL with the first slave mend; stopped in the ECO stage by a change of the slave
+     - +22.5
+     - 0
+     - -21.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 52
+     - release 1.5 RTL; the ECO stage's hold repair puts an HB4 on u_egress.a_data[62]
+     - -23.0
+     - -94.0
+     - +20.0
+     - n/a
+     - 0
+     - 20,792
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 28
+     - sign-off of top run 52, setup missed by 21.8 ps on u_egress.a_data[62]; stopped
+     - -21.8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,792
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 53
+     - ECO stage alone on top run 52, -setup_margin 40 on the hold repair: no change
+     - -23.0
+     - -94.0
+     - +20.0
+     - n/a
+     - 0
+     - 20,792
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 54
+     - ECO stage alone on top run 52, HB1 and HB2 only for hold: two HB2 in series
+     - -24.2
+     - -117.0
+     - +20.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 55
+     - ECO stage alone on top run 52, hold buffers taken back
+     - -23.0
+     - -63.2
+     - +20.0
+     - n/a
+     - 0
+     - 20,789
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 56
+     - the full top with the take-back, its DEF equal to top run 55's
+     - -23.0
+     - -63.2
+     - +20.0
+     - n/a
+     - 0
+     - 20,789
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 29
+     - sign-off of top run 56, every check run passes; stopped in DRC when the release build started
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 20,789
+     - n/a
+     - runs/20-release-1.5.rst
+   * - slice
+     - 47
+     - make signoff of 4e66b3c from an empty build folder, DEF equal to slice run 45, recorded, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 33,515
+     - 4,862.1
+     - runs/20-release-1.5.rst
+   * - top
+     - 57
+     - release build of 4e66b3c, DEF equal to top run 56
+     - -23.0
+     - -63.2
+     - +20.0
+     - n/a
+     - 0
+     - 20,789
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 30
+     - sign-off of top run 57, recorded, SIGNOFF PASS; make checks then stopped on the scan bound and the flat timing
+     - +33.1
+     - 0
+     - +14.6
+     - n/a
+     - 0
+     - 20,789
+     - 3,057.0
+     - runs/20-release-1.5.rst
+   * - top
+     - 58
+     - fabric clock's delay chain trimmed after the clock tree stage's repairs
+     - -5.3
+     - -10.5
+     - +20.1
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 59
+     - and the fabric reset's port buffer kept in the fabric region
+     - +7.7
+     - 0
+     - +12.4
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 31
+     - partial, top run 59: one slew of 363 ps on a split spine net
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - 60
+     - ECO stage alone on top run 57, buffers of the fabric reset pin moved beside it
+     - +12.9
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 32
+     - partial, top run 60: slack and electrical pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/20-release-1.5.rst
+   * - slice
+     - 48
+     - make signoff of e2afb9f from an empty build folder, DEF equal to slice run 47, recorded, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 33,515
+     - 4,862.1
+     - runs/20-release-1.5.rst
+   * - top
+     - 61
+     - release build of e2afb9f, DEF equal to top run 60
+     - +12.9
+     - 0
+     - +4.9
+     - n/a
+     - 0
+     - 20,789
+     - n/a
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 33
+     - make signoff of e2afb9f, the layout of top run 61, recorded, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +14.6
+     - n/a
+     - 0
+     - 20,789
+     - 3,057.0
+     - runs/20-release-1.5.rst
+   * - slice
+     - 49
+     - sign-off with the release bars on the layout of slice run 48, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 33,515
+     - 4,862.1
+     - runs/20-release-1.5.rst
+   * - top
+     - sign-off 34
+     - sign-off with the release bars on the layout of top run 61, SIGNOFF PASS
+     - +33.1
+     - 0
+     - +14.6
+     - n/a
+     - 0
+     - 20,789
+     - 3,057.0
+     - runs/20-release-1.5.rst
