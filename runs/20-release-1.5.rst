@@ -279,6 +279,19 @@ check (``fabric_split_kept``: ``ahb_hreadyout low for 25 hclk cycles after
 the cut``; ``chain_over_bound`` at the new bound), and ``make handoff`` wrote
 36 views with a clean manifest at ``4797c35``.
 
+Layout
+======
+
+.. image:: img/spares-top.png
+   :width: 640
+   :alt: routed top of release 1.5 with its spare clusters marked
+
+The routed top of top run 61 with its 24 spare clusters marked, and
+img/spares-slice.png the routed slice of slice run 48 with its 17 (``make
+spare-images`` on the release build). The fabric reset's port buffer and the
+two buffers ahead of it now stand beside the ``hresetn`` pin at the north end
+of the west strip.
+
 Compared with releases 1.3 and 1.4
 ==================================
 
