@@ -291,9 +291,16 @@ order and in mid-traffic, and no sequencing between them is needed at power
 up. A core reset drops the bins in flight and returns all registers to their
 reset value, and you must program the block again afterwards. A fabric reset
 leaves the configuration and the bin stream untouched, and you can assert it
-in the middle of an access. A write that it cuts is performed once with its
-own data or not at all, a read that it cuts has no effect, and no access from
-before the reset is served after it. While the core domain is in reset, and
+in the middle of an access. If the master and the block take the fall of
+``hresetn`` at the same ``hclk`` edge, a write that it cuts is performed once
+with its own data or not at all, a read that it cuts has no effect, and no
+access from before the reset is served after it. If a fall close to an edge is
+taken there by the master and not by the block, or the other way round, a
+transfer whose address phase ends at that edge is cut for one side only: a
+write can be performed with the data that the master drives after its reset,
+and a master that did not take the reset can see its transfer end OKAY with
+nothing done. Where that matters, assert ``hresetn`` on ``hclk``, or while no
+transfer is in its address phase. While the core domain is in reset, and
 for a short time after, register accesses end with ERROR. The Jizera-IRC
 specification, section Resets, gives the delays in cycles.
 

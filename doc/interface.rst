@@ -612,10 +612,19 @@ and delays are given in the Jizera-IRC specification, section Fabric reset
 alone.
 
 A fabric reset of any length, one ``hclk`` cycle included, abandons a pending
-access without a response. A write cut by the reset is performed once with its
-own data or not at all, and a cut read has no effect. No access from before the
-reset is offered to the core side after the guard, and the slave holds no data
-phase from before the reset.
+access without a response. For a fall of ``hresetn`` that the master and the
+block take at the same ``hclk`` edge, a write cut by the reset is performed once
+with its own data or not at all, and a cut read has no effect. No access from
+before the reset is offered to the core side after the guard, and the slave
+holds no data phase from before the reset.
+
+If a fall close to an edge is taken there by the master and not by the block,
+or the other way round, a transfer whose address phase ends at that edge is cut
+for one side only. A write can then be performed with the data that the master
+drives after its reset, and a master that did not take the reset can see its
+transfer end OKAY with nothing done, or a read end with whatever
+``ahb_hrdata`` holds. Where that matters, assert ``hresetn`` on ``hclk``, or
+while no transfer is in its address phase.
 
 The handshake's held address, write data and direction are not reset and stay
 unchanged until the acknowledge is seen low, so the core side never sees them
@@ -723,7 +732,9 @@ the last cycle of its window.
        longer, whether the pin's flops or the synchronizer take the reset
        first
      - Abandoned without a response. A write is performed once with its own
-       data or not at all (free). A read has no effect.
+       data or not at all (free). A read has no effect. This holds where the
+       master takes the fall of ``hresetn`` at the block's edge; section Reset
+       gives the outcome where it does not.
    * - access whose address phase ends after ``hresetn`` rises and before
        the guard has ended
      - Recorded, held with ``ahb_hreadyout`` low until the guard ends, then

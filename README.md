@@ -33,9 +33,10 @@ release.
 - The AHB slave follows the synchronized fabric reset. At the reset's first
   edge it abandons its data phase unless the address phase ended at the edge
   before, and it holds the write data from the data phase's first cycle. A
-  write cut by a fabric reset of any length, asserted at any time, is
-  performed once with its own data or not at all, and no access from before
-  the reset is offered again. `make check-fabric-split` forces the one-edge
+  write cut by a fabric reset of any length, asserted at any time, whose fall
+  the master and the block take at the same edge, is performed once with its
+  own data or not at all, and no access from before the reset is offered
+  again. `make check-fabric-split` forces the one-edge
   split between the pin's flops and the synchronizer that a one-pin
   simulation cannot make, in 56 trials that release 1.4's slave fails 14 of.
 - Both levels are laid out again. The slice's global routing repairs twice,
@@ -60,7 +61,7 @@ timing view, so every memory timing figure is an estimate.
 |---|---|---|---|
 | core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +33.6 ps, hold +7.0 ps; top: setup +33.1 ps, hold +14.6 ps (release 1.3: slice +46.5, +7.6 ps; top +78.1, +9.3 ps) | slice run 48, top sign-off run 33 |
 | floor step | follows a lasting low background | `rising_floor`: 3,476 passed, 108 nulled, 320 erased of 3,904 (the old step: 657, 1,063, 2,184; the old RTL fails it) | bench, top sign-off run 33 |
-| fabric reset at any time | a cut write once with its own data or not at all | 56 trials pass (release 1.4's slave fails 14) | make check-fabric-split |
+| fabric reset at any time | a cut write once with its own data or not at all, for a fall that the master and the block take at one edge | 56 trials pass (release 1.4's slave fails 14) | make check-fabric-split |
 | bench, coverage | every scenario | 12 runs of 16 scenarios, all pass; lines 99.8%, branches 98.5% (the slave's abandon branch is reached only by the fabric split check) | top sign-off run 33 |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 27 of 30 and 18 of 20; all 161 stuck and inverted bits of the counter caught by its proof | top sign-off run 33, slice run 48 |
 | flat timing of the routed levels, both modes, SS and FF | no miss | setup +12.9 ps at SS, hold +5.0 ps at FF (release 1.3: +9.7, +8.2 ps) | make check-flat-timing, release build |
@@ -114,11 +115,10 @@ Open, each in signoff/pending:
 Noticed and left as it is: the main sources' mutants run in the sign-off of
 `make signoff` and not in `make test`, which stays inside CI's 20 minutes
 without them; the exact cycle of a clear and an erased count landing
-together is reached by the model but not by the RTL bench; a transfer whose
-address phase ends at the very edge at which its master takes a fabric reset
-and the slave's flops do not can still be started with the bus's idle data,
-since the slave cannot know of the reset until its synchronizer gives it
-two edges later.
+together is reached by the model but not by the RTL bench. What a fabric reset
+does to a transfer when the master and the block take its fall at different
+edges is stated in the Jizera-IRC interface, section Reset, and the
+integration notes, section Resets.
 
 What earlier releases left short and release 1.5 still does:
 
