@@ -100,6 +100,24 @@ proc clock_report {} {
   set sdc constraints/${level}_$mode.sdc
   set failures {}
 
+  # Hold the top's core_clk registers to a skew of 53.8 ps at SS and 57.6 ps at FF and to a mean
+  # insertion of 484.5 ps at SS, the figures listed for them in release 1.3, which no later
+  # layout may exceed. CLOCK_BOUNDS gives other bounds for the level's core_clk at this corner,
+  # as "skew PS mean PS" with either one left out.
+  set bounds [dict create irc_top,core_clk,SS {skew 53.8 mean 484.5} irc_top,core_clk,FF {skew 57.6}]
+  set override [setting CLOCK_BOUNDS ""]
+  if {$override ne ""} {
+    if {[catch {dict size $override}] || [llength $override] == 0} {
+      error "CLOCK_BOUNDS '$override' is not a list of names and bounds"
+    }
+    dict for {kind value} $override {
+      if {$kind ni {skew mean} || ![string is double -strict $value]} {
+        error "CLOCK_BOUNDS '$override' holds '$kind $value', not skew or mean with a figure in ps"
+      }
+    }
+    dict set bounds $level,core_clk,$corner $override
+  }
+
   # Hold plain channels to the specification's 12 um, and read its outline of about 2:1 as
   # within a tenth of that ratio
   set max_channel 12.0
@@ -224,6 +242,25 @@ proc clock_report {} {
     set average [mean $values]
     puts [format "clock_report: %s %s %s flops %d insertion_ps min %.1f mean %.1f max %.1f skew_ps %.1f%s" \
             $level $corner $name [llength $flops] $low $average $high [expr {$high - $low}] $estimate]
+    if {[dict exists $bounds $level,$name,$corner]} {
+      set bound [dict get $bounds $level,$name,$corner]
+      set skew [expr {$high - $low}]
+      if {[dict exists $bound skew]} {
+        puts [format "clock_report: %s %s %s skew_ps %.1f bound %.1f" $level $corner $name $skew [dict get $bound skew]]
+        if {$skew > [dict get $bound skew]} {
+          lappend failures [format "the %s register skew at %s is %.1f ps, over the bound of %.1f ps" \
+                              $name $corner $skew [dict get $bound skew]]
+        }
+      }
+      if {[dict exists $bound mean]} {
+        puts [format "clock_report: %s %s %s mean_insertion_ps %.1f bound %.1f" $level $corner $name $average \
+                [dict get $bound mean]]
+        if {$average > [dict get $bound mean]} {
+          lappend failures [format "the %s registers' mean insertion at %s is %.1f ps, over the bound of %.1f ps" \
+                              $name $corner $average [dict get $bound mean]]
+        }
+      }
+    }
     if {[llength $macros] > 0} {
       set macro_values [arrivals $macros]
       puts [format "clock_report: %s %s %s macros %d insertion_ps min %.1f mean %.1f max %.1f offset_ps %.1f%s" \
