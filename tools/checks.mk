@@ -289,6 +289,9 @@ check-faults:
 	awk -f tests/faults/slice_moved.awk $(CHECK_TOP_DEF) > $(FAULT_DIR)/top_slice_moved.def
 	$(call expect_failure,slice_moved,plain channel between,env CLOCK_LEVEL=irc_top \
 	  CLOCK_DEF=$(FAULT_DIR)/top_slice_moved.def $(CHECK_TIMER) scripts/clock_report.tcl)
+	$(call expect_failure,clock_over_bound,over the bound,env CLOCK_LEVEL=irc_top CLOCK_CORNER=SS \
+	  CLOCK_DEF=$(CHECK_TOP_DEF) CLOCK_SPEF=$(CHECK_TOP_SPEF) CLOCK_BOUNDS='skew 1.0 mean 1.0' \
+	  $(CHECK_TIMER) scripts/clock_report.tcl)
 	awk -f tests/faults/slvt_cell.awk $(CHECK_SLICE_DEF) > $(FAULT_DIR)/slice_slvt.def
 	$(call expect_failure,slvt_cell,SLVT,$(PYTHON) scripts/vt_mix.py --min-rvt 30 $(FAULT_DIR)/slice_slvt.def)
 	awk -f tests/faults/rows_cut.awk $(CHECK_SLICE_PLACED_DEF) > $(FAULT_DIR)/slice_rows_cut.def
