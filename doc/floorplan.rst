@@ -345,19 +345,23 @@ Clocks
 ======
 
 ``core_clk`` enters at the middle of the north edge (x = 248.18 um), 5 um west
-of the middle channel. Its trunk runs south over the channel to the
-middle of the spine and splits there into a balanced tree. One branch goes to
-each tap channel, and from there branches reach the ``core_clk`` pins of the
-four slices around it. The clock pin sits between the configuration and the
-output pins, near the middle of the slice's edge, so the two slices of a column
-pair are reached over nearly equal wires and the tree evens out the rest.
-Further branches clock the west strip, the spine registers and the east strip.
+of the middle channel. Its root buffer drives a buffer in the middle of the
+spine, which splits it in two. One branch is the slices' trunk of kept buffers: a
+buffer between the two inner columns drives a buffer at each inner column, and
+each of these drives a leaf at its own column and one at the outer column
+beside it. Each leaf drives the ``core_clk`` pins of the two slices of its
+column, above and below the spine. The clock pin sits between the
+configuration and the output pins, near the middle of the slice's edge, so the
+two slices of a column are reached over nearly equal wires. The other branch
+is the tree of the top's own registers in the west strip, the spine and the
+east strip, which the tree builder makes after the trunk stands.
 
 Each slice's insertion delay at SS is fixed after its first clock tree run and
-stays the target from then on. The top's tree delays the top registers to the
-slices' pin arrival plus that insertion delay, so a top register and a slice
-register see the same mean clock arrival. The port budgets below are counted
-from that arrival.
+stays the target from then on. The tree builder takes the trunk with the
+slices' insertion delay behind it as one sink, and delays the top's registers
+to the slices' pin arrival plus that insertion delay, so a top register and a
+slice register see nearly the same mean clock arrival. The port budgets below
+are counted from the top registers' mean arrival.
 
 ``hclk`` enters on the north edge near the AHB slave and clocks only the slave
 and the synchronizers on its side. The two clocks are asynchronous. The only

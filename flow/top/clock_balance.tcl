@@ -111,6 +111,9 @@ proc delay_clock_root {port master_name target corner prefix} {
     $buffer setPlacementStatus PLACED
     lappend chain $buffer
     incr count
+    # Legalize before measuring: the rows beside the tree's first cell are full, and the
+    # legalizer can take a buffer far from it, which lengthens the chain's wires
+    detailed_placement
     estimate_parasitics -placement
     set previous $arrival
     set arrival [register_mean_arrival $port $corner]
@@ -121,10 +124,82 @@ proc delay_clock_root {port master_name target corner prefix} {
   }
   foreach buffer $chain {
     $buffer setDoNotTouch 1
+    $buffer setPlacementStatus FIRM
   }
   puts [format "clock balance: %d %s ahead of the %s tree move its registers from %.1f to %.1f ps at %s, aiming at %.1f ps" \
           $count $master_name $port $before $arrival $corner $target]
   return $count
+}
+
+# Drive the slices' clock pins from a trunk of kept buffers on the spine, built ahead of the tree
+# The tree builder delays the top's registers to the latest slice register, so the trunk reaches
+# the four columns of slice pins early and close together. One buffer between the two inner
+# columns drives a buffer at each inner column, and each of these drives the leaf of its own
+# column and that of the outer column beside it; each leaf drives the slices above and below the
+# spine in its column. The builder takes the trunk's input as a sink with the trunk's delay and
+# the slices' insertion delay behind it.
+proc build_slice_clock_trunk {block port masters prefix} {
+  global SLICE_MASTER
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_net [[$block findBTerm $port] getNet]
+  set columns [dict create]
+  set y_sum 0.0
+  set pins 0
+  foreach slice [slice_instances $block] {
+    set iterm [$slice findITerm $port]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $port_net} {
+      error "[$slice getName] does not take $port from its port"
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend columns [expr {round(double($x) / $dbu)}] $iterm
+    set y_sum [expr {$y_sum + $y}]
+    incr pins
+  }
+  set xs [lsort -integer [dict keys $columns]]
+  if {[llength $xs] != 4} {
+    error "the slices' $port pins stand in [llength $xs] columns, not 4"
+  }
+  set spine_y [expr {$y_sum / $pins / $dbu}]
+  set cells {}
+  set make {{name master x input} {
+    upvar block block db db dbu dbu spine_y spine_y cells cells
+    set master_cell [$db findMaster $master]
+    if {$master_cell eq "NULL"} {
+      error "no cell $master"
+    }
+    set inst [odb::dbInst_create $block $master_cell $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($spine_y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    [$inst findITerm A] connect $input
+    lappend cells $inst
+    return $net
+  }}
+  lassign $xs west inner_west inner_east east
+  set trunk_net [apply $make ${prefix}_trunk [dict get $masters trunk] \
+                   [expr {($inner_west + $inner_east) / 2.0}] $port_net]
+  set west_net [apply $make ${prefix}_west [dict get $masters inner] $inner_west $trunk_net]
+  set east_net [apply $make ${prefix}_east [dict get $masters inner] $inner_east $trunk_net]
+  foreach x $xs parent [list $west_net $west_net $east_net $east_net] \
+    kind {outer_leaf inner_leaf inner_leaf outer_leaf} index {0 1 2 3} {
+    set leaf_net [apply $make ${prefix}_leaf_$index [dict get $masters $kind] $x $parent]
+    foreach iterm [dict get $columns $x] {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+  detailed_placement
+  foreach inst $cells {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus FIRM
+    set location [$inst getLocation]
+    puts [format "clock balance: %s (%s) at %.1f %.1f um" [$inst getName] [[$inst getMaster] getName] \
+            [expr {double([lindex $location 0]) / $dbu}] [expr {double([lindex $location 1]) / $dbu}]]
+  }
+  return $cells
 }
 
 # Fix the cells of the clock networks in place and return them

@@ -22,8 +22,10 @@ set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $CLOCK_LAYERS
 
 # Build the trees
-# The tree builder reads each slice's insertion delay from its view and clocks the slice pins
-# that much ahead of the top's registers.
+# The slices' clock pins take a trunk of their own (clock_balance.tcl). The tree builder reads
+# each slice's insertion delay from its view and clocks the trunk that much ahead of the top's
+# registers.
+build_slice_clock_trunk $block core_clk $SLICE_CLOCK_TRUNK slice_clock
 clock_tree_synthesis -buf_list $CLOCK_BUFFERS -root_buf $CLOCK_ROOT_BUFFER {*}$CLOCK_TREE_OPTIONS
 detailed_placement
 global_connect

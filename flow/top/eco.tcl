@@ -287,7 +287,7 @@ proc size_slew_drivers {report_file} {
 # The buffer stands between the driver and the mean place of the sinks, which for these nets
 # lie in the spine, where rows hold it.
 proc split_slow_nets {} {
-  global split_nets ECO_SPLIT_BUFFER
+  global split_nets split_buffers ECO_SPLIT_BUFFER
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set index 0
@@ -320,18 +320,39 @@ proc split_slow_nets {} {
     while {[$block findInst eco_split_buffer_$index] ne "NULL"} {
       incr index
     }
-    insert_buffer -net $net_name -buffer_cell $ECO_SPLIT_BUFFER -buffer_name eco_split_buffer_$index \
-      -net_name eco_split_net_$index -location [list $x $y]
+    set buffer [insert_buffer -net $net_name -buffer_cell $ECO_SPLIT_BUFFER -buffer_name eco_split_buffer_$index \
+                  -net_name eco_split_net_$index -location [list $x $y]]
+    lappend split_buffers [get_full_name $buffer]
     incr index
   }
   set count [llength $split_nets]
   set split_nets {}
   return $count
 }
+# Hold the split buffers where they stand while the repairs run
+# The repairs move cells, and took a split buffer from the middle of its net to one end, which
+# left the long wire as it was. The buffers are legalized first and freed again before the
+# stage's own legalizing.
+proc hold_split_buffers {status} {
+  global split_buffers
+  set block [ord::get_db_block]
+  foreach name $split_buffers {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus $status
+    }
+  }
+  if {$status eq "PLACED"} {
+    set split_buffers {}
+  }
+}
 set split_nets {}
+set split_buffers {}
 set sized [size_slew_drivers $RESULTS_DIR/7_eco_slew_before.rpt]
 set split [split_slow_nets]
 puts "eco: $sized drivers of nets over their slew limit sized up, $split nets split by a buffer"
+detailed_placement
+hold_split_buffers FIRM
 
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp
 unset_dont_use $HOLD_BUFFERS
@@ -423,6 +444,7 @@ proc repair_eco_hold {ports} {
 }
 repair_eco_hold $HOLD_KEPT_PORT_NETS
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_last_gasp {*}$ECO_SIZING_OPTIONS
+hold_split_buffers PLACED
 puts "eco: [join_regions $block] cells join the region where they stand"
 detailed_placement
 global_connect
@@ -449,7 +471,10 @@ for {set round 2} {$round <= $ECO_LIMIT_ROUNDS} {incr round} {
   global_route -start_incremental
   set sized_again [size_slew_drivers $RESULTS_DIR/7_eco_slew_round_$round.rpt]
   set split_again [split_slow_nets]
+  detailed_placement
+  hold_split_buffers FIRM
   repair_eco_hold $HOLD_KEPT_PORT_NETS
+  hold_split_buffers PLACED
   puts "eco: round $round sized $sized_again drivers and split $split_again nets"
   puts "eco: [join_regions $block] cells join the region where they stand"
   detailed_placement

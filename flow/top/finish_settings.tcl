@@ -23,6 +23,11 @@ set CLOCK_ROOT_BUFFER BUFx12_ASAP7_75t_L
 set CLOCK_WIRE_LAYER M6
 set CLOCK_LAYERS M4-M7
 set CLOCK_DELAY_BUFFER BUFx2_ASAP7_75t_L
+# The slices' clock trunk: the buffer between the inner columns, the buffer at each inner
+# column, and the leaves of the outer and inner columns. The outer leaves stand at the end of a
+# wire of about 120 um and take the strongest cell; the inner leaves stand beside their driver.
+set SLICE_CLOCK_TRUNK {trunk BUFx16f_ASAP7_75t_L inner BUFx16f_ASAP7_75t_L
+  outer_leaf BUFx16f_ASAP7_75t_L inner_leaf BUFx4_ASAP7_75t_L}
 # The sign-off's clock slew target is 60 ps at TT, which the router's extraction read as about
 # 64 ps at SS on the same pins, so the ECO mends leaf buffers from 50 ps at SS.
 set CLOCK_SLEW_TARGET 50
