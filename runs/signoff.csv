@@ -15,19 +15,19 @@ irc_slice,timed_endpoints,26944
 irc_slice,wire_length_um,229922
 irc_top,bench_cycles_per_bin,4
 irc_top,bench_latency_cycles,128
-irc_top,cell_area_um2,3057.02
+irc_top,cell_area_um2,3069.34
 irc_top,core_area_um2,124931
 irc_top,die_area_um2,125308
 irc_top,excepted_endpoints,142
 irc_top,exceptions,10
-irc_top,hold_slack_ns,0.014599
+irc_top,hold_slack_ns,0.010365
 irc_top,max_delays_ns,11.143
 irc_top,period_ns,1.143
-irc_top,power_mw,138.912
-irc_top,setup_slack_ns,0.033135
+irc_top,power_mw,138.799
+irc_top,setup_slack_ns,0.085919
 irc_top,synth_cells,12625
 irc_top,timed_endpoints,21446
-irc_top,wire_length_um,525736
+irc_top,wire_length_um,535164
 irc_top_eco,bench_cycles_per_bin,4
 irc_top_eco,bench_latency_cycles,128
 irc_top_eco,cell_area_um2,3060.85
