@@ -11,14 +11,15 @@ The SoC holds two of these blocks. Its ports and registers are specified in
 the Jizera-IRC interface, and its outline in the Jizera-IRC floorplan and
 clocking.
 
-These notes give release 1.5. Both levels are laid out again from RTL that
-holds release 1.4's erase alarm, a floor step that rounds a rise up and the
-AHB slave's handling of a fabric reset (section Programming). Release 1.5
-keeps release 1.4's pins, outline, clocks and budgets.
+These notes give release 1.6. Its RTL is release 1.5's, which holds release
+1.4's erase alarm, a floor step that rounds a rise up and the AHB slave's
+handling of a fabric reset (section Programming). Release 1.6 lays the top out
+again with a new clock tree (section Clocks), and keeps release 1.5's slice
+layout, pins, outline, clocks and budgets.
 
 Each layout figure below names the run that measured it, as the table of runs
-counts them. The figures are those of release 1.5, from one ``make signoff``
-of its commit from an empty build folder (slice run 48, top sign-off run 33,
+counts them. The figures are those of release 1.6, from one ``make signoff``
+of its commit from an empty build folder (slice run 50, top sign-off run 37,
 and the project's checks on the same layouts). Every level of that build
 passes sign-off (SIGNOFF PASS). The memories have a typical-only timing view,
 so every figure of the slice's timing is an estimate (section Memories).
@@ -26,8 +27,9 @@ so every figure of the slice's timing is an estimate (section Memories).
 Masks
 -----
 
-Release 1.5 is a full new mask set, base-layer revision C. Parts of release
-1.4 carry release 1.3's masks but eight, from V1 to M5.
+Release 1.6 is a full new mask set, base-layer revision D: its slices are
+drawn as in release 1.5, and its top is new. Parts of release 1.4 carry
+release 1.3's masks but eight, from V1 to M5.
 
 .. list-table:: Masks by release
    :header-rows: 1
@@ -45,9 +47,13 @@ Release 1.5 is a full new mask set, base-layer revision C. Parts of release
    * - 1.5
      - C
      - full set
+   * - 1.6
+     - D
+     - full set
 
-Release 1.4 is built from commit ``aa740dc`` (``git checkout aa740dc``, then
-``make signoff``), and release 1.3 from the tag ``release-1.3``.
+Release 1.5 is built from commit ``e2afb9f`` and release 1.4 from commit
+``aa740dc`` (``git checkout``, then ``make signoff``), and release 1.3 from
+the tag ``release-1.3``.
 
 
 Pins
@@ -56,10 +62,10 @@ Pins
 All signal pins stand at the die edge. A pin on M4 is 0.128 um deep and
 0.024 um wide, and a pin on M7 is 0.032 um wide and 0.128 um deep. The
 positions are the pin centres, with the origin at the south-west corner of the
-die, as the block's LEF abstract of top run 61 gives them. Each bus runs from
+die, as the block's LEF abstract of top run 71 gives them. Each bus runs from
 bit 0 at the first position to its top bit at the last.
 
-.. list-table:: Pins of ``irc_top``, top run 61
+.. list-table:: Pins of ``irc_top``, top run 71
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -198,7 +204,7 @@ clock arrival at the registers from the clock pin, and the skew is the spread
 of the arrivals. The slice's figures are from its ``core_clk`` pin to its own
 registers, which the top's tree balances against.
 
-.. list-table:: Clock insertion delay and skew, release 1.5 build (make check-clocks)
+.. list-table:: Clock insertion delay and skew, release 1.6 build (make check-clocks)
    :header-rows: 1
    :widths: 18 16 8 18 14 26
 
@@ -211,26 +217,26 @@ registers, which the top's tree balances against.
    * - ``core_clk``
      - top
      - SS
-     - 492.7
-     - 69.3
+     - 458.5
+     - 40.6
      - 4,158
    * - ``core_clk``
      - top
      - FF
-     - 295.1
-     - 74.7
+     - 275.4
+     - 55.5
      - 4,158
    * - ``hclk``
      - top
      - SS
-     - 608.5
-     - 3.5
+     - 467.2
+     - 2.9
      - 119
    * - ``hclk``
      - top
      - FF
-     - 332.3
-     - 2.4
+     - 256.6
+     - 2.0
      - 119
    * - ``core_clk``
      - slice
@@ -246,7 +252,10 @@ registers, which the top's tree balances against.
      - 6,506
 
 The top's register skew is larger than release 1.1's (37.3 ps at SS), and
-the Jizera-IRC sign-off lists it as open. The sign-off's clock checks pass.
+the Jizera-IRC sign-off lists it as open. The sign-off's clock checks pass,
+and the top's ``core_clk`` registers stay within a skew of 53.8 ps at SS and
+57.6 ps at FF and a mean insertion of 484.5 ps at SS, which the project's
+clock check holds.
 
 The lockup latch of scan chain 8 is clocked by ``hclk`` after the flops and
 serves only mode shift.
@@ -260,13 +269,13 @@ serves only mode shift.
      - hold at FF (ps)
      - run
    * - top
-     - +33.1
-     - +14.6
-     - top sign-off run 33
+     - +85.9
+     - +10.4
+     - top sign-off run 37
    * - slice
      - +33.6
      - +7.0
-     - slice run 48
+     - slice run 50
 
 Resets
 ======
@@ -412,7 +421,9 @@ of a slot seeded by a quiet bin follows a lasting rise of the background
 (Jizera-IRC specification, section Power tracker and floor rule). Its AHB
 slave lets a fabric reset cut an access at any time, with the outcome given in
 section Resets. Software sees either change only in these outcomes, and tells
-the releases apart by the ID.
+the releases apart by the ID. Release 1.6 has release 1.5's RTL and registers
+and reads the same ID; its top is laid out again with a new clock tree, whose
+insertion delay section Clocks gives.
 
 .. list-table:: Function by release
    :header-rows: 1
@@ -430,7 +441,7 @@ the releases apart by the ID.
    * - 1.4
      - 0x49524302
      - as 1.3, with STATUS bit 3 (erase alarm) and IRQ_ENABLE bit 3
-   * - 1.5
+   * - 1.5, 1.6
      - 0x49524303
      - as 1.4
 
@@ -498,11 +509,11 @@ the same driver and a load of 10 fF.
 The paths from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp`` and
 ``stat_irq`` have 225 ps between the two budgets, less the ``hclk``
 uncertainty. The block's sign-off counts both budgets from one register near
-the mean arrival, as the budgets are defined, and reads +91.7 ps of
-slack on the worst of them at SS (top sign-off run 33). The router and the
+the mean arrival, as the budgets are defined, and reads +91.9 ps of
+slack on the worst of them at SS (top sign-off run 37). The router and the
 flat timing count the input budget from that register's late arrival and the
-output budget from its early one, which takes about 80 ps more that no path
-through the block sees, and read +12.9 ps. Time these arcs by the model with
+output budget from its early one, which takes about 60 ps more that no path
+through the block sees, and read +28.2 ps. Time these arcs by the model with
 your own clocks.
 
 
@@ -518,7 +529,7 @@ phase, with a period of 10 ns. Chain 8 starts on the ``hclk`` flops, so its
 input is taken on ``hclk``, and a lockup latch holds its data for half a cycle
 before the first ``core_clk`` flop. No other chain crosses between the clocks.
 
-.. list-table:: Scan chains, release 1.5 build
+.. list-table:: Scan chains, release 1.6 build
    :header-rows: 1
    :widths: 34 22 44
 
@@ -688,17 +699,17 @@ testbench's workload at TT, with each memory taken as always active.
      - 16.4
      - 23.4
      - 0.13%, 0.15% of 1.0%
-     - slice run 48
+     - slice run 50
    * - top's own cells
-     - 7.8
-     - 11.1
+     - 7.7
+     - 11.0
      -
-     - top sign-off run 33
+     - top sign-off run 37
    * - block, slices included
-     - 138.9
-     - 198.4
-     - 0.96%, 0.81% of 1.5%
-     - top sign-off run 33
+     - 138.8
+     - 198.3
+     - 1.03%, 0.85% of 1.5%
+     - top sign-off run 37
 
 Memories
 ========
@@ -807,7 +818,7 @@ and by the model, from the same constraints, at SS and FF, at clock/data
 transitions of 0, 40, 25/25, 35/70, 70/35, 50/50 and 100/100 ps. It fails on
 an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
 
-.. list-table:: Model against layout over every port, release 1.5 build (make check-models)
+.. list-table:: Model against layout over every port, release 1.6 build (make check-models)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -819,7 +830,7 @@ an arc more than 1 ps optimistic, or more than 2% (at least 1 ps) pessimistic.
    * - any arc
      - 0.59
      - 0.54
-     - 0.45
+     - 0.49
      - 0.54
    * - arcs compared, result
      - 5,628, PASS
@@ -832,7 +843,7 @@ between measured points 40 to 80 ps apart, which left up to 1.1 ps on the
 longest bin inputs at 150 ps on the tables of the writer alone.
 
 The flat timing and the router read the paths from ``hresetn`` to the three
-outputs about 80 ps short of the sign-off at SS (section Port timing). Use the
+outputs about 60 ps short of the sign-off at SS (section Port timing). Use the
 model's arcs with your own clocks: they give the sign-off's reading.
 
 

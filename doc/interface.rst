@@ -476,7 +476,8 @@ normally, and any write clears them whatever its data. Any other address in
 NULLED_COUNT and ERASED_COUNT were added in release 1.2. In earlier releases
 0x038 and 0x03C are unmapped and answer ERROR.
 
-This document gives release 1.5, which keeps release 1.4's registers.
+This document gives releases 1.5 and 1.6, which have one RTL and keep
+release 1.4's registers.
 Software tells the releases apart by the ID, as the table shows. The floor
 step of release 1.5 is given in the Jizera-IRC specification, section Power
 tracker and floor rule, and its behaviour after a fabric reset in section
@@ -498,7 +499,7 @@ Reset.
      - 0x49524302
      - bits 3 to 0, bit 3 the erase alarm, set by every erased bin
      -
-   * - 1.5
+   * - 1.5, 1.6
      - 0x49524303
      - as 1.4
      - the floor step rounds a rise up, and the AHB slave follows the synchronized fabric reset

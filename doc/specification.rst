@@ -23,12 +23,14 @@ The ports, the registers and the outcome of requests that meet are given in the
 Jizera-IRC interface. Sizes, clocks and budgets are derived in the Jizera-IRC
 floorplan and clocking.
 
-This specification gives release 1.5, a full new mask set (revision C) laid out
-from RTL that holds release 1.4's erase alarm (section Erase alarm). Release
-1.5 rounds a rise of the floor up (section Power tracker and floor rule) and
-makes the AHB slave follow the synchronized fabric reset (section Fabric reset
-alone). Its pins, clocks, budgets and registers, but for the ID, are release
-1.4's.
+This specification gives releases 1.5 and 1.6, which have one RTL. Release
+1.5, a full new mask set (revision C), was laid out from RTL that holds
+release 1.4's erase alarm (section Erase alarm). It rounds a rise of the
+floor up (section Power tracker and floor rule) and makes the AHB slave
+follow the synchronized fabric reset (section Fabric reset alone). Its pins,
+clocks, budgets and registers, but for the ID, are release 1.4's. Release
+1.6 (revision D) lays the same RTL out again with a new clock tree at the
+top.
 
 
 Data flow
@@ -609,7 +611,7 @@ core interrupt becomes the OR of ``STATUS[3:0] & IRQ_ENABLE[3:0]``, registered
 as before, and a core reset clears both bits.
 
 Release 1.4 made the alarm in metal on spare cells of the routed release 1.3
-top. Release 1.5 lays it out from the RTL with the rest of the top.
+top. Releases 1.5 and 1.6 lay it out from the RTL with the rest of the top.
 
 
 Engine schedule

@@ -1979,3 +1979,179 @@ runs/signoff.csv as it was committed with that record.
      - 20,789
      - 3,057.0
      - runs/20-release-1.5.rst
+   * - top
+     - 62
+     - clock tree to ECO on top run 61's placement: the slices' trunk, the measured delay chain, -max_skew 69 -useful_skew 0
+     - +21.1
+     - 0
+     - -4.6
+     - 1
+     - 0
+     - 20,858
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 63
+     - as top run 62 with -max_skew 35
+     - +9.7
+     - 0
+     - +20.0
+     - 0
+     - 0
+     - 19,642
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 64
+     - as top run 62 with skew on purpose; the same layout
+     - +21.1
+     - 0
+     - -4.6
+     - 1
+     - 0
+     - 20,858
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 65
+     - as top run 62 with -sink_clustering_max_diameter 40, also made by make layout-top
+     - +15.6
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 20,993
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - sign-off 35
+     - partial, top run 65: one slew of 410 ps at a split buffer
+     - +38.4
+     - 0
+     - +12.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 66
+     - ECO stage alone on top run 65, four slew rounds: 415.9 ps left
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 67
+     - ECO stage alone on top run 65, split buffers' places printed
+     - +15.6
+     - 0
+     - +13.6
+     - n/a
+     - 0
+     - 20,993
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 68
+     - ECO stage alone on top run 65, split buffers dont_touch; the same layout
+     - +15.6
+     - 0
+     - +13.6
+     - n/a
+     - 0
+     - 20,993
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 69
+     - ECO stage alone on top run 65, split buffers held FIRM through the repairs
+     - +28.3
+     - 0
+     - +13.6
+     - n/a
+     - 0
+     - 20,946
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - 70
+     - make layout-top of 6835ab9, DEF equal to top run 69
+     - +28.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 20,946
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - sign-off 36
+     - partial, top run 70: slack, electrical, clocks and parasitics pass
+     - +85.9
+     - 0
+     - +10.4
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - runs/21-release-1.6.rst
+   * - slice
+     - 50
+     - make signoff of 6835ab9, DEF equal to slice run 48, recorded, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 33,515
+     - 4,862.1
+     - runs/21-release-1.6.rst
+   * - top
+     - 71
+     - release build of 6835ab9, DEF equal to top run 70
+     - +28.3
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 20,946
+     - n/a
+     - runs/21-release-1.6.rst
+   * - top
+     - sign-off 37
+     - make signoff of 6835ab9, the layout of top run 71, recorded, SIGNOFF PASS
+     - +85.9
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 20,946
+     - 3,069.3
+     - runs/21-release-1.6.rst
+   * - slice
+     - 51
+     - sign-off with the release bars on the layout of slice run 50, SIGNOFF PASS
+     - +33.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 33,515
+     - 4,862.1
+     - runs/21-release-1.6.rst
+   * - top
+     - sign-off 38
+     - sign-off with the release bars on the layout of top run 71, SIGNOFF PASS
+     - +85.9
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - 20,946
+     - 3,069.3
+     - runs/21-release-1.6.rst

@@ -10,14 +10,67 @@ erased. Every bin leaves exactly 128 core cycles after it entered. The block is
 built on ASAP7 with RVT and LVT cells only, at 875 MHz, as eight hardened
 `irc_slice` partitions under `irc_top`, with three SRAM macros in each slice.
 
-<img src="runs/img/spares-top.png" alt="routed top of release 1.5 with its spare clusters marked" width="480">
+<img src="runs/img/spares-top.png" alt="routed top of release 1.6 with its spare clusters marked" width="480">
 
-The routed top of release 1.5 (496.4 x 252.5 um): the eight slices in two
+The routed top of release 1.6 (496.4 x 252.5 um): the eight slices in two
 rows, the spine between them, the west strip with the configuration
 registers and the AHB slave, and the east strip, with the top's 24 spare
 clusters marked (runs/img/spares-slice.png draws the slice).
 
-## Release 1.5
+## Release 1.6
+
+Release 1.6 is the block's base-layer revision D, a full new mask set. It has
+release 1.5's RTL, registers and ID (0x49524303) and release 1.5's slice
+layout, and its top is laid out again with a new clock tree.
+runs/21-release-1.6.rst records the release.
+
+- The slices' clock pins take a trunk of their own on the spine, built ahead
+  of the tree builder, so that the top's registers no longer wait for the
+  latest slice column. The tree builder's limit leaves room for balancing,
+  and its sink clusters are at most 40 um wide. The top's `core_clk`
+  register skew is 40.6 ps at SS and 55.5 ps at FF and its mean insertion
+  458.5 ps at SS, against release 1.5's 69.3, 74.7 and 492.7 ps.
+- `make check-clocks` holds the top's `core_clk` registers to release 1.3's
+  figures, 53.8 ps, 57.6 ps and 484.5 ps, and fails on release 1.5's top.
+- The fabric clock's delay chain is measured on legalized buffers: its
+  registers stand at 467.2 ps at SS against the core registers' 458.5 ps
+  (release 1.5: 608.5 against 492.7 ps).
+- The top's last stage holds the buffers that split slow nets in place while
+  its repairs run, which had moved one to the end of its net and left a slew
+  of 410 ps.
+- The interface and the integration notes state what a fabric reset does to a
+  transfer when the master and the block take its fall at different edges.
+
+Release 1.6 is built from commit `6835ab9`; the commits after it add records
+and documents only. Its figures come from one `make signoff
+SIGNOFF_FLAGS=--record` of that commit in a fresh clone with an empty HOME
+and an empty build folder: the slice and the top give SIGNOFF PASS (slice run
+50, top sign-off run 37), and `make checks`, `make check-faults` and `make
+handoff` pass on the same build. The release bars (`signoff run --release`)
+pass on both levels (slice run 51, top sign-off run 38). The memories have a
+typical-only timing view, so every memory timing figure is an estimate.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +33.6 ps, hold +7.0 ps; top: setup +85.9 ps, hold +10.4 ps (release 1.5: top +33.1, +14.6 ps) | slice run 50, top sign-off run 37 |
+| floor step | follows a lasting low background | `rising_floor`: 3,476 passed, 108 nulled, 320 erased of 3,904 (the old step: 657, 1,063, 2,184; the old RTL fails it) | bench, top sign-off run 37 |
+| fabric reset at any time | a cut write once with its own data or not at all, for a fall that the master and the block take at one edge | 56 trials pass (release 1.4's slave fails 14) | make check-fabric-split, release build |
+| bench, coverage | every scenario | 12 runs of 16 scenarios, all pass; lines 99.8%, branches 98.5% (the slave's abandon branch is reached only by the fabric split check) | top sign-off run 37 |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 27 of 30 and 18 of 20; all 161 stuck and inverted bits of the counter caught by its proof | top sign-off run 37, slice run 50 |
+| flat timing of the routed levels, both modes, SS and FF | no miss | setup +28.2 ps at SS, hold +8.1 ps at FF (release 1.5: +12.9, +5.0 ps) | make check-flat-timing, release build |
+| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.59 ps (slice SS), 0.54 ps (slice FF), 0.49 ps (top SS), 0.54 ps (top FF) | make check-models, release build |
+| scan chains | balanced, bound set from the new lengths | 16 chains of 3,519 to 3,524 flops shift exactly; bound 3,524, 35.2 us a load at 100 MHz | make check-scan, release build |
+| spare cells | clusters of 16 cells, every cell within 30 um, every top region with a cluster | slice 17 clusters, 272 cells; top 24 clusters, 384 cells; block 2,560, all free | make check-spares, release build |
+| event path, three segments | a plain buffered wire each | worst segment (tap A to the counters) +367.6 ps at SS on the sign-off's parasitics | make check-event-paths, release build |
+| clock skew and insertion, core_clk | no worse than release 1.1 | top: skew 40.6 ps at SS and 55.5 ps at FF, mean insertion 458.5 ps at SS, within release 1.3's 53.8, 57.6 and 484.5 ps that the check holds (release 1.5: 69.3, 74.7, 492.7 ps), over release 1.1's 37.3, 39.5 and 425.4 ps and open in signoff/pending; slice 14.6, 286.0 ps | make check-clocks, release build |
+| utilization of the slice | 54% at the floorplan | 55.04% at the scan placement, before the spare cells; 57.47% at the end of placement, spares 0.44% apart | slice scan stage, make check-utilization, release build |
+| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.13% (VDD), 0.15% (VSS); top 1.03%, 0.85% | slice run 50, top sign-off run 37 |
+| sustained rate, latency | 4 cycles a bin, 128 cycles for every bin | 4.000 cycles a bin, 128 cycles | bench |
+| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice run 50, top sign-off run 37 |
+| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 71.4% (slice), 86.6% (top) of the placed cells | make check-vt, release build |
+| sign-off | SIGNOFF PASS at every level | slice and top: SIGNOFF PASS, also under the release bars (slice run 51, top sign-off run 38) | slice run 50, top sign-off run 37 |
+
+### Release 1.5
 
 Release 1.5 is the block's base-layer revision C, a full new mask set. Its
 sources hold release 1.4's erase alarm (STATUS and IRQ_ENABLE bit 3) and two
@@ -49,32 +102,10 @@ release.
   (scripts/mask_diff.py) stay in the tree, and they run at commit `aa740dc`,
   where `make signoff` builds release 1.4.
 
-Release 1.5 is built from commit `e2afb9f`; the commits after it add
-records and documents only. Its figures come from one `make signoff
-SIGNOFF_FLAGS=--record` of that commit in a fresh clone with an empty HOME
-and an empty build folder: the slice and the top give SIGNOFF PASS (slice run
-48, top sign-off run 33), and `make checks`, `make check-faults` and `make
-handoff` pass on the same build. The release bars (`signoff run --release`) pass on both levels (slice run 49, top sign-off run 34). The memories have a typical-only
-timing view, so every memory timing figure is an estimate.
-
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1,143 ps | slice: setup +33.6 ps, hold +7.0 ps; top: setup +33.1 ps, hold +14.6 ps (release 1.3: slice +46.5, +7.6 ps; top +78.1, +9.3 ps) | slice run 48, top sign-off run 33 |
-| floor step | follows a lasting low background | `rising_floor`: 3,476 passed, 108 nulled, 320 erased of 3,904 (the old step: 657, 1,063, 2,184; the old RTL fails it) | bench, top sign-off run 33 |
-| fabric reset at any time | a cut write once with its own data or not at all, for a fall that the master and the block take at one edge | 56 trials pass (release 1.4's slave fails 14) | make check-fabric-split |
-| bench, coverage | every scenario | 12 runs of 16 scenarios, all pass; lines 99.8%, branches 98.5% (the slave's abandon branch is reached only by the fabric split check) | top sign-off run 33 |
-| mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 20 of 20; slice 27 of 30 and 18 of 20; all 161 stuck and inverted bits of the counter caught by its proof | top sign-off run 33, slice run 48 |
-| flat timing of the routed levels, both modes, SS and FF | no miss | setup +12.9 ps at SS, hold +5.0 ps at FF (release 1.3: +9.7, +8.2 ps) | make check-flat-timing, release build |
-| timing models against the layouts, every port, SS and FF | no arc over 1 ps optimistic or 2% pessimistic | worst optimism 0.59 ps (slice SS), 0.54 ps (slice FF), 0.45 ps (top SS), 0.54 ps (top FF) | make check-models, release build |
-| scan chains | balanced, bound set from the new lengths | 16 chains of 3,519 to 3,524 flops shift exactly; bound 3,524, 35.2 us a load at 100 MHz | make check-scan, release build |
-| spare cells | clusters of 16 cells, every cell within 30 um, every top region with a cluster | slice 17 clusters, 272 cells; top 24 clusters, 384 cells; block 2,560, all free | make check-spares, release build |
-| event path, three segments | a plain buffered wire each | worst segment (tap A to the counters) +347.2 ps at SS on the sign-off's parasitics | make check-event-paths, release build |
-| clock skew and insertion, core_clk | no worse than release 1.1 | top at SS: skew 69.3 ps, mean insertion 492.7 ps (release 1.1: 37.3, 425.4 ps); slice 14.6, 286.0 ps; open in signoff/pending | make check-clocks, release build |
-| static IR drop per rail | slice 1.0%, top 1.5% | slice 0.13% (VDD), 0.15% (VSS); top 0.96%, 0.81% | slice run 48, top sign-off run 33 |
-| sustained rate, latency | 4 cycles a bin, 128 cycles for every bin | 4.000 cycles a bin, 128 cycles | bench |
-| slew, load and fanout limits | 0.32 ns at every pin | met at both levels, every mode and corner | slice run 48, top sign-off run 33 |
-| no SLVT instance, RVT at least 30% of the placed cells | each level | no SLVT; RVT 71.4% (slice), 86.5% (top) of the placed cells | make check-vt, release build |
-| sign-off | SIGNOFF PASS at every level | slice and top: SIGNOFF PASS, also under the release bars (slice run 49, top sign-off run 34) | slice run 48, top sign-off run 33 |
+Release 1.5 was built from commit `e2afb9f` (runs/20-release-1.5.rst), with
+SIGNOFF PASS on both levels (slice run 48, top sign-off run 33), also under
+the release bars. Its top had a `core_clk` register skew of 69.3 ps at SS and
+74.7 ps at FF and a mean insertion of 492.7 ps at SS.
 
 ### Release 1.4
 
@@ -100,27 +131,35 @@ also under the release bars. Release 1.2 stays buildable from its tag
 
 ## Status
 
-Mended in release 1.5: the floor step that never followed a low background, the fabric reset fall taken at different
-edges by the slave and the synchronizer, and the documents' gaps on error
-wait states, write timing, the clock-ratio limits, late and early bins, the
-count and clear edges, σ² in the multiplies, stopping a clock, accesses
+Mended in release 1.6: the top's clock skew and insertion, which release 1.5
+had made worse than the figures listed for them, and the fabric clock's delay
+chain, which overshot the core registers by 116 ps; the README's table gives
+the slice's utilization again; the documents state the condition under which
+a fabric reset cuts a transfer for both sides. Release 1.5 mended the floor
+step that never followed a low background, the fabric reset fall taken at
+different edges by the slave and the synchronizer, and the documents' gaps on
+error wait states, write timing, the clock-ratio limits, late and early bins,
+the count and clear edges, σ² in the multiplies, stopping a clock, accesses
 during the fabric guard, short carrier-symbols and the read's sampling edge.
 Open, each in signoff/pending:
 
-- Clock skew and insertion at the top: 69.3 ps of register skew at SS and
-  74.7 ps at FF, mean insertion 492.7 ps at SS, against release 1.1's 37.3
-  ps, 39.5 ps and 425.4 ps (release 1.3: 53.8, 57.6 and 484.5 ps). The
-  sign-off's clock checks pass.
+- Clock skew and insertion at the top: 40.6 ps of register skew at SS and
+  55.5 ps at FF, mean insertion 458.5 ps at SS, within release 1.3's 53.8,
+  57.6 and 484.5 ps, which `make check-clocks` holds, but over release 1.1's
+  37.3 ps, 39.5 ps and 425.4 ps. The sign-off's clock checks pass.
 
 Noticed and left as it is: the main sources' mutants run in the sign-off of
 `make signoff` and not in `make test`, which stays inside CI's 20 minutes
 without them; the exact cycle of a clear and an erased count landing
-together is reached by the model but not by the RTL bench. What a fabric reset
-does to a transfer when the master and the block take its fall at different
-edges is stated in the Jizera-IRC interface, section Reset, and the
+together is reached by the model but not by the RTL bench; the tree
+builder's results move by tens of ps with small changes of its options, and
+the options taken are those of the one layout that met every bound (runs/21-release-1.6.rst);
+the top's skew at FF, 55.5 ps, is 2.1 ps inside its bound. What a fabric
+reset does to a transfer when the master and the block take its fall at
+different edges is stated in the Jizera-IRC interface, section Reset, and the
 integration notes, section Resets.
 
-What earlier releases left short and release 1.5 still does:
+What earlier releases left short and release 1.6 still does:
 
 - The block holds 2,560 spare cells against the plan's estimate of about
   2,430, since each slice needs 17 points of its 25 um grid to reach every
@@ -195,7 +234,7 @@ installations, the ASAP7 kit and the sign-off command `signoff`.
 | `make power-sources` | writes the top's feed points for the drop analysis into signoff/irc_top.power.toml from the routed top |
 | `make spare-images`, `make spine-usage` | draw both routed levels with the spare clusters marked into runs/img, and give the routed track usage of the top's spine |
 | `make signoff` | every level from a clean checkout to GDS and its views, then the sign-off of the slice and of the top, and the project's own checks; `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
-| `make checks` | the project's own checks on both routed levels: scan shift with the chain bound, reset X check and fabric split check of the RTL, flat timing, clock and outline report at SS and FF, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the event paths after placement, routing and sign-off, and the spare cells |
+| `make checks` | the project's own checks on both routed levels: scan shift with the chain bound, reset X check and fabric split check of the RTL, flat timing, clock and outline report at SS and FF with the top's skew and insertion bounds, Vt mix, utilization, the timing models against the layouts, the counter proof with its mutants, the event paths after placement, routing and sign-off, and the spare cells |
 | `make check-untouched` | for a functional ECO on the routed top (the `CHECK_ECO_*` variables name its layout): the endpoint slack of the paths that it does not touch, against the layout it started from; not part of `make checks` |
 | `make level-paths` | the flat timing's 20 worst setup and hold paths, each timed at its own level |
 | `make check-faults` | each own check on its bad inputs in tests/faults, which it must fail |
